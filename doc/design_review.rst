@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan was read against the requirements before the design work, by
+reviewers who had no part in it. Each row below is a fault that was shown with
+a worked case, the fix now in the specification, and the test or run that
+covers it. Rows R1 to R13 come from the first reading, rows S1 to S6 from a
+second reading of the plan. Bench runs are named by their ``+test=`` argument.
+
+First reading
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With one multiplier pair scaling all 16 top units for five rungs and a
+       three-row top tree ring, top row 2r+3 waits for 1080p row r and the
+       lanes idle about 4,800 cycles after each step that holds a 1080p row
+       alone. The full ladder then runs at 1.062 to 1.069 of the lane time
+       against 1.05.
+     - high
+     - The scaler computes only the lower units whose centre falls in the top
+       CTU (about 8 a top CTU), one a cycle. The top rung has a four-row tree
+       ring.
+     - model order and idle figure for the standard ladder
+       (``model/test_model.py``); ``workload`` prints ``ctu_cycles``
+   * - R2
+     - A vector slot freed only when the rung below is also done with it
+       deadlocks the vector store at top row 8.
+     - high
+     - A vector row is freed once the seed output has sent it. The
+       two-condition rule stays for tree rows.
+     - model ladder sweep; ``workload`` over two frames of a multi-row ladder
+   * - R3
+     - Edge CTUs look up rows and columns that do not exist, and units outside
+       a rung's picture carry stale or power-on vectors.
+     - high
+     - Lookups are clamped to the last row and column of the rung above.
+       Units outside the picture are sent as zero records, and blocks outside
+       the picture sample depth 3.
+     - ``edges``; gate simulation from random starts
+   * - R4
+     - A fixed "rung 1 first" order deadlocks on ladders that the plan accepts
+       (1080, 720, 540, 432, 234 at 432p row 6).
+     - high
+     - The order is an algorithm over issued rows. The configuration check
+       rejects ladders outside the range in which the model's sweep shows it
+       completes.
+     - model ladder sweep; ``ladder432``
+   * - R5
+     - Split and merge can leave the one-depth band, a depth map entry two
+       away from its index puts the seed out of band, and 2-bit arithmetic
+       wraps 3 to 0.
+     - high
+     - Split and merge change a leaf only where the result stays legal and
+       within one depth of the co-located tree. Depth maps with an entry more
+       than one from its index are rejected.
+     - model property check over random trees and every accepted depth map;
+       ``depth``; RTL assertion in the evaluator
+   * - R6
+     - A lone reset or a dropped packet leaves the streams out of step, since
+       the untagged ports have nothing to resynchronize on.
+     - high
+     - Framing inputs ``dec_first`` and ``smp_first``. After a reset or an
+       error the block discards beats up to the next marked start, and a
+       mismatch sets ``dec_error``.
+     - ``reset``; ``malformed``; ``sync``
+   * - R7
+     - Ready stays high for one cycle of reset if ``rst_n`` is registered
+       before it reaches the ready flops, so a beat is accepted and lost.
+     - medium
+     - The flops behind ``dec_ready``, ``smp_ready`` and ``seed_valid`` are
+       cleared straight from the ``rst_n`` pin.
+     - ``reset`` (assertion that no handshake completes in reset); four-state
+       reset check
+   * - R8
+     - Lane stages clocked only on an accept keep the last CTU's blocks, so
+       its tree is never written. Left ungated, only about 4,000 of 13,600
+       flops are gated.
+     - high
+     - Every lane stage is gated by its own valid bit, so a CTU drains with
+       no further beats.
+     - ``quarter`` and ``backpressure`` (gaps between beats); gated-share
+       script
+   * - R9
+     - The Q0.16 ratio and exact geometry disagree at ratio 0x5555, so a row
+       is declared complete before its last write.
+     - medium
+     - One mapping from the Q0.16 ratio serves the scatter, the sampling and
+       readiness.
+     - ``reconfig`` (a 0x5555 rung); model unit tests
+   * - R10
+     - Back-to-back read-modify-writes of one vector word can read a stale
+       half when a higher-priority read delays the write.
+     - medium
+     - Words whose units come from one top CTU are written whole. A half-word
+       write holds off every other access to its bank from the read to the
+       write. The priorities are stated in the specification.
+     - ``backpressure`` (seed stream stalls while the scaler writes)
+   * - R11
+     - The clock pin faces the side of the easternmost SRAM, so insertion
+       through the centre comes to 320 to 350 ps against the 350 ps cap.
+     - medium
+     - The SRAM row starts at the west edge and leaves an open column at the
+       east end for the clock entry. SLVT clock buffers if LVT misses the
+       cap.
+     - clock script at SS and FF on the first clock tree run
+   * - R12
+     - An own trunk with ``-clk_nets`` leaves gated branches unbalanced, and
+       counting the deliberate SRAM clock advance as skew uses 60 of the 80 ps.
+     - medium
+     - The stock tree builder from the pin. Skew is measured over register
+       clock pins and the SRAM advance on its own.
+     - clock script (skew at SS and FF); sign-off port-register check
+   * - R13
+     - The sizing counts synthesized cells as placed cells, although scan,
+       port and hold buffers, the tree and repair add about 15%.
+     - medium
+     - LANES is set from a trial placement with scan before RTL freeze, and
+       the floorplan takes LANES as a parameter.
+     - trial placement's placed-cell count in ``runs/``
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With an identity depth map, a 720p 16 x 16 area can hold one block
+       that samples depth 0 and one that samples depth 3 in the 1080p tree.
+       No legal quadtree keeps every block within one depth of its own
+       sample.
+     - high
+     - A legal co-located tree is built first from the samples (a node
+       splits while it holds a deeper sample). The depth map and the
+       one-depth band are taken against that tree, which always satisfies
+       them.
+     - model property check with this case; evaluator unit bench; ``depth``
+   * - S2
+     - After a lone reset the fetch engine may still hold frame N's first
+       beat while the decision source starts frame N+1. Both frames have the
+       same beat count, so every later ``smp_first`` falls in place and the
+       samples stay one frame behind without an error.
+     - high
+     - The frame-start packet carries a 4-bit frame number and the sample port
+       has ``smp_frame``. After a reset or an abort the block drops sample
+       beats until a first beat with the active frame's number.
+     - ``sync``
+   * - S3
+     - An error in mid-frame discards the rest of the frame's decisions, so
+       the frame never drains and the next start packet waits for ever.
+     - high
+     - An error aborts the frame. The seed output finishes its packet, the
+       frame state is cleared and the frame counts as drained.
+     - ``malformed``
+   * - S4
+     - The seed stream has no framing, so a reset that cuts a seed packet
+       leaves the encoders six beats out of step.
+     - high
+     - Registered ``seed_first`` on every header beat. A receiver drops an
+       incomplete packet when ``seed_first`` arrives.
+     - ``reset``
+   * - S5
+     - "Lowest rung" can be read as the smallest picture or the lowest number,
+       which give two different sample orders on the standard ladder.
+     - medium
+     - The ready row of the lowest rung number is taken, rung 1 being the
+       largest lower picture. The model prints the standard ladder's order.
+     - model order printout and unit test
+   * - S6
+     - Checking the ladder at each configuration packet rejects a valid change
+       from one ladder to another in rung order, and the frame then runs with
+       a mixed ladder.
+     - medium
+     - Entries are stored unchecked. The whole ladder is checked at frame
+       start, and a failing frame is rejected with ``dec_error`` held until a
+       valid frame start.
+     - ``malformed``; ``reconfig``
+
+Checked and found sound by the same readings: the 26-cycle tree write does not
+limit the full ladder, the lane clock-gate enable from ``smp_valid`` keeps
+about 150 ps of slack on the planned floorplan, the SRAM read path and input
+hold with the planned clock advance, the window sizes for the full ladder and
+the area at 54%. IR drop and the power ratios rest on the first full run.

@@ -1,0 +1,179 @@
+Quayside-LPS block specification
+================================
+
+Quayside-LPS is the multi-rendition partition sharer of the adaptive-streaming
+HEVC transcoder. It takes the top-rung CTU decisions of one 2160p channel at a
+time and seeds the five lower rungs of its ladder (1080p, 720p, 540p, 360p and
+234p). Every lower-rung CTU gets quarter-pel seed vectors scaled from the top
+rung and a partition tree refined from the rung above, by costing three
+candidate trees with SATD of the fetch engine's samples. The transcoder
+carries two instances, each serving eight 2160p60 inputs.
+
+The block is one flat macro, ``lps``, on ASAP7 at 1.0 GHz, with eight
+fakeram_256x128 SRAMs. Ports, packets and the function seen at the ports are
+given in the Interface specification. This document
+holds the structure, the floorplan, the clocking and the budgets.
+
+Units
+-----
+
+=====================  =============================================  ========
+module                 function                                       stages
+=====================  =============================================  ========
+``lps_dec_in``         skid buffer, packet framing, type decode,      2
+                       raster-order check, discard after an error
+``lps_cfg``            per-rung entries, serial divider for the       off path
+                       mapping constants, ladder check at frame start
+``lps_scaler``         top tree write, scatter of the lower units     4 to 5
+                       whose centre falls in the top CTU, vector
+                       scaling through a multiplier pair
+``lps_satd_lane``      difference, row Hadamard, transpose, column    about 14
+                       Hadamard, absolute sum, ``(sum + 2) >> 2``
+``lps_evaluator``      co-located, seed, split and merge trees,       tree at
+                       bits, lambda multiply, SATD per candidate,     most 26
+                       choice and tree write                          cycles
+``lps_sequencer``      evaluation order, dispatch, tree sampling,     control
+                       sample port, frame drain and abort
+``lps_seed_out``       queue of finished CTUs, ten-beat packets       3
+``lps_vector_store``   six SRAMs, read-modify-write, arbitration      1 in, 1 out
+``lps_tree_store``     two SRAMs, arbitration                         1 in, 1 out
+``lps_sram``           fakeram_256x128 wrapper
+``lps_clock_gate``     ICG wrapper, test enable on ``scan_en``
+=====================  =============================================  ========
+
+LANES is 4. A CTU's three candidates in luma and 4:2:0 chroma are 288 blocks
+of 8 x 8, so a CTU takes 2,304 / LANES = 576 sample beats. Nominal traffic
+uses about a quarter of that, so the block is idle or partly busy most of the
+time, and the clock gating and operand isolation below carry the power
+targets.
+
+Data flow
+---------
+
+Decision beats enter ``lps_dec_in``. Configuration packets go to
+``lps_cfg``, which stores them as given. A frame start makes ``lps_cfg``
+derive ``inv_r`` and ``q_r`` for every rung with a serial divider (about 220
+cycles) and check the whole ladder. CTU packets go to the scaler, which
+writes the top tree to the tree store and scatters about eight lower units a
+top CTU into the vector store, one a cycle.
+
+The sequencer issues lower-rung rows in the evaluation order of the interface
+specification. For each CTU it waits for the upper trees it samples and for
+its own tree slot, reads up to nine upper tree words, forms the 64 samples and
+starts the evaluator. It then opens the sample port for the CTU's 576 beats.
+The lanes run in lockstep. The evaluator builds its four trees while the beats
+arrive, sums the SATDs per candidate and writes the winner. The seed output
+then reads the tree and eight vector words and sends ten beats.
+
+Operand isolation is done with registers and clock gates, never with gates on
+the data path:
+
+* the lane input registers load only on an accept (``smp_valid & smp_ready``),
+  so an idle lane holds its last row and its adders see no toggles;
+* every later lane stage is gated by its own valid bit, so a CTU drains
+  through the lane with no further beats;
+* the scaler's multiplier operands and the evaluator's tree and lambda
+  operands load only when a unit or a CTU starts.
+
+Memories
+--------
+
+=======  ==========================  =========================================
+SRAMs    contents                    window
+=======  ==========================  =========================================
+6        seed vectors, 2 units a     two CTU rows for each lower rung
+         word, 8 words a CTU
+2        refined trees, one CTU a    four rows for the top rung, three for
+         word                        each lower rung
+=======  ==========================  =========================================
+
+For the standard ladder (C0 = 60 and C1 to C5 = 30, 20, 15, 10, 7) the vector
+windows take 16 x 82 = 1,312 of 1,536 words and the tree windows
+4 x 60 + 3 x 82 = 486 of 512 words.
+
+SRAM read data is captured only in the cycle after a read, because the model
+drives X when the SRAM is not enabled.
+
+Timing budget
+-------------
+
+At SS (0.63 V, 100 C) a stage of 1,000 ps loses the 30 ps setup uncertainty,
+50 ps to the 5% derate, about 60 ps of clock-to-output and about 50 ps of
+setup, which leaves about 810 ps of logic. We plan stages of at most 700 ps,
+so that the scan muxes and placement do not take the margin.
+
+The SRAM's clock-to-output is 218 ps in its one typical view. With the 10%
+derate that a typical-only view takes, its read data is registered at the
+channel mouth before any logic.
+
+The lambda multiply takes two stages and runs while the CTU's beats arrive,
+off the path to the tree write. From the last accepted beat, the lanes take at
+most 16 cycles and the evaluator at most 10 to the granted write, within the
+26-cycle limit.
+
+Floorplan
+---------
+
+The outline is 1.2:1, wider than tall. It is derived in ``flow/`` from the
+synthesized cell area at the starting utilization of 54%, with the scan flops
+counted at their scan size and the eight SRAMs (16.72 x 84 um each). The
+outline at RTL freeze is given in the README.
+
+* The sample pins run along the north edge, each lane's 160 pins above its
+  lane. The input flops and the lane clock gates sit in a band under the pins,
+  and the lanes fill the north half side by side, lane 0 at the west.
+* The eight SRAMs stand in one row along the south edge, unrotated, as four
+  pairs from the west edge eastwards. The two SRAMs of a pair face each other
+  (MY, then R0) across a routing channel of about 14 um, so both pin edges
+  face the channel, and pairs stand back to back. The channels carry a hard
+  placement blockage except at their mouths, where the read-data registers
+  sit.
+* An open column of about 18 um is left at the east end of the SRAM row for
+  the clock entry.
+* The tree-store pair is the westmost, under the seed output and near the
+  evaluator. The decision input, configuration decoder and scaler sit at the
+  west edge under the decision pins.
+* The evaluator and sequencer sit in the middle, between the lanes and the
+  SRAM row.
+* Signals route on M1 to M7. M8 and M9 carry power.
+
+Clock, reset and scan
+---------------------
+
+``clk_core`` enters at the south-east corner, where the chip's spine passes.
+The tree is the stock builder's from the pin, with the clock wire model on M5,
+large buffers and double width and spacing on its upper levels. The targets
+are at most 350 ps of insertion delay and 80 ps of skew over register clock
+pins, at SS and FF, so the block balances with the adjoining encoder stages.
+The SRAM clock pins are hung about 60 ps ahead of the flops that drive them,
+so the SRAMs' 50 ps input hold needs no delay chains. That advance is measured
+on its own and not counted as skew.
+
+The lane clock gates open in the cycle a beat is accepted. The accept is
+``smp_valid``, which arrives 500 ps after the clock edge, and the registered
+``smp_ready``, so the gates sit near the centre of the north edge and their
+enable must meet the gate's setup against an early gate clock. It is the first
+path we read after placement.
+
+``rst_n`` is synchronous. The flops behind ``dec_ready``, ``smp_ready`` and
+``seed_valid`` are cleared straight from the pin, and the rest of the block
+takes a registered copy, so no port accepts a transfer while the logic behind
+it is in reset.
+
+Scan is full. Flops are mapped to DFFHQN cells and swapped for SDFH scan flops
+after the floorplan (ASAP7 scan flops have QN only and no asynchronous reset),
+then stitched by location into 16 chains after global placement. Every clock
+gate's test enable is ``scan_en``, so every flop shifts. The scan ports stand
+in the RTL, with ``scan_out`` tied low until stitching. Shift runs at 100 MHz.
+
+Power
+-----
+
+The grid has M1 rails, M5 and M6 straps, then M7, M8 and M9 straps, with the
+block's power pins on M9. M5 straps cross every SRAM's M4 supply pins. Static
+IR drop must stay within 3% per rail with each SRAM taken at 3 mW.
+
+Flops and clock buffers are LVT. Logic is LVT and RVT, with SLVT only where
+timing needs it, at most 32% of cells. At least 90% of the flops sit behind
+clock gates. Standard-cell power at idle (configured, no valid input) must be
+at most 15% of full load, and at 25% sample-port occupancy at most 40%.
