@@ -1,0 +1,560 @@
+// Rung sequencer: CTU dispatch, sample port framing and frame drain or abort.
+module lps_sequencer
+  import lps_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_pin_n,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // sample port
+  input  logic                   smp_valid,
+  input  logic                   smp_first,
+  input  logic [3:0]             smp_frame,
+  output logic                   smp_ready,
+  output logic                   lane_accept,
+  output logic                   lane_clear,
+
+  // frame constants
+  input  logic                   frame_accept,
+  input  logic [3:0]             frame_number,
+  input  logic [11:0]            top_width,
+  input  logic [11:0]            top_height,
+  input  logic [6:0]             top_cols,
+  input  logic [6:0]             top_rows,
+  input  logic [RUNGS-1:0][11:0] rung_width,
+  input  logic [RUNGS-1:0][11:0] rung_height,
+  input  logic [RUNGS-1:0][6:0]  rung_cols,
+  input  logic [RUNGS-1:0][6:0]  rung_rows,
+  input  logic [RUNGS-1:0][21:0] rung_inv,
+  input  logic [RUNGS-1:0][21:0] rung_q,
+  input  logic [RUNGS-1:0][7:0]  rung_depth_map,
+  input  logic [RUNGS-1:0][15:0] rung_lambda,
+  input  logic [RUNGS-1:0][31:0] rung_rate,
+  input  logic [RUNGS-1:0][10:0] vector_base,
+  input  logic [RUNGS-1:0][8:0]  tree_base,
+  input  logic [6:0]             top_rows_scaled,
+
+  // frame control
+  input  logic                   dec_error_event,
+  output logic                   clear,
+  output logic                   frame_end,
+  output logic                   error_event,
+  output logic [6:0]             rows_evaluated_1,
+
+  // evaluator
+  input  logic                   ctu_start_ready,
+  input  logic                   result_valid,
+  output logic                   ctu_start,
+  output logic [127:0]           ctu_samples,
+  output logic [7:0]             ctu_depth_map,
+  output logic [15:0]            ctu_lambda,
+  output logic [31:0]            ctu_rate,
+  output logic [8:0]             ctu_tree_addr,
+
+  // tree store sample port
+  output logic                   sample_read_req,
+  output logic [8:0]             sample_read_addr,
+  input  logic                   sample_read_grant,
+  input  logic                   sample_read_valid,
+  input  logic [127:0]           sample_read_data,
+
+  // seed output
+  input  logic [RUNGS-1:0][6:0]  rows_sent,
+  input  logic                   packet_in_progress,
+  input  logic                   frame_drained,
+  input  logic                   desc_ready,
+  output logic                   desc_valid,
+  output logic [2:0]             desc_rung,        // rung index, r - 1
+  output logic [5:0]             desc_x,
+  output logic [5:0]             desc_y,
+  output logic                   desc_first,
+  output logic                   desc_last,
+  output logic                   desc_row_end,
+  output logic [8:0]             desc_tree_addr,
+  output logic [10:0]            desc_vector_addr,
+  output logic [3:0]             desc_column_mask,
+  output logic [3:0]             desc_row_mask,
+  output logic                   seed_hold
+);
+
+  localparam int BEAT_BITS = $clog2(CTU_BEATS);
+
+  // FRAME STATE
+
+  logic frame_running;
+  logic aborting;
+  logic abort_request;
+  logic abort_done;
+  logic smp_error;
+  logic clear_q;
+  logic lane_clear_q;
+  logic drop;
+
+  assign abort_request = (dec_error_event | smp_error) & frame_running & ~frame_drained;
+  assign abort_done = aborting & ~packet_in_progress;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_running <= 1'b0;
+      aborting <= 1'b0;
+      clear_q <= 1'b0;
+      lane_clear_q <= 1'b1;
+      frame_end <= 1'b0;
+      error_event <= 1'b0;
+    end else begin
+      frame_running <= frame_accept | (frame_running & ~frame_drained & ~abort_done);
+      aborting <= abort_request | (aborting & ~abort_done);
+      clear_q <= abort_done;
+      lane_clear_q <= abort_done | drop;
+      frame_end <= frame_drained | abort_done;
+      error_event <= smp_error;
+    end
+  end
+
+  assign clear = clear_q;
+  assign lane_clear = lane_clear_q;
+  assign seed_hold = aborting | clear_q;
+
+  // SHARED MULTIPLIER
+
+  // Rung positions are products of a 12-bit pixel position and a 22-bit
+  // Q16.16 factor, kept as bits [33:16]. The order logic has priority.
+  logic        order_mul_req;
+  logic        order_mul_grant;
+  logic [11:0] order_mul_operand;
+  logic [21:0] order_mul_factor;
+  logic [4:0]  order_mul_tag;
+  logic        sampler_mul_req;
+  logic        sampler_mul_grant;
+  logic [11:0] sampler_mul_operand;
+  logic [21:0] sampler_mul_factor;
+  logic [3:0]  sampler_mul_tag;
+
+  logic [3:0]  mul_valid;
+  logic        mul_operand_clk;
+  logic        mul_partial_clk;
+  logic        mul_sum_clk;
+  logic        mul_result_clk;
+  logic [11:0] mul_operand;
+  logic [21:0] mul_factor;
+  logic [5:0]  mul_tag_0;                          // client and tag
+  logic [5:0]  mul_tag_1;
+  logic [5:0]  mul_tag_2;
+  logic [5:0]  mul_tag_3;
+  logic [17:0] mul_partial_0;
+  logic [17:0] mul_partial_1;
+  logic [17:0] mul_partial_2;
+  logic [15:0] mul_partial_3;
+  logic [11:0] mul_sum_low;                        // bits [23:12] of the low half
+  logic [21:0] mul_sum_high;
+  logic [17:0] mul_result;
+
+  assign order_mul_grant = order_mul_req;
+  assign sampler_mul_grant = sampler_mul_req & ~order_mul_req;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_q) begin
+      mul_valid <= '0;
+    end else begin
+      mul_valid <= {mul_valid[2:0], order_mul_req | sampler_mul_req};
+    end
+  end
+
+  lps_clock_gate u_mul_operand_gate (
+    .clk       (clk),
+    .enable    (order_mul_req | sampler_mul_req),
+    .scan_en   (scan_en),
+    .gated_clk (mul_operand_clk)
+  );
+
+  always_ff @(posedge mul_operand_clk) begin
+    if (order_mul_req) begin
+      mul_operand <= order_mul_operand;
+      mul_factor <= order_mul_factor;
+      mul_tag_0 <= {1'b0, order_mul_tag};
+    end else begin
+      mul_operand <= sampler_mul_operand;
+      mul_factor <= sampler_mul_factor;
+      mul_tag_0 <= {2'b10, sampler_mul_tag};
+    end
+  end
+
+  lps_clock_gate u_mul_partial_gate (
+    .clk       (clk),
+    .enable    (mul_valid[0]),
+    .scan_en   (scan_en),
+    .gated_clk (mul_partial_clk)
+  );
+
+  always_ff @(posedge mul_partial_clk) begin
+    mul_partial_0 <= 18'(mul_operand) * 18'(mul_factor[5:0]);
+    mul_partial_1 <= 18'(mul_operand) * 18'(mul_factor[11:6]);
+    mul_partial_2 <= 18'(mul_operand) * 18'(mul_factor[17:12]);
+    mul_partial_3 <= 16'(mul_operand) * 16'(mul_factor[21:18]);
+    mul_tag_1 <= mul_tag_0;
+  end
+
+  lps_clock_gate u_mul_sum_gate (
+    .clk       (clk),
+    .enable    (mul_valid[1]),
+    .scan_en   (scan_en),
+    .gated_clk (mul_sum_clk)
+  );
+
+  always_ff @(posedge mul_sum_clk) begin
+    mul_sum_low <= 12'((24'(mul_partial_0) + {mul_partial_1, 6'd0}) >> 12);
+    mul_sum_high <= 22'(mul_partial_2) + {mul_partial_3, 6'd0};
+    mul_tag_2 <= mul_tag_1;
+  end
+
+  lps_clock_gate u_mul_result_gate (
+    .clk       (clk),
+    .enable    (mul_valid[2]),
+    .scan_en   (scan_en),
+    .gated_clk (mul_result_clk)
+  );
+
+  always_ff @(posedge mul_result_clk) begin
+    mul_result <= 18'((22'(mul_sum_low) + mul_sum_high) >> 4);
+    mul_tag_3 <= mul_tag_2;
+  end
+
+  // EVALUATION ORDER
+
+  logic       row_valid;
+  logic       row_take;
+  logic [2:0] row_rung;
+  logic [5:0] row_index;
+  logic [5:0] row_need_up;
+  logic       row_last;
+
+  lps_order u_order (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .clear            (clear_q | frame_end),
+    .frame_accept     (frame_accept),
+    .top_height       (top_height),
+    .top_rows         (top_rows),
+    .rung_height      (rung_height),
+    .rung_rows        (rung_rows),
+    .rung_inv         (rung_inv),
+    .rung_q           (rung_q),
+    .top_rows_scaled  (top_rows_scaled),
+    .mul_req          (order_mul_req),
+    .mul_grant        (order_mul_grant),
+    .mul_operand      (order_mul_operand),
+    .mul_factor       (order_mul_factor),
+    .mul_tag          (order_mul_tag),
+    .mul_result_valid (mul_valid[3] & ~mul_tag_3[5]),
+    .mul_result_tag   (mul_tag_3[4:0]),
+    .mul_result       (mul_result),
+    .row_valid        (row_valid),
+    .row_take         (row_take),
+    .row_rung         (row_rung),
+    .row_index        (row_index),
+    .row_need_up      (row_need_up),
+    .row_last         (row_last)
+  );
+
+  // TREE SAMPLING
+
+  logic       sampler_start;
+  logic       sampler_done;
+
+  // ctu_samples holds until the next sampler start, which follows ctu_start.
+  lps_tree_sampler u_tree_sampler (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .clear             (clear_q),
+    .start             (sampler_start),
+    .start_rung        (desc_rung),
+    .start_column      (desc_x),
+    .start_row         (desc_y),
+    .top_width         (top_width),
+    .top_height        (top_height),
+    .top_cols          (top_cols),
+    .rung_width        (rung_width),
+    .rung_height       (rung_height),
+    .rung_cols         (rung_cols),
+    .rung_q            (rung_q),
+    .tree_base         (tree_base),
+    .mul_req           (sampler_mul_req),
+    .mul_grant         (sampler_mul_grant),
+    .mul_operand       (sampler_mul_operand),
+    .mul_factor        (sampler_mul_factor),
+    .mul_tag           (sampler_mul_tag),
+    .mul_result_valid  (mul_valid[3] & mul_tag_3[5]),
+    .mul_result_tag    (mul_tag_3[3:0]),
+    .mul_result        (mul_result),
+    .sample_read_req   (sample_read_req),
+    .sample_read_addr  (sample_read_addr),
+    .sample_read_grant (sample_read_grant),
+    .sample_read_valid (sample_read_valid),
+    .sample_read_data  (sample_read_data),
+    .done              (sampler_done),
+    .samples           (ctu_samples)
+  );
+
+  // DISPATCH
+
+  typedef enum logic [2:0] {
+    DISPATCH_ROW,
+    DISPATCH_SETUP,
+    DISPATCH_UPPER,
+    DISPATCH_SAMPLE,
+    DISPATCH_START
+  } dispatch_state_t;
+
+  dispatch_state_t       dispatch_state;
+  logic [5:0]            need_up;
+  logic                  last_row;
+  logic [6:0]            columns;
+  logic [8:0]            tree_row_offset;
+  logic [10:0]           vector_row_offset;
+  logic [1:0]            tree_slot;
+  logic                  first_ctu;
+  logic                  upper_ready;
+  logic                  slot_free;
+  logic                  row_end;
+  logic                  row_clk;
+  logic                  ctu_clk;
+  logic [RUNGS-1:0][6:0] rows_evaluated;
+
+  assign row_take = dispatch_state == DISPATCH_ROW && row_valid;
+  assign columns = rung_cols[desc_rung];
+  assign row_end = 7'(desc_x) + 7'd1 == columns;
+  assign tree_slot = 2'(row_index % 6'd3);
+
+  // Rung 1 needs no wait here because the order already issues its rows
+  // only after the top rows they sample have been scaled.
+  assign upper_ready = desc_rung == 3'd0 || rows_evaluated[desc_rung - 3'd1] > 7'(need_up);
+  assign slot_free = 7'(rows_sent[desc_rung]) + 7'd3 > 7'(desc_y);
+  assign ctu_start = dispatch_state == DISPATCH_START && slot_free && ctu_start_ready
+                     && desc_ready && !aborting;
+  assign sampler_start = dispatch_state == DISPATCH_UPPER && upper_ready;
+
+  lps_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (row_take),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    desc_rung <= row_rung;
+    desc_y <= row_index;
+    need_up <= row_need_up;
+    last_row <= row_last;
+    tree_row_offset <= tree_base[row_rung] + (tree_slot[0] ? 9'(rung_cols[row_rung]) : 9'd0)
+                       + (tree_slot[1] ? 9'({rung_cols[row_rung], 1'b0}) : 9'd0);
+    vector_row_offset <= vector_base[row_rung] + (row_index[0] ? 11'({rung_cols[row_rung], 3'b000}) : 11'd0);
+  end
+
+  lps_clock_gate u_ctu_gate (
+    .clk       (clk),
+    .enable    (dispatch_state == DISPATCH_SETUP),
+    .scan_en   (scan_en),
+    .gated_clk (ctu_clk)
+  );
+
+  always_ff @(posedge ctu_clk) begin
+    ctu_tree_addr <= tree_row_offset + 9'(desc_x);
+    desc_vector_addr <= vector_row_offset + 11'({desc_x, 3'b000});
+    for (int u = 0; u < 4; u++) begin
+      desc_column_mask[u] <= {desc_x, 2'(u), 4'b0000} < rung_width[desc_rung];
+      desc_row_mask[u] <= {desc_y, 2'(u), 4'b0000} < rung_height[desc_rung];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_q) begin
+      dispatch_state <= DISPATCH_ROW;
+      desc_x <= '0;
+    end else begin
+      case (dispatch_state)
+        DISPATCH_ROW: begin
+          if (row_valid) begin
+            dispatch_state <= DISPATCH_SETUP;
+            desc_x <= '0;
+          end
+        end
+        DISPATCH_SETUP: begin
+          dispatch_state <= DISPATCH_UPPER;
+        end
+        DISPATCH_UPPER: begin
+          if (upper_ready) begin
+            dispatch_state <= DISPATCH_SAMPLE;
+          end
+        end
+        DISPATCH_SAMPLE: begin
+          if (sampler_done) begin
+            dispatch_state <= DISPATCH_START;
+          end
+        end
+        default: begin
+          if (ctu_start) begin
+            if (row_end) begin
+              dispatch_state <= DISPATCH_ROW;
+            end else begin
+              dispatch_state <= DISPATCH_SETUP;
+              desc_x <= desc_x + 6'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_ctu <= 1'b0;
+    end else begin
+      first_ctu <= frame_accept | (first_ctu & ~ctu_start);
+    end
+  end
+
+  assign desc_valid = ctu_start;
+  assign desc_tree_addr = ctu_tree_addr;
+  assign desc_first = first_ctu;
+  assign desc_last = last_row & row_end;
+  assign desc_row_end = row_end;
+  assign ctu_depth_map = rung_depth_map[desc_rung];
+  assign ctu_lambda = rung_lambda[desc_rung];
+  assign ctu_rate = rung_rate[desc_rung];
+
+  // ROWS EVALUATED
+
+  // Results come back in dispatch order, so a small queue of the CTUs in
+  // the evaluator tells which rung each result belongs to.
+  logic [3:0][3:0] evaluating;                     // rung index and row end
+  logic [1:0]      evaluating_push;
+  logic [1:0]      evaluating_pop;
+  logic [2:0]      result_rung;
+  logic            result_row_end;
+
+  assign {result_rung, result_row_end} = evaluating[evaluating_pop];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_q) begin
+      evaluating_push <= '0;
+      evaluating_pop <= '0;
+    end else begin
+      if (ctu_start) begin
+        evaluating[evaluating_push] <= {desc_rung, row_end};
+        evaluating_push <= evaluating_push + 2'd1;
+      end
+      if (result_valid) begin
+        evaluating_pop <= evaluating_pop + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_q || frame_end) begin
+      rows_evaluated <= '0;
+    end else if (result_valid && result_row_end) begin
+      rows_evaluated[result_rung] <= rows_evaluated[result_rung] + 7'd1;
+    end
+  end
+
+  assign rows_evaluated_1 = rows_evaluated[0];
+
+  // SAMPLE PORT
+
+  // lane_accept opens the lane input gates in the cycle of the beat, so it
+  // is only the pin and the ready flop. The framing checks look at the
+  // registered pins one cycle later. A beat dropped while discarding is
+  // flushed from the lanes with lane_clear, and smp_ready stays low until
+  // the flush is done.
+  logic                 discard;
+  logic                 expect_first;
+  logic                 accepted_q;
+  logic                 first_q;
+  logic [3:0]           frame_q;
+  logic                 expected_first_q;
+  logic                 frame_ok;
+  logic                 take;
+  logic [1:0]           pending;                   // CTUs started with beats to come
+  logic [1:0]           pending_next;
+  logic [BEAT_BITS-1:0] beat_count;
+  logic                 beat_clk;
+  logic                 ctu_done;
+  logic                 smp_ready_next;
+
+  assign lane_accept = smp_valid & smp_ready;
+  assign ctu_done = lane_accept && !discard && beat_count == BEAT_BITS'(CTU_BEATS - 1);
+  assign pending_next = pending + 2'(ctu_start) - 2'(ctu_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_q <= 1'b0;
+    end else begin
+      accepted_q <= lane_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_q <= smp_first;
+    frame_q <= smp_frame;
+    expected_first_q <= expect_first;
+  end
+
+  assign frame_ok = first_q && frame_q == frame_number;
+  assign take = accepted_q & discard & frame_ok;
+  assign drop = accepted_q & discard & ~frame_ok;
+  assign smp_error = accepted_q & ~discard & (expected_first_q ? ~frame_ok : first_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_q) begin
+      discard <= 1'b1;
+      expect_first <= 1'b0;
+      pending <= '0;
+    end else begin
+      discard <= discard & ~take;
+      expect_first <= frame_accept | (expect_first & ~lane_accept);
+      pending <= pending_next;
+    end
+  end
+
+  lps_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (lane_accept | take | clear_q | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (!rst_n || clear_q || ctu_done) begin
+      beat_count <= '0;
+    end else if (take) begin
+      beat_count <= BEAT_BITS'(1);
+    end else if (!discard) begin
+      beat_count <= beat_count + BEAT_BITS'(1);
+    end
+  end
+
+  assign smp_ready_next = frame_running && !aborting && !smp_error && !drop && pending_next != 2'd0
+                          && !(lane_accept && discard);
+
+  always_ff @(posedge clk) begin
+    if (!rst_pin_n) begin
+      smp_ready <= 1'b0;
+    end else begin
+      smp_ready <= rst_n & smp_ready_next;
+    end
+  end
+
+  // RULES
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(ctu_start && pending == 2'd3));
+      assert (!(lane_accept && pending == 2'd0));
+      assert (!(ctu_start && evaluating_push + 2'd1 == evaluating_pop));
+    end
+  end
+
+endmodule
