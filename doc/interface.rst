@@ -174,12 +174,12 @@ else 3.
 Frames
 ------
 
-A frame start is accepted when no frame is active. It is checked at once
-against the stored entries (see *Accepted ladders*). If the ladder is
-accepted, ``dec_error`` is cleared and the frame becomes active with its
-channel and frame number. If not, ``dec_error`` is set, the CTU packets that
-follow are discarded, and the block waits for the next configuration or
-frame-start packet.
+A frame start is accepted when no frame is active. It is checked against the
+stored entries (see *Accepted ladders*) before the next decision beat is
+taken. If the ladder is accepted, ``dec_error`` is cleared and the frame
+becomes active with its channel and frame number. If not, ``dec_error`` is
+set, the CTU packets that follow are discarded, and the block waits for the
+next configuration or frame-start packet.
 
 While a frame is active, configuration and frame-start packets are held at the
 input (``dec_ready`` low once the input buffer is full) until the frame has
@@ -207,10 +207,8 @@ frame is rejected.
   16)| <= 16`` and the same for the height.
 * The stores fit: ``16 (C1 + ... + C5) <= 1536`` and
   ``4 C0 + 3 (C1 + ... + C5) <= 512``.
-* The rung-to-rung ratios ``q1 .. q5`` (below) satisfy ``q1 <= Q1_MAX`` and
-  ``qr <= Q_MAX`` for r >= 2, the bounds that the reference model's ladder
-  sweep sets so that the evaluation order always completes (see
-  *Evaluation order*).
+* The evaluation order completes within the windows (see *Checking a ladder*
+  under *Evaluation order*).
 
 Position mapping
 ----------------
@@ -348,6 +346,33 @@ A CTU may still wait before its first sample beat, because the trees it
 samples must have been written and the tree slot it will write must have been
 sent by the seed output. Such waits change timing, never the order.
 
+Checking a ladder
+~~~~~~~~~~~~~~~~~
+
+Because readiness counts issued rows only, the block can run the steps at
+frame start without data, and it does so to check the ladder. Before the rows
+of step ``t`` are issued, top row ``t`` must find room in the windows that the
+scaler writes:
+
+* the top tree slot: ``t < 4``, or ``n_1 = R_1``, or
+  ``first_up(1, n_1) > t - 4``;
+* a vector slot in every rung: ``n_r + 2 >= R_r``, or
+  ``first_top(r, n_r + 2) > t``, where ``first_top(r, j)`` is the top row
+  ``T_r(64j + 8) >> 6``, clamped.
+
+The ladder is accepted if both hold at every step and every row has been
+issued after step ``R0 - 1``. In a running frame the same conditions only make
+the scaler wait. The reference model's ladder sweep checks, on explicit rings
+of row slots, that an accepted ladder never deadlocks and never overwrites a
+row that is still needed.
+
+Bounds on the rung-to-rung ratios cannot replace this check. A ladder of 1080,
+720, 540, 432 and 234 lines under a 2160-line top passes, one of 720, 648,
+576, 504 and 432 lines fails, and ladders within 1% of the standard ratios
+fail for some picture sizes. For example, a top of 3624 x 2002 with rungs of
+1802 x 996, 1214 x 670, 900 x 498, 608 x 336 and 394 x 218 (ratios 0x7F51,
+0x55BF, 0x3F99, 0x2AE1 and 0x1BC3) stops at top row 28.
+
 Seed output
 -----------
 
@@ -385,16 +410,25 @@ These are errors. Each sets ``dec_error``:
 * an unknown type or rung;
 * a CTU packet while no frame is active, or out of raster order, or whose
   ``last_in_frame`` does not match its position;
+* a configuration or frame-start packet while the active frame still expects
+  CTU packets;
 * a frame start that is rejected;
 * a sample beat whose ``smp_first`` or ``smp_frame`` disagrees with its place:
   the first beat of the frame without ``smp_first`` or with another frame
   number, or a later beat with ``smp_first`` set.
 
-An error in an active frame aborts it. The seed output finishes the packet it
-is sending, the frame's queues, windows, scoreboards, lanes and evaluator are
-cleared, and the frame counts as drained. The decision input then discards
-beats until one with ``dec_first`` set starts a configuration or frame-start
-packet.
+A sample error aborts the active frame, and so does a decision-stream error
+that comes before the frame's last CTU packet. A decision-stream error after
+that packet only sets ``dec_error``, and the frame drains and completes. When a
+frame is aborted, the seed output finishes the packet it is sending, the
+frame's queues, windows, scoreboards, lanes and evaluator are cleared, and the
+frame counts as drained.
+
+After an error the decision input discards beats until one with ``dec_first``
+set starts a configuration or frame-start packet. A beat with ``dec_first`` set
+that raised the error itself (one that cuts a CTU packet short, or a
+configuration or frame-start packet inside a frame) is the first beat so
+examined.
 
 The sample port discards beats after an abort or a reset until the first beat
 of the next active frame. While it discards, ``smp_ready`` is high only when a
@@ -422,8 +456,8 @@ tree store holds the top rung's ring of four rows at 0 (CTU ``(c, j)`` at
 A vector row is free for reuse once the seed output has sent it. A tree row is
 free once the rows of the rung below that sample it have read it and the seed
 output has sent it. The scaler finishes a top row only when every vector row
-it writes has a free slot, and it writes top row ``t`` only when the rung-1
-rows that sample top row ``t - 4`` have been evaluated.
+it writes has a free slot, and it writes top row ``t`` only when no rung-1 row
+that samples top row ``t - 4`` or an earlier one is still to be evaluated.
 
 A vector word holds two units. A word whose units come from one top CTU is
 written whole. Otherwise the scaler writes one half by read-modify-write, and
