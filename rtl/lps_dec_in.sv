@@ -1,0 +1,234 @@
+// Decision stream input buffer, packet framing and checks.
+module lps_dec_in
+  import lps_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_pin_n,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         clear,
+
+  input  logic         dec_valid,
+  output logic         dec_ready,
+  input  logic         dec_first,
+  input  logic [127:0] dec_data,
+
+  input  logic         config_ready,
+  input  logic         frame_start_ready,
+  input  logic         frame_active,
+  input  logic         frame_reject,
+  input  logic [6:0]   top_cols,
+  input  logic [6:0]   top_rows,
+  input  logic         ctu_ready,
+
+  output logic         config_valid,
+  output logic [127:0] config_data,
+  output logic         frame_start_valid,
+  output logic [127:0] frame_start_data,
+  output logic         ctu_valid,
+  output logic         ctu_first,
+  output logic [127:0] ctu_data,
+  output logic         error_event
+);
+
+  // SKID BUFFER
+
+  logic         push;
+  logic         pop;
+  logic         head_valid;
+  logic         head_first;
+  logic [127:0] head_data;
+  logic         skid_valid;
+  logic         skid_first;
+  logic [127:0] skid_data;
+  logic         head_load;
+  logic         skid_load;
+  logic         skid_valid_next;
+  logic         head_clk;
+  logic         skid_clk;
+
+  assign push = dec_valid & dec_ready;
+
+  // The skid entry is only ever full behind a full head, so the head
+  // reloads from the skid entry first and from the port otherwise.
+  assign head_load = (pop | !head_valid) & (skid_valid | push);
+  assign skid_load = push & head_valid & !pop;
+  assign skid_valid_next = (skid_valid & !pop) | skid_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      head_valid <= (head_valid & !pop) | skid_valid | push;
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_pin_n) begin
+      dec_ready <= 1'b0;
+    end else begin
+      dec_ready <= rst_n & !skid_valid_next;
+    end
+  end
+
+  lps_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_first <= skid_valid ? skid_first : dec_first;
+    head_data <= skid_valid ? skid_data : dec_data;
+  end
+
+  lps_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_first <= dec_first;
+    skid_data <= dec_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && skid_valid));
+      assert (head_valid || !skid_valid);
+    end
+  end
+
+  // PACKET DECODE
+
+  logic [3:0] head_type;
+  logic [2:0] head_rung;
+  logic       is_config;
+  logic       is_frame;
+  logic       is_ctu;
+  logic       rung_known;
+  logic       start_ok;
+  logic       discard;                           // dropping beats until a packet start
+  logic       discarding;
+  logic       in_ctu;                            // CTU beats 1 to 8 expected
+  logic [2:0] body_count;
+  logic       expect_start;
+  logic       order_ok;
+  logic       header_valid;
+  logic       body_valid;
+  logic       error_now;
+  logic       drop;
+
+  assign head_type = head_data[127:124];
+  assign head_rung = head_data[122:120];
+  assign is_config = head_type == TYPE_CONFIG;
+  assign is_frame = head_type == TYPE_FRAME;
+  assign is_ctu = head_type == TYPE_CTU;
+  assign rung_known = (head_rung != 3'd0) & (head_rung <= 3'd5);
+  assign start_ok = head_first & ((is_config & rung_known) | is_frame);
+  assign discarding = discard | clear | frame_reject;
+  assign expect_start = !in_ctu | discarding;
+
+  assign config_valid = head_valid & expect_start & head_first & is_config & rung_known;
+  assign frame_start_valid = head_valid & expect_start & head_first & is_frame;
+  assign header_valid = head_valid & !in_ctu & !discarding & head_first & is_ctu & frame_active & order_ok;
+  assign body_valid = head_valid & !expect_start & !head_first;
+  assign ctu_valid = header_valid | body_valid;
+  assign ctu_first = !in_ctu;
+
+  // A CTU header that arrives while the frame start is still being checked
+  // waits, so that it is judged against the frame it belongs to.
+  always_comb begin
+    error_now = 1'b0;
+    if (head_valid && !discarding) begin
+      if (in_ctu) begin
+        error_now = head_first;
+      end else if (!head_first) begin
+        error_now = 1'b1;
+      end else if (is_config) begin
+        error_now = !rung_known;
+      end else if (is_ctu) begin
+        error_now = frame_active ? !order_ok : frame_start_ready;
+      end else begin
+        error_now = !is_frame;
+      end
+    end
+  end
+
+  assign drop = head_valid & ((discarding & !start_ok) | error_now);
+  assign pop = drop
+             | (config_valid & config_ready)
+             | (frame_start_valid & frame_start_ready)
+             | (ctu_valid & ctu_ready);
+
+  assign config_data = head_data;
+  assign frame_start_data = head_data;
+  assign ctu_data = head_data;
+
+  // FRAMING STATE
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard <= 1'b1;
+    end else if (head_valid && expect_start && start_ok) begin
+      discard <= 1'b0;
+    end else if (error_now || clear || frame_reject) begin
+      discard <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || error_now || clear || frame_reject) begin
+      in_ctu <= 1'b0;
+    end else if (header_valid && ctu_ready) begin
+      in_ctu <= 1'b1;
+    end else if (body_valid && ctu_ready && body_count == 3'd7) begin
+      in_ctu <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (header_valid && ctu_ready)) begin
+      body_count <= '0;
+    end else if (body_valid && ctu_ready) begin
+      body_count <= body_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_event <= rst_n & error_now;
+  end
+
+  // RASTER ORDER
+
+  logic [5:0] next_x;
+  logic [5:0] next_y;
+  logic       frame_done;                        // last CTU of the frame seen
+  logic       last_x;
+  logic       last_y;
+
+  assign last_x = {1'b0, next_x} == top_cols - 7'd1;
+  assign last_y = {1'b0, next_y} == top_rows - 7'd1;
+  assign order_ok = !frame_done
+                  & (head_data[123:118] == next_x)
+                  & (head_data[117:112] == next_y)
+                  & (head_data[111] == (last_x & last_y));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !frame_active) begin
+      next_x <= '0;
+      next_y <= '0;
+      frame_done <= 1'b0;
+    end else if (header_valid && ctu_ready) begin
+      next_x <= last_x ? 6'd0 : next_x + 6'd1;
+      next_y <= last_x ? next_y + 6'd1 : next_y;
+      frame_done <= last_x & last_y;
+    end
+  end
+
+endmodule

@@ -1,0 +1,714 @@
+// Top tree writer and lower-rung seed vector scaler.
+module lps_scaler
+  import lps_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   clear,
+  input  logic                   frame_accept,
+
+  input  logic                   ctu_valid,
+  output logic                   ctu_ready,
+  input  logic                   ctu_first,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [127:0]           ctu_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic [11:0]            top_width,
+  input  logic [11:0]            top_height,
+  input  logic [6:0]             top_cols,
+  input  logic [6:0]             top_rows,
+  input  logic [RUNGS-1:0][11:0] rung_width,
+  input  logic [RUNGS-1:0][11:0] rung_height,
+  input  logic [RUNGS-1:0][6:0]  rung_cols,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [RUNGS-1:0][6:0]  rung_rows,      // rung 1 only
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [RUNGS-1:0][15:0] rung_ratio,
+  input  logic [RUNGS-1:0][21:0] rung_inv,
+  input  logic [RUNGS-1:0][10:0] vector_base,
+
+  input  logic [RUNGS-1:0][6:0]  rows_sent,
+  input  logic [6:0]             rows_evaluated_1,
+  output logic [6:0]             top_rows_scaled,
+
+  output logic                   scaler_write_req,
+  output logic [8:0]             scaler_write_addr,
+  output logic [127:0]           scaler_write_data,
+  input  logic                   scaler_write_grant,
+
+  output logic                   vector_write_req,
+  output logic [10:0]            vector_write_addr,
+  output logic [1:0]             vector_write_mask,
+  output logic [127:0]           vector_write_data,
+  input  logic                   vector_write_grant
+);
+
+  typedef enum logic [2:0] {
+    LOAD,
+    TREE,
+    RUNG,
+    ROW,
+    COL,
+    DRAIN
+  } state_t;
+
+  state_t state;
+  logic   advance;                               // vector pipeline moves this cycle
+
+  assign advance = !(vector_write_req & !vector_write_grant);
+
+  // CTU BUFFER
+
+  logic [3:0]        beat;                       // beats of the current CTU taken
+  logic              take;
+  logic              ctu_complete;
+  logic [20:0]       split;
+  logic              split_clk;
+  logic [15:0][37:0] records;
+
+  assign ctu_ready = state == LOAD;
+  assign take = ctu_valid & ctu_ready;
+  assign ctu_complete = take & !ctu_first & (beat == 4'd8);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      beat <= '0;
+    end else if (take) begin
+      beat <= ctu_first ? 4'd1 : beat + 4'd1;
+    end
+  end
+
+  lps_clock_gate u_split_gate (
+    .clk       (clk),
+    .enable    (take & ctu_first),
+    .scan_en   (scan_en),
+    .gated_clk (split_clk)
+  );
+
+  always_ff @(posedge split_clk) begin
+    split <= ctu_data[84:64];
+  end
+
+  for (genvar k = 1; k <= 8; k++) begin : g_beat
+    logic        beat_clk;
+    logic [37:0] even_record;
+    logic [37:0] odd_record;
+
+    lps_clock_gate u_beat_gate (
+      .clk       (clk),
+      .enable    (take & !ctu_first & (beat == 4'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      even_record <= ctu_data[37:0];
+      odd_record <= ctu_data[101:64];
+    end
+
+    assign records[2*k-2] = even_record;
+    assign records[2*k-1] = odd_record;
+  end
+
+  // TOP TREE
+
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      int quadrant;
+      int sub;
+      quadrant = 2 * (b / 32) + ((b % 8) / 4);
+      sub = 2 * ((b / 16) % 2) + ((b % 8) / 2) % 2;
+      if (!split[0]) begin
+        scaler_write_data[2*b +: 2] = 2'd0;
+      end else if (!split[1 + quadrant]) begin
+        scaler_write_data[2*b +: 2] = 2'd1;
+      end else if (!split[5 + 4 * quadrant + sub]) begin
+        scaler_write_data[2*b +: 2] = 2'd2;
+      end else begin
+        scaler_write_data[2*b +: 2] = 2'd3;
+      end
+    end
+  end
+
+  // TOP POSITION
+
+  logic [5:0] ctu_x;
+  logic [5:0] ctu_y;
+  logic       last_col;
+  logic       last_row;
+  logic       ctu_done;
+  logic [8:0] tree_row_base;                     // C0 * (ctu_y mod 4)
+  logic       tree_base_clk;
+
+  assign last_col = {1'b0, ctu_x} == top_cols - 7'd1;
+  assign last_row = {1'b0, ctu_y} == top_rows - 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_accept) begin
+      ctu_x <= '0;
+      ctu_y <= '0;
+      top_rows_scaled <= '0;
+    end else if (ctu_done) begin
+      ctu_x <= last_col ? 6'd0 : ctu_x + 6'd1;
+      ctu_y <= last_col ? ctu_y + 6'd1 : ctu_y;
+      top_rows_scaled <= top_rows_scaled + 7'(last_col);
+    end
+  end
+
+  lps_clock_gate u_tree_base_gate (
+    .clk       (clk),
+    .enable    (frame_accept | (ctu_done & last_col)),
+    .scan_en   (scan_en),
+    .gated_clk (tree_base_clk)
+  );
+
+  always_ff @(posedge tree_base_clk) begin
+    if (frame_accept || ctu_y[1:0] == 2'd3) begin
+      tree_row_base <= '0;
+    end else begin
+      tree_row_base <= tree_row_base + {2'b0, top_cols};
+    end
+  end
+
+  // TOP RING SLOT
+  // Top row t may overwrite row t - 4 once the next rung-1 row still to be
+  // evaluated starts below it: first_up(1, n) > t - 4, with q1 equal to inv1.
+
+  logic [6:0]  evaluated_count;
+  logic [28:0] first_up_position;                // (64 n + 4) * q1
+  logic        evaluated_behind;
+  logic        first_up_clk;
+  logic        tree_slot_free;
+
+  assign evaluated_behind = evaluated_count < rows_evaluated_1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_accept) begin
+      evaluated_count <= '0;
+    end else if (evaluated_behind) begin
+      evaluated_count <= evaluated_count + 7'd1;
+    end
+  end
+
+  lps_clock_gate u_first_up_gate (
+    .clk       (clk),
+    .enable    (frame_accept | evaluated_behind),
+    .scan_en   (scan_en),
+    .gated_clk (first_up_clk)
+  );
+
+  always_ff @(posedge first_up_clk) begin
+    if (frame_accept) begin
+      first_up_position <= 29'({rung_inv[0], 2'b0});
+    end else begin
+      first_up_position <= first_up_position + 29'({rung_inv[0], 6'b0});
+    end
+  end
+
+  assign tree_slot_free = (ctu_y < 6'd4)
+                        | (rows_evaluated_1 >= rung_rows[0])
+                        | (!evaluated_behind & ({1'b0, first_up_position[28:22]} + 8'd4 > {2'b0, ctu_y}));
+
+  // TOP TREE WRITE
+
+  logic tree_addr_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      scaler_write_req <= 1'b0;
+    end else if (scaler_write_req) begin
+      scaler_write_req <= !scaler_write_grant;
+    end else begin
+      scaler_write_req <= (state == TREE) & tree_slot_free;
+    end
+  end
+
+  lps_clock_gate u_tree_addr_gate (
+    .clk       (clk),
+    .enable    (ctu_complete),
+    .scan_en   (scan_en),
+    .gated_clk (tree_addr_clk)
+  );
+
+  always_ff @(posedge tree_addr_clk) begin
+    scaler_write_addr <= tree_row_base + {3'b0, ctu_x};
+  end
+
+  // RUNG SELECT
+
+  logic [2:0]  rung;
+  logic [11:0] rung_width_now;
+  logic [11:0] rung_height_now;
+  logic [21:0] rung_inv_now;
+  logic [28:0] unit_step;                        // 16 * inv in Q16.16
+  logic [6:0]  rung_cols_now;
+  logic [10:0] vector_base_now;
+  logic [6:0]  rows_sent_now;
+
+  assign rung_width_now = rung_width[rung];
+  assign rung_height_now = rung_height[rung];
+  assign rung_inv_now = rung_inv[rung];
+  assign unit_step = 29'({rung_inv_now, 4'b0});
+  assign rung_cols_now = rung_cols[rung];
+  assign vector_base_now = vector_base[rung];
+  assign rows_sent_now = rows_sent[rung];
+
+  // WALK STATE
+
+  logic [8:0]  unit_y;
+  logic [28:0] position_y;                       // (16 unit_y + 8) * inv
+  logic [8:0]  unit_x;
+  logic [12:0] position_x;                       // integer part only
+  logic [28:0] position_x_next;
+  logic        first_in_row;
+  logic [10:0] row_address;
+  logic [1:0]  source_row;
+
+  logic [RUNGS-1:0][8:0]  row_start;
+  logic [RUNGS-1:0][28:0] row_start_position;
+  logic [RUNGS-1:0][8:0]  col_start;
+  logic [RUNGS-1:0][28:0] col_start_position;
+
+  logic        row_member;
+  logic [6:0]  vector_row;
+  logic        vector_slot_free;
+  logic        row_enter;
+  logic [8:0]  col_first;
+  logic [28:0] col_first_position;
+  logic        col_member;
+  logic [8:0]  unit_x_next;
+  logic        next_in_picture;
+  logic        next_member;
+  logic        emit;
+  logic        row_end;
+  logic        rung_end;
+  logic [1:0]  source_col;
+
+  assign row_member = ({unit_y, 4'b0} < {1'b0, rung_height_now})
+                    & (last_row | (position_y[28:22] <= {1'b0, ctu_y}));
+  assign vector_row = unit_y[8:2];
+  assign vector_slot_free = (vector_row <= 7'd1) | (rows_sent_now >= vector_row - 7'd1);
+  assign row_enter = (state == ROW) & row_member & vector_slot_free;
+  assign rung_end = (state == ROW) & !row_member;
+
+  assign col_first = (ctu_x == 6'd0) ? 9'd0 : col_start[rung];
+  assign col_first_position = (ctu_x == 6'd0) ? 29'({rung_inv_now, 3'b0}) : col_start_position[rung];
+
+  assign col_member = ({unit_x, 4'b0} < {1'b0, rung_width_now})
+                    & (last_col | (position_x[12:6] <= {1'b0, ctu_x}));
+  assign unit_x_next = unit_x + 9'd1;
+  assign next_in_picture = {unit_x_next, 4'b0} < {1'b0, rung_width_now};
+  assign next_member = next_in_picture & (last_col | (position_x_next[28:22] <= {1'b0, ctu_x}));
+  assign emit = (state == COL) & col_member & advance;
+  assign row_end = (state == COL) & (!col_member | (advance & !next_member));
+
+  // A centre mapped past the picture edge takes the last top unit column or row.
+  assign source_col = (position_x >= {1'b0, top_width}) ? 2'((top_width - 12'd1) >> 4)
+                                                        : position_x[5:4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      state <= LOAD;
+      rung <= '0;
+    end else begin
+      case (state)
+        LOAD: begin
+          if (ctu_complete) begin
+            state <= TREE;
+          end
+        end
+        TREE: begin
+          if (scaler_write_req && scaler_write_grant) begin
+            state <= RUNG;
+            rung <= '0;
+          end
+        end
+        RUNG: begin
+          state <= ROW;
+        end
+        ROW: begin
+          if (row_enter) begin
+            state <= COL;
+          end else if (rung_end) begin
+            state <= (rung == 3'(RUNGS - 1)) ? DRAIN : RUNG;
+            rung <= rung + 3'd1;
+          end
+        end
+        COL: begin
+          if (row_end) begin
+            state <= ROW;
+          end
+        end
+        default: begin
+          if (ctu_done) begin
+            state <= LOAD;
+          end
+        end
+      endcase
+    end
+  end
+
+  logic row_clk;
+  logic col_clk;
+  logic address_clk;
+
+  lps_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    ((state == RUNG) | row_end),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (state == RUNG) begin
+      unit_y <= row_start[rung];
+      position_y <= row_start_position[rung];
+    end else begin
+      unit_y <= unit_y + 9'd1;
+      position_y <= position_y + unit_step;
+    end
+  end
+
+  lps_clock_gate u_col_gate (
+    .clk       (clk),
+    .enable    (row_enter | (emit & next_member)),
+    .scan_en   (scan_en),
+    .gated_clk (col_clk)
+  );
+
+  always_ff @(posedge col_clk) begin
+    if (state == ROW) begin
+      unit_x <= col_first;
+      position_x <= col_first_position[28:16];
+      position_x_next <= col_first_position + unit_step;
+      first_in_row <= 1'b1;
+    end else begin
+      unit_x <= unit_x_next;
+      position_x <= position_x_next[28:16];
+      position_x_next <= position_x_next + unit_step;
+      first_in_row <= 1'b0;
+    end
+  end
+
+  lps_clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (row_enter),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    row_address <= vector_base_now + (unit_y[2] ? {1'b0, rung_cols_now, 3'b0} : 11'd0) + {8'd0, unit_y[1:0], 1'b0};
+    source_row <= (position_y[28:16] >= {1'b0, top_height}) ? 2'((top_height - 12'd1) >> 4)
+                                                             : position_y[21:20];
+  end
+
+  for (genvar r = 0; r < RUNGS; r++) begin : g_rung
+    logic        row_store;
+    logic        col_store;
+    logic        row_store_clk;
+    logic        col_store_clk;
+    logic [8:0]  row_unit;
+    logic [28:0] row_position;
+    logic [8:0]  col_unit;
+    logic [28:0] col_position;
+
+    assign row_store = frame_accept | (rung_end & last_col & (rung == 3'(r)));
+    assign col_store = emit & !next_member & (rung == 3'(r));
+
+    lps_clock_gate u_row_store_gate (
+      .clk       (clk),
+      .enable    (row_store),
+      .scan_en   (scan_en),
+      .gated_clk (row_store_clk)
+    );
+
+    always_ff @(posedge row_store_clk) begin
+      if (frame_accept) begin
+        row_unit <= '0;
+        row_position <= 29'({rung_inv[r], 3'b0});
+      end else begin
+        row_unit <= unit_y;
+        row_position <= position_y;
+      end
+    end
+
+    lps_clock_gate u_col_store_gate (
+      .clk       (clk),
+      .enable    (col_store),
+      .scan_en   (scan_en),
+      .gated_clk (col_store_clk)
+    );
+
+    always_ff @(posedge col_store_clk) begin
+      col_unit <= unit_x_next;
+      col_position <= position_x_next;
+    end
+
+    assign row_start[r] = row_unit;
+    assign row_start_position[r] = row_position;
+    assign col_start[r] = col_unit;
+    assign col_start_position[r] = col_position;
+  end
+
+  // WALK TOKEN
+  // Each unit carries where its result goes. Both units of a word from this
+  // top CTU make a whole-word write, and so does a unit whose partner lies
+  // outside the picture (that half is written as zero).
+
+  logic        token_valid;
+  logic        token_clk;
+  logic [2:0]  token_rung;
+  logic [3:0]  token_source;
+  logic [10:0] token_row_address;
+  logic [7:0]  token_column;                     // unit_x[8:1]
+  logic        token_half;
+  logic        token_end;
+  logic [1:0]  token_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      token_valid <= 1'b0;
+    end else if (advance) begin
+      token_valid <= emit;
+    end
+  end
+
+  lps_clock_gate u_token_gate (
+    .clk       (clk),
+    .enable    (emit),
+    .scan_en   (scan_en),
+    .gated_clk (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    token_rung <= rung;
+    token_source <= {source_row, source_col};
+    token_row_address <= row_address;
+    token_column <= unit_x[8:1];
+    token_half <= unit_x[0];
+    token_end <= unit_x[0] | !next_member;
+    if (unit_x[0]) begin
+      token_mask <= first_in_row ? 2'b10 : 2'b11;
+    end else begin
+      token_mask <= next_in_picture ? 2'b01 : 2'b11;
+    end
+  end
+
+  // OPERANDS
+
+  logic [37:0] source_record;
+  logic        operand_valid;
+  logic        operand_clk;
+  logic [15:0] magnitude_x;
+  logic [15:0] magnitude_y;
+  logic        negative_x;
+  logic        negative_y;
+  logic [15:0] operand_ratio;
+  logic [5:0]  operand_tail;                     // mode and ref_idx
+  logic [10:0] operand_address;
+  logic        operand_half;
+  logic        operand_end;
+  logic [1:0]  operand_mask;
+
+  assign source_record = records[token_source];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      operand_valid <= 1'b0;
+    end else if (advance) begin
+      operand_valid <= token_valid;
+    end
+  end
+
+  lps_clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (token_valid & advance),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    magnitude_x <= source_record[15] ? 16'(-source_record[15:0]) : source_record[15:0];
+    magnitude_y <= source_record[31] ? 16'(-source_record[31:16]) : source_record[31:16];
+    negative_x <= source_record[15];
+    negative_y <= source_record[31];
+    operand_ratio <= rung_ratio[token_rung];
+    operand_tail <= source_record[37:32];
+    operand_address <= token_row_address + {token_column[7:1], 2'b0, token_column[0]};
+    operand_half <= token_half;
+    operand_end <= token_end;
+    operand_mask <= token_mask;
+  end
+
+  // PARTIAL PRODUCTS
+
+  logic        product_valid;
+  logic        product_clk;
+  logic [23:0] product_x_low;
+  logic [23:0] product_x_high;
+  logic [23:0] product_y_low;
+  logic [23:0] product_y_high;
+  logic        product_negative_x;
+  logic        product_negative_y;
+  logic [5:0]  product_tail;
+  logic [10:0] product_address;
+  logic        product_half;
+  logic        product_end;
+  logic [1:0]  product_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      product_valid <= 1'b0;
+    end else if (advance) begin
+      product_valid <= operand_valid;
+    end
+  end
+
+  lps_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (operand_valid & advance),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_x_low <= magnitude_x * operand_ratio[7:0];
+    product_x_high <= magnitude_x * operand_ratio[15:8];
+    product_y_low <= magnitude_y * operand_ratio[7:0];
+    product_y_high <= magnitude_y * operand_ratio[15:8];
+    product_negative_x <= negative_x;
+    product_negative_y <= negative_y;
+    product_tail <= operand_tail;
+    product_address <= operand_address;
+    product_half <= operand_half;
+    product_end <= operand_end;
+    product_mask <= operand_mask;
+  end
+
+  // ROUNDED MAGNITUDES
+  // The magnitude is at most 32768 and the ratio below 1.0, so m never
+  // exceeds 32767 for a positive vector or 32768 for a negative one, and
+  // the saturation of the result is never needed.
+
+  logic        rounded_valid;
+  logic        rounded_clk;
+  logic [31:0] sum_x;
+  logic [31:0] sum_y;
+  logic [15:0] rounded_x;
+  logic [15:0] rounded_y;
+  logic        rounded_negative_x;
+  logic        rounded_negative_y;
+  logic [5:0]  rounded_tail;
+  logic [10:0] rounded_address;
+  logic        rounded_half;
+  logic        rounded_end;
+  logic [1:0]  rounded_mask;
+
+  assign sum_x = {8'd0, product_x_low} + {product_x_high, 8'd0} + 32'h8000;
+  assign sum_y = {8'd0, product_y_low} + {product_y_high, 8'd0} + 32'h8000;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      rounded_valid <= 1'b0;
+    end else if (advance) begin
+      rounded_valid <= product_valid;
+    end
+  end
+
+  lps_clock_gate u_rounded_gate (
+    .clk       (clk),
+    .enable    (product_valid & advance),
+    .scan_en   (scan_en),
+    .gated_clk (rounded_clk)
+  );
+
+  always_ff @(posedge rounded_clk) begin
+    rounded_x <= 16'(sum_x >> 16);
+    rounded_y <= 16'(sum_y >> 16);
+    rounded_negative_x <= product_negative_x;
+    rounded_negative_y <= product_negative_y;
+    rounded_tail <= product_tail;
+    rounded_address <= product_address;
+    rounded_half <= product_half;
+    rounded_end <= product_end;
+    rounded_mask <= product_mask;
+  end
+
+  // WORD ASSEMBLY
+
+  logic [63:0] scaled_record;
+  logic [63:0] word_low;
+  logic [63:0] word_high;
+  logic        word_low_clk;
+  logic        word_high_clk;
+  logic        word_tag_clk;
+
+  assign scaled_record = {26'd0,
+                          rounded_tail,
+                          rounded_negative_y ? 16'(-rounded_y) : rounded_y,
+                          rounded_negative_x ? 16'(-rounded_x) : rounded_x};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      vector_write_req <= 1'b0;
+    end else if (advance) begin
+      vector_write_req <= rounded_valid & rounded_end;
+    end
+  end
+
+  lps_clock_gate u_word_low_gate (
+    .clk       (clk),
+    .enable    (rounded_valid & advance & !rounded_half),
+    .scan_en   (scan_en),
+    .gated_clk (word_low_clk)
+  );
+
+  always_ff @(posedge word_low_clk) begin
+    word_low <= scaled_record;
+  end
+
+  lps_clock_gate u_word_high_gate (
+    .clk       (clk),
+    .enable    (rounded_valid & advance),
+    .scan_en   (scan_en),
+    .gated_clk (word_high_clk)
+  );
+
+  always_ff @(posedge word_high_clk) begin
+    word_high <= rounded_half ? scaled_record : 64'd0;
+  end
+
+  assign vector_write_data = {word_high, word_low};
+
+  lps_clock_gate u_word_tag_gate (
+    .clk       (clk),
+    .enable    (rounded_valid & advance & rounded_end),
+    .scan_en   (scan_en),
+    .gated_clk (word_tag_clk)
+  );
+
+  always_ff @(posedge word_tag_clk) begin
+    vector_write_addr <= rounded_address;
+    vector_write_mask <= rounded_mask;
+  end
+
+  // CTU COMPLETION
+
+  assign ctu_done = (state == DRAIN)
+                  & !token_valid
+                  & !operand_valid
+                  & !product_valid
+                  & !rounded_valid
+                  & !vector_write_req;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(state == COL && !col_member && !first_in_row));
+      assert ({1'b0, top_rows_scaled} <= {1'b0, top_rows});
+    end
+  end
+
+endmodule
