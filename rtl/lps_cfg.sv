@@ -135,45 +135,71 @@ module lps_cfg
   // CHECK SEQUENCE
   // Ten divisions, inv then q for each rung, each with one load cycle, 22
   // quotient cycles and one finish cycle. The size product for the same
-  // rung runs in the first 16 quotient cycles.
+  // rung runs in the first 16 quotient cycles. The order dry run follows.
 
   logic [2:0]  rung;
   logic        kind;                             // 0 inv, 1 q
   logic [4:0]  step;
+  logic        dividing;
+  logic        ordering;
   logic        step_load;
   logic        step_finish;
-  logic        sequence_done;
+  logic        division_done;
+  logic        order_done;
+  logic        order_pass;
   logic        checking;                         // final check cycle
 
-  assign step_load = busy & !checking & (step == 5'd0);
-  assign step_finish = busy & !checking & (step == 5'd23);
-  assign sequence_done = step_finish & kind & (rung == 3'(RUNGS - 1));
+  assign dividing = busy & !ordering & !checking;
+  assign step_load = dividing & (step == 5'd0);
+  assign step_finish = dividing & (step == 5'd23);
+  assign division_done = step_finish & kind & (rung == 3'(RUNGS - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
+      ordering <= 1'b0;
       checking <= 1'b0;
-      step <= '0;
-      kind <= 1'b0;
-      rung <= '0;
     end else if (start_take) begin
       busy <= 1'b1;
-      checking <= 1'b0;
-      step <= '0;
-      kind <= 1'b0;
-      rung <= '0;
     end else if (checking) begin
       busy <= 1'b0;
       checking <= 1'b0;
-    end else if (busy) begin
+    end else if (ordering) begin
+      ordering <= !order_done;
+      checking <= order_done;
+    end else begin
+      ordering <= division_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_take) begin
+      step <= '0;
+      kind <= 1'b0;
+      rung <= '0;
+    end else if (dividing) begin
       step <= step_finish ? 5'd0 : step + 5'd1;
       if (step_finish) begin
         kind <= !kind;
         rung <= rung + 3'(kind);
-        checking <= sequence_done;
       end
     end
   end
+
+  lps_order_check u_order_check (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .start       (division_done),
+    .top_height  (top_height),
+    .top_rows    (top_rows),
+    .rung_height (rung_height),
+    .rung_rows   (rung_rows),
+    .rung_inv    (rung_inv),
+    .rung_q      (rung_q),
+    .done        (order_done),
+    .pass        (order_pass)
+  );
 
   // SERIAL DIVIDER
 
@@ -204,7 +230,7 @@ module lps_cfg
 
   lps_clock_gate u_divider_gate (
     .clk       (clk),
-    .enable    (busy),
+    .enable    (dividing),
     .scan_en   (scan_en),
     .gated_clk (divider_clk)
   );
@@ -229,13 +255,11 @@ module lps_cfg
   logic [11:0] rung_size;
   logic [12:0] size_error;
   logic        size_ok;
-  logic        q_ok;
-  logic        partial_ok;                       // size and q checks so far
+  logic        partial_ok;                       // size checks so far
 
   assign rung_size = kind ? rung_height[rung] : rung_width[rung];
   assign size_error = {1'b0, rung_size} - {1'b0, product_high};
   assign size_ok = ($signed(size_error) <= 13'sd16) & ($signed(size_error) >= -13'sd16);
-  assign q_ok = !kind | (quotient <= ((rung == 3'd0) ? LADDER_Q1_MAX : LADDER_Q_MAX));
 
   logic sum_clk;
 
@@ -251,7 +275,7 @@ module lps_cfg
       partial_ok <= 1'b1;
       column_sum <= '0;
     end else begin
-      partial_ok <= partial_ok & size_ok & q_ok;
+      partial_ok <= partial_ok & size_ok;
       column_sum <= column_sum + (kind ? 10'(rung_cols[rung]) : 10'd0);
     end
   end
@@ -328,7 +352,7 @@ module lps_cfg
 
   assign stores_ok = (column_sum <= 10'd96)
                    & ({2'b0, top_cols, 2'b0} + {1'b0, column_sum, 1'b0} + {2'b0, column_sum} <= 12'd512);
-  assign ladder_ok = (&configured) & ratios_ok & sizes_ok & depth_maps_ok & stores_ok & partial_ok;
+  assign ladder_ok = (&configured) & ratios_ok & sizes_ok & depth_maps_ok & stores_ok & partial_ok & order_pass;
 
   // FRAME STATE
 

@@ -28,7 +28,8 @@ module lps_dec_in
   output logic         ctu_valid,
   output logic         ctu_first,
   output logic [127:0] ctu_data,
-  output logic         error_event
+  output logic         error_event,
+  output logic         abort_event
 );
 
   // SKID BUFFER
@@ -119,10 +120,14 @@ module lps_dec_in
   logic [2:0] body_count;
   logic       expect_start;
   logic       order_ok;
+  logic       frame_done;                        // last CTU packet of the frame taken
   logic       header_valid;
   logic       body_valid;
+  logic       cut_short;
+  logic       inside_frame;
   logic       error_now;
   logic       drop;
+  logic       start_taken;
 
   assign head_type = head_data[127:124];
   assign head_rung = head_data[122:120];
@@ -130,7 +135,7 @@ module lps_dec_in
   assign is_frame = head_type == TYPE_FRAME;
   assign is_ctu = head_type == TYPE_CTU;
   assign rung_known = (head_rung != 3'd0) & (head_rung <= 3'd5);
-  assign start_ok = head_first & ((is_config & rung_known) | is_frame);
+  assign start_ok = head_first & (is_config | is_frame);
   assign discarding = discard | clear | frame_reject;
   assign expect_start = !in_ctu | discarding;
 
@@ -141,30 +146,36 @@ module lps_dec_in
   assign ctu_valid = header_valid | body_valid;
   assign ctu_first = !in_ctu;
 
-  // A CTU header that arrives while the frame start is still being checked
-  // waits, so that it is judged against the frame it belongs to.
+  // ERRORS
+  // A beat that cuts a CTU packet short, or a configuration or frame start
+  // inside a frame, is kept and examined again as a packet start. A CTU
+  // header that comes while its frame start is still being checked waits.
+
+  assign cut_short = head_valid & in_ctu & !discarding & head_first;
+  assign inside_frame = head_valid & expect_start & !discarding & start_ok & frame_active & !frame_done;
+
   always_comb begin
     error_now = 1'b0;
-    if (head_valid && !discarding) begin
-      if (in_ctu) begin
-        error_now = head_first;
-      end else if (!head_first) begin
-        error_now = 1'b1;
+    if (head_valid && expect_start) begin
+      if (!head_first) begin
+        error_now = !discarding;
       end else if (is_config) begin
-        error_now = !rung_known;
+        error_now = !rung_known | inside_frame;
+      end else if (is_frame) begin
+        error_now = inside_frame;
       end else if (is_ctu) begin
-        error_now = frame_active ? !order_ok : frame_start_ready;
+        error_now = !discarding & (frame_active ? !order_ok : frame_start_ready);
       end else begin
-        error_now = !is_frame;
+        error_now = !discarding;
       end
+    end else begin
+      error_now = cut_short;
     end
   end
 
-  assign drop = head_valid & ((discarding & !start_ok) | error_now);
-  assign pop = drop
-             | (config_valid & config_ready)
-             | (frame_start_valid & frame_start_ready)
-             | (ctu_valid & ctu_ready);
+  assign drop = head_valid & ((discarding & !start_ok) | (error_now & !cut_short & !inside_frame));
+  assign start_taken = (config_valid & config_ready) | (frame_start_valid & frame_start_ready);
+  assign pop = drop | start_taken | (ctu_valid & ctu_ready);
 
   assign config_data = head_data;
   assign frame_start_data = head_data;
@@ -175,7 +186,7 @@ module lps_dec_in
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       discard <= 1'b1;
-    end else if (head_valid && expect_start && start_ok) begin
+    end else if (start_taken) begin
       discard <= 1'b0;
     end else if (error_now || clear || frame_reject) begin
       discard <= 1'b1;
@@ -200,15 +211,18 @@ module lps_dec_in
     end
   end
 
+  // An error after the frame's last CTU packet sets dec_error but lets the
+  // frame drain, so only earlier errors abort it.
   always_ff @(posedge clk) begin
     error_event <= rst_n & error_now;
+    abort_event <= rst_n & error_now & frame_active & !frame_done;
   end
 
   // RASTER ORDER
 
   logic [5:0] next_x;
   logic [5:0] next_y;
-  logic       frame_done;                        // last CTU of the frame seen
+  logic       last_header;                       // body of the last CTU packet follows
   logic       last_x;
   logic       last_y;
 
@@ -223,11 +237,14 @@ module lps_dec_in
     if (!rst_n || !frame_active) begin
       next_x <= '0;
       next_y <= '0;
+      last_header <= 1'b0;
       frame_done <= 1'b0;
     end else if (header_valid && ctu_ready) begin
       next_x <= last_x ? 6'd0 : next_x + 6'd1;
       next_y <= last_x ? next_y + 6'd1 : next_y;
-      frame_done <= last_x & last_y;
+      last_header <= last_x & last_y;
+    end else if (body_valid && ctu_ready && body_count == 3'd7) begin
+      frame_done <= last_header;
     end
   end
 
