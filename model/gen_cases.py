@@ -138,8 +138,8 @@ class Case:
         self.block = block
         return block
 
-    def write(self):
-        folder = os.path.join(ROOT, self.name)
+    def write(self, root=ROOT):
+        folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
 
         def beat_lines(beats):
@@ -325,11 +325,11 @@ def ladder432():
 CASES = [workload, idle, quarter, backpressure, reconfig, malformed, reset, edges, depth, sync, ladder432]
 
 
-def main():
+def main(root=ROOT):
     total = 0
     for make in CASES:
         case = make()
-        case.write()
+        case.write(root)
         ctus = sum(count for _, count in case.frames) // m.CTU_BEATS
         total += ctus
         print(f"{case.name:14s} dec {len(case.dec):5d}  seed {len(case.seed_beats):5d}  "

@@ -83,6 +83,7 @@ class Geometry:
         self.q = [0] + [(self.ratio[r - 1] << 16) // self.ratio[r] for r in range(1, 6)]
         self.cols = [ceil_div(w, 64) for w in self.width]
         self.rows = [ceil_div(h, 64) for h in self.height]
+        self._tables = {}
 
     def to_top(self, r, p, vertical):
         limit = (self.height[0] if vertical else self.width[0]) - 1
@@ -92,26 +93,49 @@ class Geometry:
         limit = (self.height[r - 1] if vertical else self.width[r - 1]) - 1
         return min((p * self.q[r]) >> 16, limit)
 
+    def _row_table(self, name, r, j):
+        table = self._tables.get((name, r))
+        if table is None:
+            table = [getattr(self, "_" + name)(r, k) for k in range(self.rows[r])]
+            self._tables[(name, r)] = table
+        return table[j]
+
     def need_top(self, r, j):
+        return self._row_table("need_top", r, j)
+
+    def first_top(self, r, j):
+        return self._row_table("first_top", r, j)
+
+    def need_up(self, r, j):
+        return self._row_table("need_up", r, j)
+
+    def first_up(self, r, j):
+        return self._row_table("first_up", r, j)
+
+    def _need_top(self, r, j):
         u = min(4 * j + 3, ceil_div(self.height[r], 16) - 1)
         return self.to_top(r, 16 * u + 8, True) >> 6
 
-    def first_top(self, r, j):
+    def _first_top(self, r, j):
         return self.to_top(r, 64 * j + 8, True) >> 6
 
-    def need_up(self, r, j):
+    def _need_up(self, r, j):
         e = min(8 * j + 7, ceil_div(self.height[r], 8) - 1)
         return self.to_up(r, 8 * e + 4, True) >> 6
 
-    def first_up(self, r, j):
+    def _first_up(self, r, j):
         return self.to_up(r, 64 * j + 4, True) >> 6
 
     def vector_rows_of_top_row(self, r, t):
-        rows = set()
-        for uy in range(ceil_div(self.height[r], 16)):
-            if self.to_top(r, 16 * uy + 8, True) >> 6 == t:
-                rows.add(uy // 4)
-        return sorted(rows)
+        table = self._tables.get(("vector rows", r))
+        if table is None:
+            table = [[] for _ in range(self.rows[0])]
+            for uy in range(ceil_div(self.height[r], 16)):
+                row = self.to_top(r, 16 * uy + 8, True) >> 6
+                if not table[row] or table[row][-1] != uy // 4:
+                    table[row].append(uy // 4)
+            self._tables[("vector rows", r)] = table
+        return table[t]
 
     def units_of_top_row(self, t):
         count = 0
