@@ -23,7 +23,9 @@ module lps
   output logic [127:0] seed_data,
 
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out
 );
 
@@ -82,6 +84,7 @@ module lps
   logic         ctu_first;
   logic [127:0] ctu_data;
   logic         dec_error_event;
+  logic         dec_abort_event;
   logic         smp_error_event;
   logic         frame_end;
 
@@ -109,7 +112,8 @@ module lps
     .ctu_valid         (ctu_valid),
     .ctu_first         (ctu_first),
     .ctu_data          (ctu_data),
-    .error_event       (dec_error_event)
+    .error_event       (dec_error_event),
+    .abort_event       (dec_abort_event)
   );
 
   // CONFIGURATION
@@ -311,7 +315,7 @@ module lps
     .vector_base        (vector_base),
     .tree_base          (tree_base),
     .top_rows_scaled    (top_rows_scaled),
-    .dec_error_event    (dec_error_event),
+    .dec_abort_event    (dec_abort_event),
     .clear              (clear),
     .frame_end          (frame_end),
     .error_event        (smp_error_event),

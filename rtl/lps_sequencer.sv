@@ -36,7 +36,7 @@ module lps_sequencer
   input  logic [6:0]             top_rows_scaled,
 
   // frame control
-  input  logic                   dec_error_event,
+  input  logic                   dec_abort_event,
   output logic                   clear,
   output logic                   frame_end,
   output logic                   error_event,
@@ -91,7 +91,7 @@ module lps_sequencer
   logic lane_clear_q;
   logic drop;
 
-  assign abort_request = (dec_error_event | smp_error) & frame_running & ~frame_drained;
+  assign abort_request = (dec_abort_event | smp_error) & frame_running & ~frame_drained;
   assign abort_done = aborting & ~packet_in_progress;
 
   always_ff @(posedge clk) begin
