@@ -352,7 +352,6 @@ def lane_timing(g, order_rows, lanes=LANES):
     sent = {}         # (r, c, j) -> seed packet end
     row_written = {}  # (r, j) -> last write in the row
     row_sent = {}
-    step_ready = {}
     rows_of_step = {}
     for step, r, j in order_rows:
         rows_of_step.setdefault(step, []).append((r, j))
@@ -360,7 +359,6 @@ def lane_timing(g, order_rows, lanes=LANES):
     scaled = 0
     lane_free = 0
     send_free = 0
-    index = 0
     for t in range(rows[0]):
         # scaler waits for the top tree slot and the vector slots
         start = scaled
@@ -373,7 +371,6 @@ def lane_timing(g, order_rows, lanes=LANES):
                 if j >= VECTOR_ROWS:
                     start = max(start, row_sent[(r, j - VECTOR_ROWS)])
         scaled = start + max(9 * g.cols[0], g.units_of_top_row(t)) + 5
-        step_ready[t] = scaled
 
         # lanes work through the rows issued in this step
         for r, j in rows_of_step.get(t, []):
@@ -391,7 +388,6 @@ def lane_timing(g, order_rows, lanes=LANES):
                 write[(r, c, j)] = lane_free + TREE_WRITE_CYCLES
                 send_free = max(send_free, write[(r, c, j)] + 3) + 10
                 sent[(r, c, j)] = send_free
-                index += 1
             row_written[(r, j)] = write[(r, g.cols[r] - 1, j)]
             row_sent[(r, j)] = sent[(r, g.cols[r] - 1, j)]
     busy = len(ctus) * ctu_cycles
