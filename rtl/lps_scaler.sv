@@ -263,6 +263,8 @@ module lps_scaler
   logic [12:0] position_x;                       // integer part only
   logic [28:0] position_x_next;
   logic        first_in_row;
+  logic [8:0]  col_end;                          // first unit column of the next top CTU
+  logic [28:0] col_end_position;
   logic [10:0] row_address;
   logic [1:0]  source_row;
 
@@ -392,6 +394,27 @@ module lps_scaler
     end
   end
 
+  // Every unit row of a rung in this top CTU spans the same unit columns, so
+  // the start of the next top CTU is kept aside until the rung is done.
+  logic col_end_clk;
+
+  lps_clock_gate u_col_end_gate (
+    .clk       (clk),
+    .enable    ((state == RUNG) | (emit & !next_member)),
+    .scan_en   (scan_en),
+    .gated_clk (col_end_clk)
+  );
+
+  always_ff @(posedge col_end_clk) begin
+    if (state == RUNG) begin
+      col_end <= col_first;
+      col_end_position <= col_first_position;
+    end else begin
+      col_end <= unit_x_next;
+      col_end_position <= position_x_next;
+    end
+  end
+
   lps_clock_gate u_address_gate (
     .clk       (clk),
     .enable    (row_enter),
@@ -416,7 +439,7 @@ module lps_scaler
     logic [28:0] col_position;
 
     assign row_store = frame_accept | (rung_end & last_col & (rung == 3'(r)));
-    assign col_store = emit & !next_member & (rung == 3'(r));
+    assign col_store = rung_end & (rung == 3'(r));
 
     lps_clock_gate u_row_store_gate (
       .clk       (clk),
@@ -443,8 +466,8 @@ module lps_scaler
     );
 
     always_ff @(posedge col_store_clk) begin
-      col_unit <= unit_x_next;
-      col_position <= position_x_next;
+      col_unit <= col_end;
+      col_position <= col_end_position;
     end
 
     assign row_start[r] = row_unit;
