@@ -128,6 +128,13 @@ module lps_dec_in
   logic       error_now;
   logic       drop;
   logic       start_taken;
+  logic       examine;
+  logic       checking;
+
+  // No beat is examined while a frame start is being checked, so that the
+  // beats after it are judged against the verdict.
+  assign checking = !frame_active & !frame_start_ready;
+  assign examine = head_valid & !checking;
 
   assign head_type = head_data[127:124];
   assign head_rung = head_data[122:120];
@@ -139,24 +146,23 @@ module lps_dec_in
   assign discarding = discard | clear | frame_reject;
   assign expect_start = !in_ctu | discarding;
 
-  assign config_valid = head_valid & expect_start & head_first & is_config & rung_known;
-  assign frame_start_valid = head_valid & expect_start & head_first & is_frame;
-  assign header_valid = head_valid & !in_ctu & !discarding & head_first & is_ctu & frame_active & order_ok;
-  assign body_valid = head_valid & !expect_start & !head_first;
+  assign config_valid = examine & expect_start & head_first & is_config & rung_known;
+  assign frame_start_valid = examine & expect_start & head_first & is_frame;
+  assign header_valid = examine & !in_ctu & !discarding & head_first & is_ctu & frame_active & order_ok;
+  assign body_valid = examine & !expect_start & !head_first;
   assign ctu_valid = header_valid | body_valid;
   assign ctu_first = !in_ctu;
 
   // ERRORS
   // A beat that cuts a CTU packet short, or a configuration or frame start
-  // inside a frame, is kept and examined again as a packet start. A CTU
-  // header that comes while its frame start is still being checked waits.
+  // inside a frame, is kept and examined again as a packet start.
 
-  assign cut_short = head_valid & in_ctu & !discarding & head_first;
-  assign inside_frame = head_valid & expect_start & !discarding & start_ok & frame_active & !frame_done;
+  assign cut_short = examine & in_ctu & !discarding & head_first;
+  assign inside_frame = examine & expect_start & !discarding & start_ok & frame_active & !frame_done;
 
   always_comb begin
     error_now = 1'b0;
-    if (head_valid && expect_start) begin
+    if (examine && expect_start) begin
       if (!head_first) begin
         error_now = !discarding;
       end else if (is_config) begin
@@ -164,7 +170,7 @@ module lps_dec_in
       end else if (is_frame) begin
         error_now = inside_frame;
       end else if (is_ctu) begin
-        error_now = !discarding & (frame_active ? !order_ok : frame_start_ready);
+        error_now = !discarding & !(frame_active & order_ok);
       end else begin
         error_now = !discarding;
       end
@@ -173,7 +179,7 @@ module lps_dec_in
     end
   end
 
-  assign drop = head_valid & ((discarding & !start_ok) | (error_now & !cut_short & !inside_frame));
+  assign drop = examine & ((discarding & !start_ok) | (error_now & !cut_short & !inside_frame));
   assign start_taken = (config_valid & config_ready) | (frame_start_valid & frame_start_ready);
   assign pop = drop | start_taken | (ctu_valid & ctu_ready);
 
