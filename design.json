@@ -37,8 +37,24 @@
       "tb/lps_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=quarter",
+      "+test=backpressure",
+      "+test=reconfig",
+      "+test=malformed",
+      "+test=reset",
+      "+test=edges",
+      "+test=depth",
+      "+test=sync",
+      "+test=ladder432",
+      "+test=misplaced"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/lps_model.py",
