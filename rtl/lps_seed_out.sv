@@ -64,7 +64,8 @@ module lps_seed_out
   logic [1:0]           send_index;
   logic [2:0]           entry_count;
   logic [2:0]           evaluated_count;
-  logic                 pop;
+  logic                 last_beat;
+  logic                 pop;                       // last beat sent in the previous cycle
   logic [DESC_BITS-1:0] desc_word;
   logic [3:0]           desc_clk;
   logic [3:0]           result_clk;
@@ -166,9 +167,19 @@ module lps_seed_out
   logic        read_valid;
   logic        seed_valid_next;
 
-  assign start_packet = send_state == SEND_IDLE && evaluated_count != 3'd0 && !hold;
+  assign start_packet = send_state == SEND_IDLE && !pop && evaluated_count != 3'd0 && !hold;
   assign handshake = send_state == SEND_BEAT && seed_ready;
-  assign pop = handshake && beat == 4'd9;
+  assign last_beat = handshake && beat == 4'd9;
+
+  // seed_ready only ends the beat here. The queue moves one cycle later, and
+  // no packet starts in that cycle, so the input pin sees a short path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop <= 1'b0;
+    end else begin
+      pop <= last_beat;
+    end
+  end
   assign word = 3'(beat - 4'd2);
   assign read_grant = beat == 4'd1 ? tree_read_grant : vector_read_grant;
   assign read_valid = beat == 4'd1 ? tree_read_valid : vector_read_valid;
@@ -186,7 +197,7 @@ module lps_seed_out
           end
         end
         SEND_BEAT: begin
-          if (pop) begin
+          if (last_beat) begin
             send_state <= SEND_IDLE;
           end else if (seed_ready) begin
             send_state <= SEND_READ;
@@ -207,7 +218,7 @@ module lps_seed_out
     end
   end
 
-  assign packet_in_progress = send_state != SEND_IDLE;
+  assign packet_in_progress = send_state != SEND_IDLE || pop;
   assign tree_read_req = send_state == SEND_READ && beat == 4'd1;
   assign tree_read_addr = head_tree_addr;
   assign vector_read_req = send_state == SEND_READ && beat != 4'd1;

@@ -331,7 +331,12 @@ module lps_sequencer
   // Rung 1 needs no wait here because the order already issues its rows
   // only after the top rows they sample have been scaled.
   assign upper_ready = desc_rung == 3'd0 || rows_evaluated[desc_rung - 3'd1] > 7'(need_up);
-  assign slot_free = 7'(rows_sent[desc_rung]) + 7'd3 > 7'(desc_y);
+  // slot_free is registered to keep the add off the path to ctu_start. It
+  // only turns true during a row, so one cycle of delay loses nothing.
+  always_ff @(posedge clk) begin
+    slot_free <= 7'(rows_sent[desc_rung]) + 7'd3 > 7'(desc_y);
+  end
+
   assign ctu_start = dispatch_state == DISPATCH_START && slot_free && ctu_start_ready
                      && desc_ready && !aborting;
   assign sampler_start = dispatch_state == DISPATCH_UPPER && upper_ready;

@@ -164,12 +164,15 @@ module lps_seed_out_tb;
   end
 
   // rows_sent follows one cycle after the last beat
+  int sent_rows_q [RUNGS];
+
   always @(negedge clk) begin
     if (rst_n) begin
       for (int r = 0; r < RUNGS; r++) begin
-        check(rows_sent[r] == 7'(sent_rows[r]), "rows_sent");
+        check(rows_sent[r] == 7'(sent_rows_q[r]), "rows_sent");
       end
     end
+    sent_rows_q = sent_rows;
   end
 
   // DESCRIPTORS AND RESULTS
