@@ -7,9 +7,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Only sign-off holds scan_en. The flow leaves it free, so that hold repair
-# also covers the shift paths through the scan flops.
-if {[info exists ::env(SIGNOFF_MODE)]} {
+# The flow sets LPS_SCAN_EN_FREE and leaves scan_en free, so that placement
+# and hold repair also cover the shift paths through the scan flops.
+if {![info exists ::env(LPS_SCAN_EN_FREE)]} {
   # Functional operation requires scan_en low.
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -1,0 +1,89 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CPUS ?= 0-7
+WORK = $(CURDIR)/build/flow
+RESULTS = $(WORK)/results/asap7/lps/base
+REPORTS = $(WORK)/reports/asap7/lps/base
+LOGS = $(WORK)/logs/asap7/lps/base
+
+export FLOW_HOME
+
+# FLOW
+# The platform sets DONT_USE_CELLS with '=', so the list is given on the
+# command line. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=8 \
+	DONT_USE_CELLS="$(DONT_USE)"
+OPENROAD = taskset -c $(FLOW_CPUS) openroad -exit -no_init -no_splash
+
+synth:
+	$(ORFS) synth
+	$(MAKE) constraints
+
+outline:
+	$(ORFS) synth
+	python3 flow/outline.py $(RESULTS)/1_2_yosys.v flow/outline.mk
+
+floorplan: synth
+	$(ORFS) floorplan
+
+global-place: floorplan
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+place: floorplan
+	$(ORFS) place
+
+# CHECKS
+PLACED ?= $(RESULTS)/3_place.odb
+
+constraints:
+	for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	  LPS_SDC=$$sdc LPS_SYNTH_ODB=$(RESULTS)/1_synth.odb $(OPENROAD) -threads 1 flow/check_constraints.tcl \
+	    > $(LOGS)/check_constraints_$$(basename $$sdc .sdc).log 2>&1 || { tail -5 $(LOGS)/check_constraints_$$(basename $$sdc .sdc).log; exit 1; }; \
+	  tail -1 $(LOGS)/check_constraints_$$(basename $$sdc .sdc).log; \
+	done
+
+early:
+	signoff run signoff/lps.toml --early $(PLACED)
+
+check-floorplan:
+	python3 scripts/check_floorplan.py $(PLACED) $(RESULTS)/scan_chains.txt
+
+test-floorplan:
+	python3 tests/test_check_floorplan.py
+
+# CONTINUOUS INTEGRATION
+# Each step counts once, and a failed step does not stop the later ones.
+CI_STEPS = ci-signoff ci-flow ci-early ci-floorplan ci-floorplan-test
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff:
+	signoff run signoff/lps.toml --only lock,design,bench
+
+ci-flow:
+	$(MAKE) global-place
+
+ci-early:
+	$(MAKE) early PLACED=$(RESULTS)/3_3_place_gp.odb
+
+ci-floorplan:
+	$(MAKE) check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb
+
+ci-floorplan-test: test-floorplan
+
+clean-flow:
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects
+
+.PHONY: synth outline floorplan global-place place constraints early \
+	check-floorplan test-floorplan ci $(CI_STEPS) clean-flow
+
+-include flow/backend.mk

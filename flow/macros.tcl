@@ -1,0 +1,80 @@
+# SRAMS
+# One row along the south edge, from the west edge eastwards: the tree store
+# pair, then the vector store banks in pairs. In each pair the first SRAM is
+# mirrored so that both pin edges face the channel between them.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set master [[ord::get_db] findMaster fakeram_256x128]
+set sram_width [expr {[$master getWidth] / double($dbu)}]
+set sram_height [expr {[$master getHeight] / double($dbu)}]
+
+# A pair pitch of 47.52 um keeps every pair on the site and M5 track grid,
+# which leaves a channel of 14.08 um.
+set pair_pitch 47.52
+set channel [expr {$pair_pitch - 2 * $sram_width}]
+set mouth 8.1
+
+proc bank_order {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set name [$inst getName]
+    if {![string match "*${pattern}*" $name]} continue
+    set tail [string range $name [expr {[string last $pattern $name] + [string length $pattern]}] end]
+    set index [lmap number [regexp -all -inline {\d+} $tail] {scan $number %d}]
+    lappend found [list $index $name]
+  }
+  return [lmap entry [lsort -index 0 -dictionary $found] {lindex $entry 1}]
+}
+
+set tree [bank_order tree_store]
+set vector [bank_order vector_store]
+if {[llength $tree] != 2 || [llength $vector] != 6} {
+  error "macros: expected 2 tree store and 6 vector store SRAMs, found [llength $tree] and [llength $vector]"
+}
+
+set pair 0
+foreach {first second} [concat $tree $vector] {
+  set x [expr {$core_left + $pair * $pair_pitch}]
+  place_macro -macro_name $first -location [list $x $core_bottom] -orientation MY
+  place_macro -macro_name $second -location [list [expr {$x + $sram_width + $channel}] $core_bottom] -orientation R0
+
+  # CHANNEL BLOCKAGE
+  # Only the mouth of the channel takes cells, for the read data flops.
+  set left [expr {round(($x + $sram_width) * $dbu)}]
+  set right [expr {round(($x + $sram_width + $channel) * $dbu)}]
+  set top [expr {round(($core_bottom + $sram_height - $mouth) * $dbu)}]
+  odb::dbBlockage_create $block $left [$core yMin] $right $top
+  incr pair
+}
+
+# LEGALITY
+# Each SRAM must be fixed, inside the core, on the manufacturing grid and
+# clear of the others.
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set placed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    error "macros: $name is [$inst getPlacementStatus], not FIRM"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macros: $name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "macros: $name is off the manufacturing grid"
+  }
+  foreach other $placed {
+    lassign $other other_name other_box
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macros: $name overlaps $other_name"
+    }
+  }
+  lappend placed [list $name $box]
+}

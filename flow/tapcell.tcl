@@ -1,0 +1,41 @@
+# TAPS
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# SHORT ROWS
+# Rows beside the SRAMs and in their channels are short. Each must hold a tap,
+# or its cells are too far from one.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME)} {
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set bare {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box dx] >= 14.0 * $dbu} continue
+  set tapped 0
+  if {[dict exists $taps [$box yMin]]} {
+    foreach span [dict get $taps [$box yMin]] {
+      lassign $span left right
+      if {$left >= [$box xMin] && $right <= [$box xMax]} {
+        set tapped 1
+        break
+      }
+    }
+  }
+  if {!$tapped} {
+    lappend bare [$row getName]
+  }
+}
+if {[llength $bare]} {
+  error "tapcell: [llength $bare] rows under 14 um have no tap: [lrange $bare 0 9]"
+}
