@@ -241,16 +241,11 @@ module lps_scaler
   logic [2:0]  rung;
   logic [11:0] rung_width_now;
   logic [11:0] rung_height_now;
-  logic [21:0] rung_inv_now;
   logic [28:0] unit_step;                        // 16 * inv in Q16.16
   logic [6:0]  rung_cols_now;
   logic [10:0] vector_base_now;
   logic [6:0]  rows_sent_now;
 
-  assign rung_width_now = rung_width[rung];
-  assign rung_height_now = rung_height[rung];
-  assign rung_inv_now = rung_inv[rung];
-  assign unit_step = 29'({rung_inv_now, 4'b0});
   assign rung_cols_now = rung_cols[rung];
   assign vector_base_now = vector_base[rung];
   assign rows_sent_now = rows_sent[rung];
@@ -279,6 +274,8 @@ module lps_scaler
   logic        row_enter;
   logic [8:0]  col_first;
   logic [28:0] col_first_position;
+  logic [8:0]  row_first;                        // col_first held for the rung
+  logic [28:0] row_first_position;
   logic        col_member;
   logic [8:0]  unit_x_next;
   logic        next_in_picture;
@@ -296,7 +293,7 @@ module lps_scaler
   assign rung_end = (state == ROW) & !row_member;
 
   assign col_first = (ctu_x == 6'd0) ? 9'd0 : col_start[rung];
-  assign col_first_position = (ctu_x == 6'd0) ? 29'({rung_inv_now, 3'b0}) : col_start_position[rung];
+  assign col_first_position = (ctu_x == 6'd0) ? 29'({rung_inv[rung], 3'b0}) : col_start_position[rung];
 
   assign col_member = ({unit_x, 4'b0} < {1'b0, rung_width_now})
                     & (last_col | (position_x[12:6] <= {1'b0, ctu_x}));
@@ -382,9 +379,9 @@ module lps_scaler
 
   always_ff @(posedge col_clk) begin
     if (state == ROW) begin
-      unit_x <= col_first;
-      position_x <= col_first_position[28:16];
-      position_x_next <= col_first_position + unit_step;
+      unit_x <= row_first;
+      position_x <= row_first_position[28:16];
+      position_x_next <= row_first_position + unit_step;
       first_in_row <= 1'b1;
     end else begin
       unit_x <= unit_x_next;
@@ -392,6 +389,25 @@ module lps_scaler
       position_x_next <= position_x_next + unit_step;
       first_in_row <= 1'b0;
     end
+  end
+
+  // The rung's sizes, step and first column are registered on entry so that the
+  // walk adders start from flops rather than from the rung select.
+  logic rung_entry_clk;
+
+  lps_clock_gate u_rung_entry_gate (
+    .clk       (clk),
+    .enable    (state == RUNG),
+    .scan_en   (scan_en),
+    .gated_clk (rung_entry_clk)
+  );
+
+  always_ff @(posedge rung_entry_clk) begin
+    unit_step <= 29'({rung_inv[rung], 4'b0});
+    rung_width_now <= rung_width[rung];
+    rung_height_now <= rung_height[rung];
+    row_first <= col_first;
+    row_first_position <= col_first_position;
   end
 
   // Every unit row of a rung in this top CTU spans the same unit columns, so
