@@ -496,19 +496,21 @@ module lps_tb;
 
     plan_frames();
 
-    // Reset run: cut the frame in mid-CTU, in mid-packet at the seed
-    // output and in mid-packet at the decision input, then let it complete.
+    // Reset run: from a random start the frame completes once, is cut in
+    // mid-CTU, in mid-packet at the seed output and in mid-packet at the
+    // decision input, and then completes again.
     frame_start = 0;
     while (frame_start < dec_count && !(dec_mem[frame_start][128] && dec_mem[frame_start][127:124] == TYPE_FRAME)) begin
       frame_start++;
     end
     if (test == "reset") begin
       random_start = 1'b1;
-      pass_count = 4;
+      pass_count = 5;
+      complete_passes = 2;
       for (int k = 0; k < 3; k++) begin
-        plan_start[k] = k * dec_count + frame_start;
-        plan_end[k] = (k + 1) * dec_count;
-        plan_line[k] = k * frame_count;
+        plan_start[k] = (k + 1) * dec_count + frame_start;
+        plan_end[k] = (k + 2) * dec_count;
+        plan_line[k] = (k + 1) * frame_count;
         plan_cut[k] = cut_t'(k);
       end
       plan_count = 3;
