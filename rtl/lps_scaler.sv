@@ -746,7 +746,9 @@ module lps_scaler
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(state == COL && !col_member && !first_in_row));
-      assert ({1'b0, top_rows_scaled} <= {1'b0, top_rows});
+      if (ctu_done && last_col) begin
+        assert (top_rows_scaled < top_rows);
+      end
     end
   end
 
