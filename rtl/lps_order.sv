@@ -200,13 +200,42 @@ module lps_order
   assign step_open = top_rows_scaled > 7'(step);
   assign issue = state == ORDER_PICK && ready_q != '0 && !row_valid;
 
-  always_ff @(posedge clk) begin
-    if (state == ORDER_READY) begin
-      ready_q <= ready;
-      for (int r = 0; r < RUNGS; r++) begin
-        done_q[r] <= issued[r] == rung_rows[r];
-        final_row_q[r] <= issued[r] + 7'd1 == rung_rows[r];
-      end
+  logic ready_clk;
+
+  lps_clock_gate u_ready_gate (
+    .clk       (clk),
+    .enable    (state == ORDER_READY),
+    .scan_en   (scan_en),
+    .gated_clk (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk) begin
+    ready_q <= ready;
+    for (int r = 0; r < RUNGS; r++) begin
+      done_q[r] <= issued[r] == rung_rows[r];
+      final_row_q[r] <= issued[r] + 7'd1 == rung_rows[r];
+    end
+  end
+
+  // ROWS ISSUED
+
+  logic issued_clk;
+  logic order_start;
+
+  assign order_start = state == ORDER_IDLE && frame_accept;
+
+  lps_clock_gate u_issued_gate (
+    .clk       (clk),
+    .enable    (!rst_n || clear || order_start || issue),
+    .scan_en   (scan_en),
+    .gated_clk (issued_clk)
+  );
+
+  always_ff @(posedge issued_clk) begin
+    if (!rst_n || clear || order_start) begin
+      issued <= '0;
+    end else begin
+      issued[pick] <= issued[pick] + 7'd1;
     end
   end
 
@@ -215,7 +244,6 @@ module lps_order
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       state <= ORDER_IDLE;
-      issued <= '0;
       step <= '0;
       op_rung <= '0;
       op_last_rung <= '0;
@@ -225,7 +253,6 @@ module lps_order
         ORDER_IDLE: begin
           if (frame_accept) begin
             state <= ORDER_OPERAND;
-            issued <= '0;
             step <= '0;
             op_rung <= '0;
             op_last_rung <= 3'(RUNGS - 1);
@@ -263,7 +290,6 @@ module lps_order
         default: begin
           if (issue) begin
             state <= ORDER_OPERAND;
-            issued[pick] <= issued[pick] + 7'd1;
             op_rung <= pick;
             op_last_rung <= pick;
             op_kind <= KIND_TOP;

@@ -295,10 +295,22 @@ module lps_seed_out
 
   // ROW AND FRAME PROGRESS
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear || (pop && head_last)) begin
+  logic sent_clk;
+  logic sent_reset;
+
+  assign sent_reset = !rst_n || clear || (pop && head_last);
+
+  lps_clock_gate u_sent_gate (
+    .clk       (clk),
+    .enable    (sent_reset || (pop && head_row_end)),
+    .scan_en   (scan_en),
+    .gated_clk (sent_clk)
+  );
+
+  always_ff @(posedge sent_clk) begin
+    if (sent_reset) begin
       rows_sent <= '0;
-    end else if (pop && head_row_end) begin
+    end else begin
       rows_sent[head_rung] <= rows_sent[head_rung] + 7'd1;
     end
   end

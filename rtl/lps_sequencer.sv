@@ -442,13 +442,17 @@ module lps_sequencer
 
   assign {result_rung, result_row_end} = evaluating[evaluating_pop];
 
+  logic evaluating_clk;
+  logic evaluated_clk;
+  logic evaluated_reset;
+  logic row_evaluated;
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear_q) begin
       evaluating_push <= '0;
       evaluating_pop <= '0;
     end else begin
       if (ctu_start) begin
-        evaluating[evaluating_push] <= {desc_rung, row_end};
         evaluating_push <= evaluating_push + 2'd1;
       end
       if (result_valid) begin
@@ -457,10 +461,31 @@ module lps_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear_q || frame_end) begin
+  lps_clock_gate u_evaluating_gate (
+    .clk       (clk),
+    .enable    (ctu_start),
+    .scan_en   (scan_en),
+    .gated_clk (evaluating_clk)
+  );
+
+  always_ff @(posedge evaluating_clk) begin
+    evaluating[evaluating_push] <= {desc_rung, row_end};
+  end
+
+  assign evaluated_reset = !rst_n || clear_q || frame_end;
+  assign row_evaluated = result_valid && result_row_end;
+
+  lps_clock_gate u_evaluated_gate (
+    .clk       (clk),
+    .enable    (evaluated_reset || row_evaluated),
+    .scan_en   (scan_en),
+    .gated_clk (evaluated_clk)
+  );
+
+  always_ff @(posedge evaluated_clk) begin
+    if (evaluated_reset) begin
       rows_evaluated <= '0;
-    end else if (result_valid && result_row_end) begin
+    end else begin
       rows_evaluated[result_rung] <= rows_evaluated[result_rung] + 7'd1;
     end
   end
