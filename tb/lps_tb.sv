@@ -224,8 +224,7 @@ module lps_tb;
     return (value + 63) / 64;
   endfunction
 
-  // Every rule of the accepted ladders except the evaluation order, which
-  // the seed file decides.
+  // The accepted ladders.
   function automatic bit ladder_fits(logic [127:0] data);
     int tw;
     int th;
@@ -259,6 +258,89 @@ module lps_tb;
     if (cfg_ratio[5] < 16'h0800) return 1'b0;
     if (16 * lower_cols > 1536) return 1'b0;
     if (4 * ceil64(tw) + 3 * lower_cols > 512) return 1'b0;
+    return order_completes(th);
+  endfunction
+
+  // EVALUATION ORDER CHECK
+  // The block runs the steps of the evaluation order at frame start and
+  // rejects a ladder whose order does not complete within the windows.
+  longint order_inv [1:5];
+  longint order_q [1:5];
+  int     order_height [0:5];
+  int     order_rows [0:5];
+  int     order_issued [0:5];
+
+  function automatic int to_top(int r, int p);
+    longint value;
+    value = (longint'(p) * order_inv[r]) >>> 16;
+    return value > order_height[0] - 1 ? order_height[0] - 1 : int'(value);
+  endfunction
+
+  function automatic int to_up(int r, int p);
+    longint value;
+    value = (longint'(p) * order_q[r]) >>> 16;
+    return value > order_height[r - 1] - 1 ? order_height[r - 1] - 1 : int'(value);
+  endfunction
+
+  function automatic int need_top(int r, int j);
+    int u;
+    u = 4 * j + 3;
+    if (u > (order_height[r] + 15) / 16 - 1) u = (order_height[r] + 15) / 16 - 1;
+    return to_top(r, 16 * u + 8) >> 6;
+  endfunction
+
+  function automatic int need_up(int r, int j);
+    int e;
+    e = 8 * j + 7;
+    if (e > (order_height[r] + 7) / 8 - 1) e = (order_height[r] + 7) / 8 - 1;
+    return to_up(r, 8 * e + 4) >> 6;
+  endfunction
+
+  function automatic bit row_ready(int r, int t);
+    int j;
+    j = order_issued[r];
+    if (j >= order_rows[r] || need_top(r, j) > t) return 1'b0;
+    if (r == 1 && need_up(1, j) > t) return 1'b0;
+    if (r >= 2 && need_up(r, j) >= order_issued[r - 1]) return 1'b0;
+    if (j < 3 || r == 5 || order_issued[r + 1] == order_rows[r + 1]) return 1'b1;
+    return (to_up(r + 1, 64 * order_issued[r + 1] + 4) >> 6) > j - 3;
+  endfunction
+
+  function automatic bit order_completes(int top_height);
+    longint above;
+    above = 64'h10000;
+    order_height[0] = top_height;
+    order_rows[0] = ceil64(top_height);
+    for (int r = 1; r <= 5; r++) begin
+      order_inv[r] = (64'd1 << 32) / longint'(cfg_ratio[r]);
+      order_q[r] = (above << 16) / longint'(cfg_ratio[r]);
+      above = longint'(cfg_ratio[r]);
+      order_height[r] = int'(cfg_height[r]);
+      order_rows[r] = ceil64(int'(cfg_height[r]));
+    end
+    for (int r = 0; r <= 5; r++) order_issued[r] = 0;
+    for (int t = 0; t < order_rows[0]; t++) begin
+      bit issued;
+      if (t >= 4 && order_issued[1] < order_rows[1] && (to_up(1, 64 * order_issued[1] + 4) >> 6) <= t - 4) return 1'b0;
+      for (int r = 1; r <= 5; r++) begin
+        int j;
+        j = order_issued[r] + 2;
+        if (j < order_rows[r] && (to_top(r, 64 * j + 8) >> 6) <= t) return 1'b0;
+      end
+      issued = 1'b1;
+      while (issued) begin
+        issued = 1'b0;
+        for (int r = 1; r <= 5 && !issued; r++) begin
+          if (row_ready(r, t)) begin
+            order_issued[r]++;
+            issued = 1'b1;
+          end
+        end
+      end
+    end
+    for (int r = 1; r <= 5; r++) begin
+      if (order_issued[r] < order_rows[r]) return 1'b0;
+    end
     return 1'b1;
   endfunction
 
@@ -333,7 +415,6 @@ module lps_tb;
         parse_discard = 1'b0;
         accepted = ladder_fits(data);
         if (offline) fate[index] = accepted ? FATE_COMPLETE : FATE_REJECT;
-        else if (fate[index] == FATE_REJECT) accepted = 1'b0;
         if (!accepted) begin
           parse_error();
           return;
@@ -387,9 +468,9 @@ module lps_tb;
   endfunction
 
   // FRAME PLAN
-  // Walk the decision stream once without timing. A clean frame that the
-  // seed file leaves out was rejected for its evaluation order, or, in the
-  // sync run, is the frame that the bench cuts with a reset.
+  // Walk the decision stream once without timing and match its frames with
+  // seed.hex. In the sync run the first whole frame that seed.hex leaves out
+  // is the one that the bench cuts with a reset.
   function automatic void plan_frames();
     int next;
     int start;
@@ -419,7 +500,8 @@ module lps_tb;
           end
           plan_count = 1;
         end else begin
-          fate[start] = FATE_REJECT;
+          fail($sformatf("frame %0d on channel %0d is accepted and whole, but seed.hex does not hold it",
+                         frame_number, frame_channel));
         end
         frame_active = 1'b0;
       end
@@ -866,7 +948,7 @@ module lps_tb;
         dec_first = chance(50);
         dec_data = {next_random(), next_random(), next_random(), next_random()};
       end else begin
-        if (!dec_offer && dec_index < dec_limit && chance(dec_percent)) dec_offer = 1'b1;
+        if (checking && !dec_offer && dec_index < dec_limit && chance(dec_percent)) dec_offer = 1'b1;
         if (dec_offer) begin
           dec_valid = 1'b1;
           dec_first = dec_word(dec_index)[128];
@@ -887,7 +969,7 @@ module lps_tb;
         smp_frame = 4'(next_random());
         smp_data = {20{next_random()}};
       end else begin
-        if (!smp_offer && line_index < line_total
+        if (checking && !smp_offer && line_index < line_total
             && (line_beat > 0 || starts_seen[line_word(line_index)[31:28]] >= starts_needed(line_index))
             && chance(smp_percent)) begin
           smp_offer = 1'b1;
@@ -979,6 +1061,7 @@ module lps_tb;
           beat = dec_queue.pop_front();
           index = dec_queue_index.pop_front();
           parse_beat(beat[128], beat[127:0], index);
+          if (verbose && beat[128] && beat[127:124] != TYPE_CTU) $display("%0d: decision beat %0d parsed: %032h", cycle, index, beat[127:0]);
           if (verbose && error_level && !predicted_level) begin
             $display("%0d: decision beat %0d raises an error: %0d %032h", cycle, index, beat[128], beat[127:0]);
           end
