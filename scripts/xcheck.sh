@@ -1,5 +1,4 @@
 #!/bin/bash
-# Four-state reset check of lps in Icarus Verilog, run from anywhere in the repository.
 set -u
 cd "$(dirname "$0")/.."
 out=build/tb/xcheck
