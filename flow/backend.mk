@@ -1,0 +1,95 @@
+# BACK END
+# Clock tree to GDS runs in build/backend on a copy of the placed database.
+# Use BACKEND_CPUS=8-11 BACKEND_THREADS=4 while the front half is running.
+BACKEND_CPUS ?= 0-7
+BACKEND_THREADS ?= 8
+BACKEND_WORK = $(CURDIR)/build/backend
+BACKEND_RESULTS = $(BACKEND_WORK)/results/asap7/lps/base
+BACKEND_LOGS = $(BACKEND_WORK)/logs/asap7/lps/base
+ECO_RESULTS = $(BACKEND_WORK)/results/asap7/lps/eco
+ECO_LOGS = $(BACKEND_WORK)/logs/asap7/lps/eco
+VIEWS = $(BACKEND_WORK)/views
+CHECKS = $(BACKEND_WORK)/checks
+BACKEND_ORFS = taskset -c $(BACKEND_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BACKEND_WORK) NUM_CORES=$(BACKEND_THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)"
+BACKEND_OPENROAD = taskset -c $(BACKEND_CPUS) openroad -exit -no_init -no_splash -threads $(BACKEND_THREADS)
+
+backend-start:
+	test -f $(RESULTS)/3_place.odb || $(MAKE) place
+	mkdir -p $(BACKEND_RESULTS)
+	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc \
+	  $(RESULTS)/scan_chains.txt $(BACKEND_RESULTS)/
+
+cts:
+	$(BACKEND_ORFS) do-cts
+
+grt:
+	$(BACKEND_ORFS) do-5_1_grt
+
+route:
+	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final:
+	$(BACKEND_ORFS) do-finish do-gds
+
+backend: backend-start cts grt route final
+
+# ECO
+# A round of repair on the routed database. It writes 6_1_fill of the
+# variant eco, from which the stock final report and GDS steps run.
+eco:
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	LPS_ECO_BASE=$(BACKEND_RESULTS)/6_final.odb LPS_SIGNOFF_PARASITICS=$(CURDIR)/build/signoff/lps/parasitics \
+	  $(BACKEND_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# HAND-OFF VIEWS
+# Liberty is written in one session a corner, from an SDC without
+# set_driving_cell, so that no view gets another corner's clock-to-output
+# and no arc counts the clock port's driver.
+views:
+	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/func_views.sdc
+	for corner in slow fast; do \
+	  LPS_CORNER=$$corner LPS_DESIGN=$(ECO_RESULTS)/6_final.odb LPS_SDC=$(VIEWS)/func_views.sdc LPS_VIEWS=$(VIEWS) \
+	    $(BACKEND_OPENROAD) flow/view_timing.tcl > $(VIEWS)/timing_$$corner.log 2>&1 \
+	    || { tail -5 $(VIEWS)/timing_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  LPS_MODE=$$mode LPS_DESIGN=$(ECO_RESULTS)/6_final.odb LPS_CONSTRAINTS=$(CURDIR)/constraints LPS_VIEWS=$(VIEWS) \
+	    $(BACKEND_OPENROAD) flow/view_sdc.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 \
+	    || { tail -5 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
+	done
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/lps.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/lps.v
+	ls -l $(VIEWS)
+
+# OWN CHECKS
+# The targets that sign-off does not measure, on the final layout. A check
+# that fails is excused only by its row in signoff/pending.
+own-checks:
+	mkdir -p $(CHECKS)
+	python3 scripts/own_checks.py --work $(CHECKS) --design $(ECO_RESULTS)/6_final.odb \
+	  --netlist $(ECO_RESULTS)/6_final.v --spef $(ECO_RESULTS)/6_final.spef \
+	  --floorplan $(RESULTS)/2_floorplan.odb --chains $(BACKEND_RESULTS)/scan_chains.txt \
+	  --pending signoff/pending
+
+own-tests:
+	mkdir -p $(BACKEND_WORK)/tests
+	python3 scripts/own_checks.py --work $(BACKEND_WORK)/tests --tests
+
+# SIGN-OFF
+# From a clean checkout to GDS, then every check. It takes hours.
+signoff:
+	$(MAKE) place
+	$(MAKE) backend
+	$(MAKE) eco
+	$(MAKE) views
+	signoff run signoff/lps.toml
+	$(MAKE) own-checks
+
+.PHONY: backend-start cts grt route final backend eco views own-checks own-tests signoff

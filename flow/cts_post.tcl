@@ -1,0 +1,99 @@
+source [file join [file dirname [info script]] clock_tools.tcl]
+
+# PROPAGATED CLOCK
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS
+# Each SRAM gets a buffer beside its clock pin, fed from the ungated register
+# tree at the level that brings the pin closest to 60 ps ahead of the flops
+# that drive its inputs. The advance covers the SRAM's 50 ps input hold.
+# Every SRAM tries its candidate taps in turn, all SRAMs in the same round,
+# so the parasitics are estimated once a round.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $::env(LPS_SRAM_CLOCK_BUFFER)]
+set advance_target 60.0
+set srams {}
+set rounds 0
+foreach entry $::lps_sram_clocks {
+  set name [lindex $entry 0]
+  set sram [$block findInst $name]
+  set drivers [sram_drivers $sram]
+  if {![llength $drivers]} {
+    error "no registers drive $name"
+  }
+  set taps [tree_taps $drivers]
+  if {![llength $taps]} {
+    error "no ungated clock net feeds the registers of $name"
+  }
+  set rounds [expr {max($rounds, [llength $taps])}]
+
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  regsub -all {[./]} $name _ stem
+  set buffer [odb::dbInst_create $block $buffer_master ${stem}_clock_buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${stem}_clock]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  lappend srams [dict create name $name input [$buffer findITerm A] drivers $drivers taps $taps best ""]
+}
+
+proc connect_tap {pin net} {
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+  }
+  $pin connect $net
+}
+
+for {set round 0} {$round < $rounds} {incr round} {
+  foreach sram $srams {
+    set taps [dict get $sram taps]
+    connect_tap [dict get $sram input] [lindex $taps [expr {min($round, [llength $taps] - 1)}]]
+  }
+  estimate_parasitics -placement
+  set updated {}
+  foreach sram $srams {
+    set advance [expr {[mean_arrival [dict get $sram drivers]] - [pin_arrival [dict get $sram name]/clk]}]
+    set best [dict get $sram best]
+    if {$best eq "" || abs($advance - $advance_target) < abs([lindex $best 1] - $advance_target)} {
+      dict set sram best [list [[dict get $sram input] getNet] $advance]
+    }
+    lappend updated $sram
+  }
+  set srams $updated
+}
+foreach sram $srams {
+  lassign [dict get $sram best] net advance
+  connect_tap [dict get $sram input] $net
+  puts [format "lps: %s clocked from %s, %.0f ps ahead of its %d input registers" \
+    [dict get $sram name] [$net getName] $advance [llength [dict get $sram drivers]]]
+}
+detailed_placement
+
+# TIMING AFTER THE TREE
+# The port budgets refer to the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+source $::env(LPS_FUNC_SDC)
+estimate_parasitics -placement
+report_clock_latency
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+
+# UPPER TREE LEVELS
+# Nets that drive only buffers and clock gates get double width and spacing.
+# They are assigned after repair, which stops with ODB-0445 on a tree that
+# already carries the rule.
+create_ndr -name clock_2w2s -width {M4:M7 *2} -spacing {M4:M7 *2}
+set count 0
+foreach net [upper_clock_nets] {
+  assign_ndr -ndr clock_2w2s -net [$net getName]
+  incr count
+}
+puts "lps: $count upper clock nets on clock_2w2s"

@@ -1,0 +1,101 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# ROUTED DATABASE
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(LPS_ECO_BASE)
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+source $::env(LPS_FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+# Sign-off's own extraction is read when it is newer than the database, one
+# file a corner. Otherwise the routed wires are extracted here.
+set signoff_files {}
+if {[info exists ::env(LPS_SIGNOFF_PARASITICS)]} {
+  set signoff_files [glob -nocomplain $::env(LPS_SIGNOFF_PARASITICS)/*.spef]
+}
+set corner_files {}
+foreach file $signoff_files {
+  if {[file mtime $file] < [file mtime $::env(LPS_ECO_BASE)]} {
+    continue
+  }
+  set name [file rootname [file tail $file]]
+  if {[string match -nocase *SS* $name]} {
+    dict set corner_files slow $file
+  } elseif {[string match -nocase *FF* $name]} {
+    dict set corner_files fast $file
+  }
+}
+proc read_parasitics {corner_files} {
+  if {[dict size $corner_files] == 2} {
+    dict for {corner file} $corner_files {
+      log_cmd read_spef -corner $corner $file
+    }
+    return
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_before.spef
+  }
+}
+read_parasitics $corner_files
+
+puts "ECO: before"
+report_tns
+report_wns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# REPAIR
+# Every cell's master and place is noted first, so that the nets of new,
+# resized and moved cells can be found afterwards.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing_helper
+detailed_placement
+check_placement
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+# DETAILED ROUTE AND FILL
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

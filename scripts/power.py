@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import gzip
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+LIBERTY = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
+RUNS = ("workload", "idle", "quarter")
+IDLE_LIMIT = 15.0
+QUARTER_LIMIT = 40.0
+WINDOW_CYCLES = 5000
+IDLE_WINDOW_CYCLES = 2500
+PERIOD_NS = 1.0
+THREADS = "4"
+
+
+def fail(message):
+    print(f"power: {message}")
+    print("power: FAIL")
+    sys.exit(1)
+
+
+def run(argv, log, cwd=ROOT, env=None):
+    with open(log, "w") as out:
+        result = subprocess.run(argv, stdout=out, stderr=subprocess.STDOUT, cwd=cwd, env=env)
+    if result.returncode:
+        with open(log) as out:
+            print("".join(out.readlines()[-15:]))
+        fail(f"{os.path.basename(argv[0])} stopped with an error, see {log}")
+
+
+def write_cells(work):
+    """Functional models of the platform's cells from Liberty, with the clock gates written by hand.
+
+    Yosys reads no function for the ICG cells, whose latch is given by a state table.
+    """
+    target = os.path.join(work, "cells.v")
+    if os.path.exists(target):
+        return target
+    plain = []
+    gates = set()
+    for path in sorted(glob.glob(os.path.join(LIBERTY, "asap7sc7p5t_*_*VT_TT_nldm_2*.lib*"))):
+        copy = os.path.join(work, os.path.basename(path).replace(".gz", ""))
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as source, open(copy, "w") as out:
+            text = source.read()
+            out.write(text)
+        gates.update(re.findall(r"cell \((ICG\w+)\)", text))
+        plain.append(copy)
+    script = "".join(f"read_liberty -ignore_miss_func -ignore_miss_dir {path}; " for path in plain)
+    run(["yosys", "-q", "-p", script + f"write_verilog -noattr {target}.tmp"], os.path.join(work, "cells.log"))
+    with open(target + ".tmp") as source, open(target, "w") as out:
+        out.write(source.read())
+        for gate in sorted(gates):
+            out.write(f"module {gate}(CLK, ENA, SE, GCLK);\n"
+                      "  input CLK, ENA, SE;\n  output GCLK;\n  reg open;\n"
+                      "  always @(CLK or ENA or SE)\n    if (!CLK)\n      open = ENA | SE;\n"
+                      "  assign GCLK = CLK & open;\nendmodule\n")
+    os.remove(target + ".tmp")
+    return target
+
+
+def write_top(work):
+    """A top that holds the bench and writes the dut's activity between two times."""
+    path = os.path.join(work, "lps_power_top.sv")
+    with open(path, "w") as out:
+        out.write("""`timescale 1ns / 1ps
+module lps_power_top;
+  lps_tb tb ();
+  real from_ns = 1.0e12;
+  real to_ns = 1.0e12;
+  initial begin
+    void'($value$plusargs("dump_from_ns=%f", from_ns));
+    void'($value$plusargs("dump_to_ns=%f", to_ns));
+    $dumpfile("activity.vcd");
+    $dumpvars(0, lps_power_top.tb.dut);
+    $dumpoff;
+    #(from_ns) $dumpon;
+    #(to_ns - from_ns) $dumpoff;
+  end
+  final $display("POWER_END_NS %0t", $time);
+endmodule
+""")
+    return path
+
+
+def simulate(args, work):
+    """Each bench run on the routed netlist: once to find its length, once to write a window of it."""
+    cells = write_cells(work)
+    top = write_top(work)
+    binary = os.path.join(work, "obj", "Vlps_power_top")
+    run(["verilator", "--binary", "--timing", "--trace", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+         "--x-initial", "unique", "--x-assign", "unique", "-j", THREADS, "--top-module", "lps_power_top",
+         "-Mdir", os.path.join(work, "obj"), os.path.join(ROOT, "rtl", "lps_pkg.sv"), args.netlist, cells,
+         os.path.join(ROOT, "tb", "models", "fakeram_256x128.sv"), os.path.join(ROOT, "tb", "lps_tb.sv"), top],
+        os.path.join(work, "verilator.log"))
+    activity = {}
+    for name in RUNS:
+        plusargs = [f"+test={name}", f"+cases={os.path.join(ROOT, 'tests', 'cases')}", f"+period_ns={PERIOD_NS}",
+                    "+verilator+rand+reset+2"]
+        folder = os.path.join(work, name)
+        os.makedirs(folder, exist_ok=True)
+        log = os.path.join(folder, "length.log")
+        run([binary] + plusargs, log, cwd=folder)
+        with open(log) as out:
+            text = out.read()
+        if "BENCH PASS" not in text:
+            fail(f"the {name} run does not pass on the netlist, see {log}")
+        end = re.search(r"POWER_END_NS (\d+)", text)
+        if not end:
+            fail(f"the {name} run gave no end time, see {log}")
+        end_ns = int(end.group(1)) / 1000.0
+        if name == "idle":
+            window = (end_ns - (IDLE_WINDOW_CYCLES + 100) * PERIOD_NS, end_ns - 100 * PERIOD_NS)
+        else:
+            middle = end_ns / 2
+            window = (middle - WINDOW_CYCLES * PERIOD_NS / 2, middle + WINDOW_CYCLES * PERIOD_NS / 2)
+        if window[0] <= 0:
+            fail(f"the {name} run is too short for its window ({end_ns:.0f} ns)")
+        run([binary] + plusargs + [f"+dump_from_ns={window[0]:.0f}", f"+dump_to_ns={window[1]:.0f}"],
+            os.path.join(folder, "run.log"), cwd=folder)
+        activity[name] = os.path.join(folder, "activity.vcd")
+        print(f"power: {name}: {end_ns:.0f} ns run, activity from {window[0]:.0f} to {window[1]:.0f} ns")
+    return activity
+
+
+def cell_power(args, vcd, name, work):
+    """Standard-cell power in mW: all groups but the macros and pads."""
+    env = dict(os.environ, FLOW_HOME=FLOW_HOME, LPS_TOP=args.top, LPS_DESIGN=args.netlist, LPS_SPEF=args.spef,
+               LPS_SDC=args.sdc, LPS_VCD=vcd, LPS_SCOPE=args.scope, SIGNOFF_MODE="func")
+    log = os.path.join(work, f"{name}_power.log")
+    run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", THREADS,
+         os.path.join(ROOT, "scripts", "power.tcl")], log, env=env)
+    with open(log) as out:
+        text = out.read()
+    annotated = re.search(r"^vcd\s+(\d+)", text, re.M)
+    missing = re.search(r"^unannotated\s+(\d+)", text, re.M)
+    groups = dict(re.findall(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+\S+\s+\S+\s+\S+\s+(\S+)", text, re.M))
+    if not annotated or not missing or len(groups) != 6:
+        fail(f"can't read the power report in {log}")
+    share = 100.0 * int(annotated.group(1)) / max(1, int(annotated.group(1)) + int(missing.group(1)))
+    if share < 80.0:
+        fail(f"{name}: the activity covers {share:.0f}% of the pins, see {log}")
+    return 1e3 * (float(groups["Total"]) - float(groups["Macro"]) - float(groups["Pad"])), share
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Standard-cell power at idle, 25% and full load, and their ratios.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "func.sdc"))
+    parser.add_argument("--top", default="lps")
+    parser.add_argument("--scope", default="lps_power_top/tb/dut")
+    parser.add_argument("--activity", help="a folder with idle.vcd, quarter.vcd and workload.vcd, in place of the runs")
+    args = parser.parse_args()
+    for path in (args.netlist, args.spef, args.sdc):
+        if not os.path.isfile(path):
+            fail(f"no file {path}")
+    args.netlist, args.spef, args.sdc = map(os.path.abspath, (args.netlist, args.spef, args.sdc))
+    os.makedirs(args.work, exist_ok=True)
+
+    if args.activity:
+        activity = {name: os.path.join(args.activity, f"{name}.vcd") for name in RUNS}
+        args.scope = "top/dut"
+        for path in activity.values():
+            if not os.path.isfile(path):
+                fail(f"no file {path}")
+    else:
+        activity = simulate(args, args.work)
+
+    power = {}
+    for name in RUNS:
+        power[name], share = cell_power(args, activity[name], name, args.work)
+        print(f"power: {name}: {power[name]:.3f} mW of standard cells, {share:.0f}% of pins annotated")
+    if power["workload"] <= 0:
+        fail("no power at full load")
+    idle = 100.0 * power["idle"] / power["workload"]
+    quarter = 100.0 * power["quarter"] / power["workload"]
+    print(f"power: idle is {idle:.1f}% of full load (limit {IDLE_LIMIT:.0f}%)")
+    print(f"power: 25% occupancy is {quarter:.1f}% of full load (limit {QUARTER_LIMIT:.0f}%)")
+    failed = False
+    if idle > IDLE_LIMIT:
+        print("power: idle is over its limit")
+        failed = True
+    if quarter > QUARTER_LIMIT:
+        print("power: 25% occupancy is over its limit")
+        failed = True
+    if failed:
+        print("power: FAIL")
+        return 1
+    print("power: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,28 @@
+module lps (clk_core, scan_en, scan_in, scan_out);
+  input clk_core;
+  input scan_en;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  wire gated_clk;
+  ICGx1_ASAP7_75t_L gate (.CLK(clk_core), .ENA(1'b0), .SE(scan_en), .GCLK(gated_clk));
+  wire chain0_flop0_qn;
+  wire chain0_flop1_qn;
+  wire chain0_flop2_qn;
+  wire chain0_flop3_qn;
+  wire chain0_flop4_qn;
+  SDFHx2_ASAP7_75t_SL chain0_flop0 (.CLK(clk_core), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_flop0_qn));
+  SDFHx1_ASAP7_75t_R chain0_flop1 (.CLK(gated_clk), .D(1'b0), .SE(scan_en), .SI(chain0_flop0_qn), .QN(chain0_flop1_qn));
+  SDFHx1_ASAP7_75t_R chain0_flop2 (.CLK(clk_core), .D(1'b0), .SE(scan_en), .SI(chain0_flop1_qn), .QN(chain0_flop2_qn));
+  SDFHx2_ASAP7_75t_SL chain0_flop3 (.CLK(gated_clk), .D(1'b0), .SE(scan_en), .SI(chain0_flop2_qn), .QN(chain0_flop3_qn));
+  SDFHx1_ASAP7_75t_R chain0_flop4 (.CLK(clk_core), .D(1'b0), .SE(scan_en), .SI(chain0_flop3_qn), .QN(chain0_flop4_qn));
+  BUFx2_ASAP7_75t_L out0 (.A(chain0_flop4_qn), .Y(scan_out[0]));
+  wire chain1_flop0_qn;
+  wire chain1_flop1_qn;
+  wire chain1_flop2_qn;
+  wire chain1_flop3_qn;
+  SDFHx2_ASAP7_75t_SL chain1_flop0 (.CLK(clk_core), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_flop0_qn));
+  SDFHx1_ASAP7_75t_R chain1_flop1 (.CLK(gated_clk), .D(1'b0), .SE(scan_en), .SI(chain1_flop0_qn), .QN(chain1_flop1_qn));
+  SDFHx1_ASAP7_75t_R chain1_flop2 (.CLK(clk_core), .D(1'b0), .SE(scan_en), .SI(chain1_flop0_qn), .QN(chain1_flop2_qn));
+  SDFHx2_ASAP7_75t_SL chain1_flop3 (.CLK(gated_clk), .D(1'b0), .SE(scan_en), .SI(chain1_flop2_qn), .QN(chain1_flop3_qn));
+  BUFx2_ASAP7_75t_L out1 (.A(chain1_flop3_qn), .Y(scan_out[1]));
+endmodule
