@@ -1,4 +1,4 @@
-// Quayside-LPS top: the rung partition sharer with its lanes and stores.
+// Top of Quayside-LPS with its lanes, stores and control units.
 module lps
   import lps_pkg::*;
 (

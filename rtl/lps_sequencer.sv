@@ -1,4 +1,4 @@
-// Rung sequencer: CTU dispatch, sample port framing and frame drain or abort.
+// Rung sequencer with CTU dispatch, sample port framing and frame abort.
 module lps_sequencer
   import lps_pkg::*;
 (
