@@ -43,6 +43,9 @@ constraints:
 	  tail -1 $(LOGS)/check_constraints_$$(basename $$sdc .sdc).log; \
 	done
 
+place-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+
 early:
 	signoff run signoff/lps.toml --early $(PLACED)
 
@@ -72,7 +75,10 @@ ci-signoff:
 ci-flow:
 	$(MAKE) global-place
 
-ci-early:
+ci-place-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+
+early:
 	$(MAKE) early PLACED=$(RESULTS)/3_3_place_gp.odb
 
 ci-floorplan:
@@ -84,6 +90,6 @@ clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects
 
 .PHONY: synth outline floorplan global-place place constraints early \
-	check-floorplan test-floorplan ci $(CI_STEPS) clean-flow
+	check-floorplan test-floorplan place-report ci $(CI_STEPS) clean-flow
 
--include flow/backend.mk
+include flow/backend.mk

@@ -12,6 +12,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {![info exists ::env(LPS_SCAN_EN_FREE)]} {
   # Functional operation requires scan_en low.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en changes only at the 100 MHz shift rate, so the flow gives it ten
+  # cycles for setup and keeps the hold check at the launching edge.
+  set_multicycle_path 10 -setup -from [get_ports scan_en]
+  set_multicycle_path 9 -hold -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

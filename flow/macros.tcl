@@ -61,8 +61,8 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "FIRM"} {
-    error "macros: $name is [$inst getPlacementStatus], not FIRM"
+  if {![$inst isFixed]} {
+    error "macros: $name is [$inst getPlacementStatus], not fixed"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     error "macros: $name lies outside the core"
