@@ -75,10 +75,7 @@ ci-signoff:
 ci-flow:
 	$(MAKE) global-place
 
-ci-place-report:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
-
-early:
+ci-early:
 	$(MAKE) early PLACED=$(RESULTS)/3_3_place_gp.odb
 
 ci-floorplan:
