@@ -31,24 +31,43 @@ module lps_evaluator
   // 96 x 130944 + ((65535 x 16320 + 128) >> 8), still fits in 24 bits.
   localparam int SATD_BITS = 17;
   localparam int GROUP_BITS = SATD_BITS + $clog2(LANES);
+  localparam int LOWER_BITS = 9 + $clog2(LANES);
+  localparam int UPPER_BITS = SATD_BITS - 9 + $clog2(LANES);
   localparam int COST_BITS = 24;
   localparam int TERM_BITS = 22;
   localparam int GROUPS_PER_CANDIDATE = 96 / LANES;
   localparam int GROUP_COUNT_BITS = $clog2(GROUPS_PER_CANDIDATE);
 
-  function automatic int quadrant_of(int block);
-    return 2 * (block / 32) + (block % 8) / 4;
+  // Nodes are numbered in z-order, blocks in raster order.
+  function automatic int block_of(int node, int corner);
+    return 8 * (4 * (node / 8) + 2 * ((node / 2) % 2) + corner / 2) + 4 * ((node / 4) % 2) + 2 * (node % 2) + corner % 2;
   endfunction
 
-  function automatic int node_of(int block);
-    return 4 * quadrant_of(block) + 2 * ((block / 16) % 2) + ((block % 8) / 2) % 2;
+  // Depth bits of the sixteen 16x16 nodes. The trees are kept in this
+  // vector form throughout, which keeps the code that Verilator generates
+  // small.
+  function automatic logic [15:0] quadrant_nodes(logic [3:0] quadrant);
+    return {{4{quadrant[3]}}, {4{quadrant[2]}}, {4{quadrant[1]}}, {4{quadrant[0]}}};
+  endfunction
+
+  function automatic logic [15:0] depth_high(logic [4:0] split);
+    return {16{split[0]}} & quadrant_nodes(split[4:1]);
+  endfunction
+
+  function automatic logic [15:0] depth_low(logic [20:0] split);
+    return {16{split[0]}} & (~quadrant_nodes(split[4:1]) | split[20:5]);
   endfunction
 
   function automatic logic [127:0] tree_word(logic [20:0] split);
+    logic [15:0]  high;
+    logic [15:0]  low;
     logic [127:0] word;
-    for (int b = 0; b < 64; b++) begin
-      word[2*b+1] = split[0] & split[1 + quadrant_of(b)];
-      word[2*b] = split[0] & (~split[1 + quadrant_of(b)] | split[5 + node_of(b)]);
+    high = depth_high(split[4:0]);
+    low = depth_low(split);
+    for (int n = 0; n < 16; n++) begin
+      for (int k = 0; k < 4; k++) begin
+        word[2*block_of(n, k) +: 2] = {high[n], low[n]};
+      end
     end
     return word;
   endfunction
@@ -56,7 +75,7 @@ module lps_evaluator
   // BUILD CONTROL
 
   logic       start_accept;
-  logic [3:0] build_count;                       // 0 idle, 1 to 8 build steps
+  logic [3:0] build_count;                       // 0 idle, 1 to 11 build steps
   logic       fill_slot;
   logic       write_slot;
   logic       accumulate_slot;
@@ -69,7 +88,7 @@ module lps_evaluator
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       build_count <= '0;
-    end else if (start_accept || build_count == 4'd8) begin
+    end else if (start_accept || build_count == 4'd11) begin
       build_count <= {3'd0, start_accept};
     end else if (build_count != 4'd0) begin
       build_count <= build_count + 4'd1;
@@ -87,7 +106,7 @@ module lps_evaluator
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       fill_slot <= 1'b0;
-    end else if (build_count == 4'd8) begin
+    end else if (build_count == 4'd11) begin
       fill_slot <= ~fill_slot;
     end
   end
@@ -124,16 +143,26 @@ module lps_evaluator
 
   // CO-LOCATED TREE
 
+  logic [63:0] split_blocks;                     // depth 2 or 3, in node order
+  logic [63:0] full_blocks;                      // depth 3, in node order
   logic [20:0] colocated_next;
   logic        colocated_clk;
   logic [20:0] colocated;
 
   always_comb begin
-    colocated_next = '0;
-    for (int b = 0; b < 64; b++) begin
-      colocated_next[0] = colocated_next[0] | (|samples[2*b +: 2]);
-      colocated_next[1 + quadrant_of(b)] = colocated_next[1 + quadrant_of(b)] | samples[2*b+1];
-      colocated_next[5 + node_of(b)] = colocated_next[5 + node_of(b)] | (&samples[2*b +: 2]);
+    for (int n = 0; n < 16; n++) begin
+      for (int k = 0; k < 4; k++) begin
+        split_blocks[4*n + k] = samples[2*block_of(n, k) + 1];
+        full_blocks[4*n + k] = &samples[2*block_of(n, k) +: 2];
+      end
+    end
+
+    colocated_next[0] = |samples;
+    for (int q = 0; q < 4; q++) begin
+      colocated_next[1 + q] = |split_blocks[16*q +: 16];
+    end
+    for (int n = 0; n < 16; n++) begin
+      colocated_next[5 + n] = |full_blocks[4*n +: 4];
     end
   end
 
@@ -151,7 +180,8 @@ module lps_evaluator
   // SEED, SPLIT AND MERGE
 
   // K is uniform over each 16x16 node, so the depth map is applied per node.
-  logic [15:0][1:0] colocated_depth;
+  logic [15:0]      colocated_high;
+  logic [15:0]      colocated_low;
   logic [15:0][1:0] mapped_depth;
   logic [20:0]      seed_next;
   logic [20:1]      split_next;
@@ -159,10 +189,10 @@ module lps_evaluator
 
   always_comb begin
     seed_next = '0;
+    colocated_high = depth_high(colocated[4:0]);
+    colocated_low = depth_low(colocated);
     for (int n = 0; n < 16; n++) begin
-      colocated_depth[n][1] = colocated[0] & colocated[1 + n/4];
-      colocated_depth[n][0] = colocated[0] & (~colocated[1 + n/4] | colocated[5 + n]);
-      mapped_depth[n] = depth_map[2*colocated_depth[n] +: 2];
+      mapped_depth[n] = depth_map[2*{colocated_high[n], colocated_low[n]} +: 2];
       seed_next[0] = seed_next[0] | (|mapped_depth[n]);
       seed_next[1 + n/4] = seed_next[1 + n/4] | mapped_depth[n][1];
       seed_next[5 + n] = &mapped_depth[n];
@@ -237,7 +267,7 @@ module lps_evaluator
 
       lps_clock_gate u_term_gate (
         .clk       (clk),
-        .enable    ((build_count == 4'(6 + c)) & (fill_slot == 1'(s))),
+        .enable    ((build_count == 4'(9 + c)) & (fill_slot == 1'(s))),
         .scan_en   (scan_en),
         .gated_clk (term_clk)
       );
@@ -262,20 +292,16 @@ module lps_evaluator
 
   // CANDIDATE BITS
 
-  // One candidate a cycle goes through the bits adders and the multiplier,
-  // seed at build step 3, split at 4 and merge at 5.
-  logic [1:0]       bits_candidate;
-  logic [20:0]      bits_tree;
-  logic [11:0]      quadrant_next [4];
-  logic             quadrant_clk;
-  logic [11:0]      quadrant_bits [4];
-  logic             root_split;
-  logic [13:0]      bits_next;
-  logic             bits_clk;
-  logic [13:0]      bits;
-
-  assign bits_candidate = 2'(build_count - 4'd3);
-  assign bits_tree = candidate_tree(fill_slot, bits_candidate);
+  // One candidate a cycle enters at build step 3 (seed, split, merge), and
+  // every stage below loads on each later step. The selected tree is
+  // registered first to keep the slot select off the rate adders.
+  logic        bits_clk;
+  logic [20:0] bits_tree;
+  logic [11:0] quadrant_next [4];
+  logic [11:0] quadrant_bits [4];
+  logic        root_split;
+  logic [12:0] half_bits [2];
+  logic [13:0] bits;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -289,52 +315,45 @@ module lps_evaluator
     end
   end
 
-  lps_clock_gate u_quadrant_gate (
-    .clk       (clk),
-    .enable    (build_count >= 4'd3 && build_count <= 4'd5),
-    .scan_en   (scan_en),
-    .gated_clk (quadrant_clk)
-  );
-
-  always_ff @(posedge quadrant_clk) begin
-    quadrant_bits <= quadrant_next;
-    root_split <= bits_tree[0];
-  end
-
-  assign bits_next = root_split ? 14'(quadrant_bits[0]) + 14'(quadrant_bits[1]) + 14'(quadrant_bits[2]) + 14'(quadrant_bits[3]) : {6'd0, rate[7:0]};
-
   lps_clock_gate u_bits_gate (
     .clk       (clk),
-    .enable    (build_count >= 4'd4 && build_count <= 4'd6),
+    .enable    (build_count >= 4'd3),
     .scan_en   (scan_en),
     .gated_clk (bits_clk)
   );
 
   always_ff @(posedge bits_clk) begin
-    bits <= bits_next;
+    bits_tree <= candidate_tree(fill_slot, 2'(build_count - 4'd3));
+    quadrant_bits <= quadrant_next;
+    root_split <= bits_tree[0];
+    half_bits[0] <= root_split ? 13'(quadrant_bits[0]) + 13'(quadrant_bits[1]) : {5'd0, rate[7:0]};
+    half_bits[1] <= root_split ? 13'(quadrant_bits[2]) + 13'(quadrant_bits[3]) : 13'd0;
+    bits <= 14'(half_bits[0]) + 14'(half_bits[1]);
   end
 
   // LAMBDA PRODUCT
 
-  // The product is split at bit 7 of the bits so that each stage holds a
-  // 16x7 multiply or the final add.
-  logic        product_clk;
-  logic [22:0] product_low;
-  logic [22:0] product_high;
+  // Lambda and the bits are both split in halves, so the first stage holds
+  // four 8x7 products. The second stage adds them below and above bit 15
+  // (the rounding constant goes into the lower sum), and the third joins
+  // the two sums.
+  logic [14:0] product_low_low;                 // lambda half, bits half
+  logic [14:0] product_low_high;
+  logic [14:0] product_high_low;
+  logic [14:0] product_high_high;
+  logic [8:0]  product_lower;
+  logic [15:0] product_upper;
 
-  lps_clock_gate u_product_gate (
-    .clk       (clk),
-    .enable    (build_count >= 4'd5 && build_count <= 4'd7),
-    .scan_en   (scan_en),
-    .gated_clk (product_clk)
-  );
-
-  always_ff @(posedge product_clk) begin
-    product_low <= 23'(lambda) * 23'(bits[6:0]);
-    product_high <= 23'(lambda) * 23'(bits[13:7]);
+  always_ff @(posedge bits_clk) begin
+    product_low_low <= 15'(lambda[7:0] * bits[6:0]);
+    product_low_high <= 15'(lambda[7:0] * bits[13:7]);
+    product_high_low <= 15'(lambda[15:8] * bits[6:0]);
+    product_high_high <= 15'(lambda[15:8] * bits[13:7]);
+    product_lower <= 9'((17'(product_low_low) + {2'd0, product_low_high[7:0], 7'd0} + {2'd0, product_high_low[6:0], 8'd0} + 17'd128) >> 8);
+    product_upper <= 16'(product_low_high[14:8]) + 16'(product_high_low[14:7]) + 16'(product_high_high);
   end
 
-  assign term_next = TERM_BITS'((30'(product_low) + {product_high, 7'd0} + 30'd128) >> 8);
+  assign term_next = TERM_BITS'({product_upper + 16'(product_lower[8:7]), product_lower[6:0]});
 
   // GROUP ARRIVAL
 
@@ -342,7 +361,8 @@ module lps_evaluator
   logic [GROUP_COUNT_BITS-1:0] group_count;     // group within the candidate
   logic [1:0]                  candidate_count;
   logic                        candidate_last;
-  logic [GROUP_BITS-1:0]       group_total;
+  logic [LOWER_BITS-1:0]       group_lower;
+  logic [UPPER_BITS-1:0]       group_upper;
 
   assign group_arrival = satd_valid[0];
   assign candidate_last = group_count == GROUP_COUNT_BITS'(GROUPS_PER_CANDIDATE - 1);
@@ -371,22 +391,34 @@ module lps_evaluator
     end
   end
 
+  // Each lane result is split at bit 9, so a group adds two short columns
+  // of four instead of one 17-bit column.
   always_comb begin
-    group_total = '0;
+    group_lower = '0;
+    group_upper = '0;
     for (int k = 0; k < LANES; k++) begin
-      group_total = group_total + GROUP_BITS'(satd[k][SATD_BITS-1:0]);
+      group_lower = group_lower + LOWER_BITS'(satd[k][8:0]);
+      group_upper = group_upper + UPPER_BITS'(satd[k][SATD_BITS-1:9]);
     end
   end
 
   // GROUP SUM
 
+  // A lane needs eight beats for a block, so groups arrive at least eight
+  // cycles apart. The group registers therefore hold while the sum and the
+  // two accumulator halves below use them.
   logic                  group_clk;
-  logic [GROUP_BITS-1:0] group_sum;
+  logic [LOWER_BITS-1:0] group_lower_sum;
+  logic [UPPER_BITS-1:0] group_upper_sum;
   logic [TERM_BITS-1:0]  group_term;
   logic                  group_first;
   logic                  group_last;
   logic [1:0]            group_candidate;
+  logic                  group_slot;
   logic                  group_valid;
+  logic                  sum_clk;
+  logic [GROUP_BITS-1:0] group_sum;
+  logic                  sum_valid;
 
   lps_clock_gate u_group_gate (
     .clk       (clk),
@@ -396,63 +428,100 @@ module lps_evaluator
   );
 
   always_ff @(posedge group_clk) begin
-    group_sum <= group_total;
+    group_lower_sum <= group_lower;
+    group_upper_sum <= group_upper;
     group_term <= slot_term[accumulate_slot][candidate_count];
     group_first <= group_count == '0;
     group_last <= candidate_last;
     group_candidate <= candidate_count;
+    group_slot <= accumulate_slot;
+  end
+
+  lps_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (group_valid),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    group_sum <= {group_upper_sum, 9'd0} + GROUP_BITS'(group_lower_sum);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       group_valid <= 1'b0;
+      sum_valid <= 1'b0;
     end else begin
       group_valid <= group_arrival;
+      sum_valid <= group_valid;
     end
   end
 
   // ACCUMULATOR
 
   // The first group of a candidate starts from its lambda term, so the
-  // accumulator holds the full cost after the last group. The term is
-  // selected a cycle early to keep the slot select off the adder.
-  logic [COST_BITS-1:0] accumulate_base;
-  logic                 accumulate_clk;
+  // accumulator holds the full cost after the last group. The lower half
+  // adds first and its carry goes into the upper half a cycle later.
+  logic [11:0] lower_base;
+  logic        lower_clk;
+  logic [11:0] cost_lower;
+  logic        cost_carry;
+  logic        carry_valid;
+  logic [11:0] upper_base;
+  logic        upper_clk;
+  logic [11:0] cost_upper;
+  logic        cost_done;
   logic [COST_BITS-1:0] cost;
-  logic [1:0]           cost_candidate;
-  logic                 cost_done;
 
-  assign accumulate_base = group_first ? COST_BITS'(group_term) : cost;
+  assign lower_base = group_first ? group_term[11:0] : cost_lower;
+  assign upper_base = group_first ? 12'(group_term[TERM_BITS-1:12]) : cost_upper;
 
-  lps_clock_gate u_accumulate_gate (
+  lps_clock_gate u_lower_gate (
     .clk       (clk),
-    .enable    (group_valid),
+    .enable    (sum_valid),
     .scan_en   (scan_en),
-    .gated_clk (accumulate_clk)
+    .gated_clk (lower_clk)
   );
 
-  always_ff @(posedge accumulate_clk) begin
-    cost <= accumulate_base + COST_BITS'(group_sum);
-    cost_candidate <= group_candidate;
+  always_ff @(posedge lower_clk) begin
+    {cost_carry, cost_lower} <= 13'(lower_base) + 13'(group_sum[11:0]);
+  end
+
+  lps_clock_gate u_upper_gate (
+    .clk       (clk),
+    .enable    (carry_valid),
+    .scan_en   (scan_en),
+    .gated_clk (upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
+    cost_upper <= upper_base + 12'(group_sum[GROUP_BITS-1:12]) + 12'(cost_carry);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
+      carry_valid <= 1'b0;
       cost_done <= 1'b0;
     end else begin
-      cost_done <= group_valid & group_last;
+      carry_valid <= sum_valid;
+      cost_done <= carry_valid & group_last;
     end
   end
 
+  assign cost = {cost_upper, cost_lower};
+
   // BEST CANDIDATE
 
+  // The winner's tree is kept with its cost, so the write request follows
+  // the last compare directly.
   logic                 best_load;
   logic                 best_clk;
   logic [COST_BITS-1:0] best_cost;
   logic [1:0]           best_candidate;
-  logic                 finish;
+  logic [20:0]          best_tree;
 
-  assign best_load = cost_done & ((cost_candidate == 2'd0) | (cost < best_cost));
+  assign best_load = cost_done & ((group_candidate == 2'd0) | (cost < best_cost));
 
   lps_clock_gate u_best_gate (
     .clk       (clk),
@@ -463,15 +532,8 @@ module lps_evaluator
 
   always_ff @(posedge best_clk) begin
     best_cost <= cost;
-    best_candidate <= cost_candidate;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      finish <= 1'b0;
-    end else begin
-      finish <= cost_done & (cost_candidate == 2'd2);
-    end
+    best_candidate <= group_candidate;
+    best_tree <= candidate_tree(group_slot, group_candidate);
   end
 
   assign result_candidate = best_candidate;
@@ -479,24 +541,10 @@ module lps_evaluator
 
   // TREE WRITE
 
-  logic        winner_clk;
-  logic [20:0] winner;
-
-  lps_clock_gate u_winner_gate (
-    .clk       (clk),
-    .enable    (finish),
-    .scan_en   (scan_en),
-    .gated_clk (winner_clk)
-  );
-
-  always_ff @(posedge winner_clk) begin
-    winner <= candidate_tree(write_slot, best_candidate);
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       tree_write_req <= 1'b0;
-    end else if (finish) begin
+    end else if (cost_done && group_candidate == 2'd2) begin
       tree_write_req <= 1'b1;
     end else if (tree_write_grant) begin
       tree_write_req <= 1'b0;
@@ -504,50 +552,33 @@ module lps_evaluator
   end
 
   assign tree_write_addr = slot_addr[write_slot];
-  assign tree_write_data = tree_word(winner);
+  assign tree_write_data = tree_word(best_tree);
 
   // ASSERTIONS
 
-  // Legal when every node that holds a block at its own depth holds only
-  // blocks at that depth.
-  function automatic logic tree_legal(logic [127:0] word);
-    logic [20:0] holds;
-    logic [20:0] uniform;
-    logic [4:0]  quadrant;
-    logic [4:0]  node;
-    holds = '0;
-    uniform = '1;
-    for (int b = 0; b < 64; b++) begin
-      quadrant = 5'(1 + quadrant_of(b));
-      node = 5'(5 + node_of(b));
-      holds[0] = holds[0] | (word[2*b +: 2] == 2'd0);
-      uniform[0] = uniform[0] & (word[2*b +: 2] == 2'd0);
-      holds[quadrant] = holds[quadrant] | (word[2*b +: 2] == 2'd1);
-      uniform[quadrant] = uniform[quadrant] & (word[2*b +: 2] == 2'd1);
-      holds[node] = holds[node] | (word[2*b +: 2] == 2'd2);
-      uniform[node] = uniform[node] & (word[2*b +: 2] == 2'd2);
-    end
-    return &(~holds | uniform);
+  // Every set of flags expands to a legal tree, so only the distance to K
+  // is checked. A node is two or more apart when the deeper one is at 2 or
+  // 3 and the other at 0, or at 3 and 1.
+  function automatic logic within_one(logic [20:0] tree, logic [20:0] reference);
+    logic [15:0] tree_high;
+    logic [15:0] tree_low;
+    logic [15:0] reference_high;
+    logic [15:0] reference_low;
+    logic [15:0] far;
+    tree_high = depth_high(tree[4:0]);
+    tree_low = depth_low(tree);
+    reference_high = depth_high(reference[4:0]);
+    reference_low = depth_low(reference);
+    far = (~tree_high & reference_high & (~tree_low | reference_low))
+        | (~reference_high & tree_high & (~reference_low | tree_low));
+    return far == '0;
   endfunction
 
-  function automatic logic within_one(logic [127:0] word, logic [127:0] reference);
-    logic near;
-    near = 1'b1;
-    for (int b = 0; b < 64; b++) begin
-      near = near & ({1'b0, word[2*b +: 2]} <= {1'b0, reference[2*b +: 2]} + 3'd1) & ({1'b0, reference[2*b +: 2]} <= {1'b0, word[2*b +: 2]} + 3'd1);
-    end
-    return near;
-  endfunction
-
-  logic [127:0]      check_colocated;
-  logic [2:0][127:0] check_tree;
-  logic [2:0]        check_pass;
+  logic [2:0] check_pass;
 
   always_comb begin
-    check_colocated = tree_word(colocated);
     for (int c = 0; c < 3; c++) begin
-      check_tree[c] = tree_word(candidate_tree(fill_slot, 2'(c)));
-      check_pass[c] = tree_legal(check_tree[c]) & within_one(check_tree[c], check_colocated);
+      check_pass[c] = within_one(candidate_tree(fill_slot, 2'(c)), colocated);
     end
   end
 
@@ -562,6 +593,14 @@ module lps_evaluator
   always_ff @(posedge clk) begin
     assert (!rst_n || satd_valid == '0 || satd_valid == '1);
     assert (!rst_n || !group_arrival || slot_count != 2'd0);
+  end
+
+  // The group registers must hold until the upper half has added, and the
+  // first group of a CTU must not arrive before its seed term is built.
+  always_ff @(posedge clk) begin
+    assert (!rst_n || !group_arrival || !(group_valid || sum_valid || carry_valid));
+    assert (!rst_n || !group_arrival || group_count != '0 || candidate_count != 2'd0
+            || build_count == 4'd0 || fill_slot != accumulate_slot);
   end
 
   // The tree is written at most 10 cycles after the last group arrives,
