@@ -1,0 +1,95 @@
+Verification
+============
+
+The function is defined by the Interface specification and by the reference
+model (``model/lps_model.py``), which is bit-exact to it. The system testbench
+(``tb/lps_tb.sv``) is written from the specification alone, not from the
+RTL, and checks the block at its ports against the model's expected seed
+packets.
+
+Reference model
+---------------
+
+The model covers the top tree, the position mapping, seed vector scaling,
+the four trees of the refinement, block SATD, the evaluation order with its
+windows, the ladder check and the seed packets. ``python3
+model/test_model.py`` runs its tests:
+
+* unit tests of rounding, saturation, SATD and the mapping at ratio 0x5555;
+* the depth property check: over random upper trees and every accepted depth
+  map, the co-located, seed, split and merge trees are legal and every block
+  of the last three lies within one depth of the co-located tree, including
+  the case of a 720p CTU that samples depths 0 and 3 in one 16 x 16 area;
+* the ladder sweep, about 110,000 ladders, each accepted ladder run again on
+  explicit rings of row slots, where it must issue the same rows, never read
+  an overwritten row and never deadlock;
+* the standard ladder's row order, which the sequencer's unit bench also
+  matches CTU by CTU.
+
+The sweep showed that no bounds on the rung-to-rung ratios separate the
+ladders that complete from those that deadlock, so the block runs the
+evaluation order without data at each frame start (the specification's
+*Checking a ladder*). For the standard ladder the model's timing estimate
+leaves the lanes idle 1,090 cycles a frame against 560,448 busy, all of it at
+the frame start.
+
+``python3 model/gen_cases.py`` writes the bench cases in ``tests/cases/``.
+Sample beats are computed from a formula by both the model and the bench,
+so only decision beats and expected seed beats are stored.
+
+System testbench
+----------------
+
+Every run checks each seed packet bit for bit and in order, that nothing
+unexpected is sent, the seed stream's hold rule under backpressure, that no
+handshake completes while ``rst_n`` is low, the ready outputs around reset,
+and every rise and fall of ``dec_error`` against the bench's own parser of the
+decision stream. Inputs change on the falling clock edge, and data inputs
+carry noise while their valid is low.
+
+==============  ==============================================================
+run             purpose
+==============  ==============================================================
+workload        sustained full load over two frames; prints ``ctu_cycles``
+                and ``lanes`` and checks the throughput goal
+idle            configured, no valid input; no output moves
+quarter         ``smp_valid`` on one cycle in four
+backpressure    random valid on both inputs and random ``seed_ready``
+reconfig        three ladders and channels, one rung at ratio 0x5555
+malformed       seven faults, each followed by a valid frame
+reset           resets in mid-CTU, mid seed packet and mid decision packet
+                with the sources still sending, at the minimum length, from
+                a random start
+edges           no picture size a multiple of 64
+depth           lambda 0, extreme depth maps, top trees all 0 and all 3
+sync            lone reset while the fetch engine holds the previous frame
+ladder432       the 1080, 720, 540, 432, 234 ladder
+misplaced       a misplaced ``smp_first`` mid-CTU and a first beat without it
+==============  ==============================================================
+
+All twelve runs take about 6 s under Verilator. ``signoff`` reruns them on
+the synthesized and final netlists and against mutants.
+
+Unit benches
+------------
+
+Each unit has a bench of its own under ``tb/unit/`` that compares it with a direct computation of the specification:
+the lane against a matrix product, the evaluator against a block-level model
+of the four trees and the costs, the scaler against the mapping and scaling
+rules over four ladders, the configuration decoder against the model's ladder
+check over 64 ladders, the decision input against a packet-level reference,
+the stores for priority and the read-modify-write hold, the sequencer for
+the standard ladder's order over 973 CTUs, and the seed output for every
+field.
+
+Own checks
+----------
+
+``scripts/xcheck.sh`` runs a short four-state simulation in Icarus: from
+power-up X, after a reset of the minimum length, no control output
+(``dec_ready``, ``dec_error``, ``smp_ready``, ``seed_valid``,
+``seed_first``) is unknown. A committed negative case with ``rst_n`` unknown
+for one cycle must fail it.
+
+The scan, clock, utilization, Vt, clock-gating and power scripts are
+described with the flow in the README.
