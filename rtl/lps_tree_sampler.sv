@@ -250,13 +250,18 @@ module lps_tree_sampler
   );
 
   // Blocks outside the picture keep the depth 3 loaded at the start.
+  // The block row is decoded so that every write has a constant offset. Yosys
+  // writes a variable offset on the left as a part-select from a negative
+  // index, and Verilator reads that select as if it started at zero.
   always_ff @(posedge samples_clk) begin
     if (start) begin
       samples <= '1;
     end else begin
-      for (int b = 0; b < 8; b++) begin
-        if (column_hit[b]) begin
-          samples[16 * segment_row + 2 * b +: 2] <= segment[2 * position[b][2:0] +: 2];
+      for (int r = 0; r < 8; r++) begin
+        for (int b = 0; b < 8; b++) begin
+          if (segment_row == 3'(r) && column_hit[b]) begin
+            samples[16 * r + 2 * b +: 2] <= segment[2 * position[b][2:0] +: 2];
+          end
         end
       end
     end
