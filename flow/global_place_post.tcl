@@ -1,22 +1,25 @@
 # KEEP-OUTS
 # The read ports of the SRAMs pull their data flops down into the channels,
 # deeper than the legalizer reaches. A cell that global placement leaves in a
-# channel keep-out or over an SRAM is lifted to the top of that obstruction.
+# channel keep-out or on an SRAM is lifted to the first row above it.
 set block [ord::get_db_block]
-set halo [expr {round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]
 set obstructions {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend obstructions [$blockage getBBox]
   }
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend obstructions [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] + $halo}]]
+    lappend obstructions [$inst getBBox]
   }
 }
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax]]
+}
+set rows [lsort -integer -index 0 $rows]
 set lifted 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
@@ -24,12 +27,16 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach obstruction $obstructions {
-    lassign $obstruction left bottom right top
-    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-      $inst setLocation [$box xMin] $top
-      incr lifted
-      break
+    if {$x <= [$obstruction xMin] || $x >= [$obstruction xMax] || $y <= [$obstruction yMin] || $y >= [$obstruction yMax]} continue
+    foreach row $rows {
+      lassign $row row_y row_left row_right
+      if {$row_y >= [$obstruction yMax] && $x > $row_left && $x < $row_right} {
+        $inst setLocation [$box xMin] $row_y
+        incr lifted
+        break
+      }
     }
+    break
   }
 }
 puts "global_place_post: $lifted cells lifted out of keep-outs"
