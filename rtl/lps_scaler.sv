@@ -50,7 +50,9 @@ module lps_scaler
     TREE,
     RUNG,
     ROW,
+    START,
     COL,
+    STEP,
     DRAIN
   } state_t;
 
@@ -177,9 +179,13 @@ module lps_scaler
   // evaluated starts below it: first_up(1, n) > t - 4, with q1 equal to inv1.
 
   logic [6:0]  evaluated_count;
-  logic [28:0] first_up_position;                // (64 n + 4) * q1
+  logic [15:0] first_up_low;                     // (64 n + 4) * q1, split at bit 16
+  logic [12:0] first_up_high;
+  logic        first_up_carry;
+  logic        first_up_pending;                 // upper half one step behind
   logic        evaluated_behind;
   logic        first_up_clk;
+  logic        first_up_high_clk;
   logic        tree_slot_free;
 
   assign evaluated_behind = evaluated_count < rows_evaluated_1;
@@ -199,17 +205,42 @@ module lps_scaler
     .gated_clk (first_up_clk)
   );
 
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_accept) begin
+      first_up_pending <= 1'b0;
+    end else begin
+      first_up_pending <= evaluated_behind;
+    end
+  end
+
+  // The accumulate is split at bit 16 with a registered carry, and the upper
+  // half adds it a cycle later. The slot test waits for the upper half.
   always_ff @(posedge first_up_clk) begin
     if (frame_accept) begin
-      first_up_position <= 29'({rung_inv[0], 2'b0});
+      first_up_low <= {rung_inv[0][13:0], 2'b0};
     end else begin
-      first_up_position <= first_up_position + 29'({rung_inv[0], 6'b0});
+      {first_up_carry, first_up_low} <= {1'b0, first_up_low} + {1'b0, rung_inv[0][9:0], 6'b0};
+    end
+  end
+
+  lps_clock_gate u_first_up_high_gate (
+    .clk       (clk),
+    .enable    (frame_accept | first_up_pending),
+    .scan_en   (scan_en),
+    .gated_clk (first_up_high_clk)
+  );
+
+  always_ff @(posedge first_up_high_clk) begin
+    if (frame_accept) begin
+      first_up_high <= {5'd0, rung_inv[0][21:14]};
+    end else begin
+      first_up_high <= first_up_high + {1'b0, rung_inv[0][21:10]} + {12'd0, first_up_carry};
     end
   end
 
   assign tree_slot_free = (ctu_y < 6'd4)
                         | (rows_evaluated_1 >= rung_rows[0])
-                        | (!evaluated_behind & ({1'b0, first_up_position[28:22]} + 8'd4 > {2'b0, ctu_y}));
+                        | (!evaluated_behind & !first_up_pending & ({1'b0, first_up_high[12:6]} + 8'd4 > {2'b0, ctu_y}));
 
   // TOP TREE WRITE
 
@@ -254,9 +285,12 @@ module lps_scaler
 
   logic [8:0]  unit_y;
   logic [28:0] position_y;                       // (16 unit_y + 8) * inv
+  logic        position_y_carry;
   logic [8:0]  unit_x;
   logic [12:0] position_x;                       // integer part only
   logic [28:0] position_x_next;
+  logic [15:0] position_x_ahead;                 // fraction one unit beyond position_x_next
+  logic        position_x_carry;
   logic        first_in_row;
   logic [8:0]  col_end;                          // first unit column of the next top CTU
   logic [28:0] col_end_position;
@@ -283,6 +317,7 @@ module lps_scaler
   logic        emit;
   logic        row_end;
   logic        rung_end;
+  logic        walk_step;
   logic [1:0]  source_col;
 
   assign row_member = ({unit_y, 4'b0} < {1'b0, rung_height_now})
@@ -329,16 +364,22 @@ module lps_scaler
         end
         ROW: begin
           if (row_enter) begin
-            state <= COL;
+            state <= START;
           end else if (rung_end) begin
             state <= (rung == 3'(RUNGS - 1)) ? DRAIN : RUNG;
             rung <= rung + 3'd1;
           end
         end
+        START: begin
+          state <= COL;
+        end
         COL: begin
           if (row_end) begin
-            state <= ROW;
+            state <= STEP;
           end
+        end
+        STEP: begin
+          state <= ROW;
         end
         default: begin
           if (ctu_done) begin
@@ -355,39 +396,52 @@ module lps_scaler
 
   lps_clock_gate u_row_gate (
     .clk       (clk),
-    .enable    ((state == RUNG) | row_end),
+    .enable    ((state == RUNG) | row_end | (state == STEP)),
     .scan_en   (scan_en),
     .gated_clk (row_clk)
   );
 
+  // The row step is split at bit 16. The lower half and its carry are taken
+  // at the row end, and the upper half in STEP, before ROW compares it.
   always_ff @(posedge row_clk) begin
     if (state == RUNG) begin
       unit_y <= row_start[rung];
       position_y <= row_start_position[rung];
+    end else if (state == STEP) begin
+      position_y[28:16] <= position_y[28:16] + unit_step[28:16] + {12'd0, position_y_carry};
     end else begin
       unit_y <= unit_y + 9'd1;
-      position_y <= position_y + unit_step;
+      {position_y_carry, position_y[15:0]} <= {1'b0, position_y[15:0]} + {1'b0, unit_step[15:0]};
     end
   end
 
+  assign walk_step = (state == START) | (emit & next_member);
+
   lps_clock_gate u_col_gate (
     .clk       (clk),
-    .enable    (row_enter | (emit & next_member)),
+    .enable    (row_enter | walk_step),
     .scan_en   (scan_en),
     .gated_clk (col_clk)
   );
 
+  // The column adder is split at bit 16, with its lower half a unit ahead of
+  // the upper half, so every step is a 16-bit add. ROW loads the walk one
+  // unit before the row start, and START steps it onto the first unit.
   always_ff @(posedge col_clk) begin
     if (state == ROW) begin
       unit_x <= row_first;
-      position_x <= row_first_position[28:16];
-      position_x_next <= row_first_position + unit_step;
+      position_x_next <= row_first_position;
+      {position_x_carry, position_x_ahead} <= {1'b0, row_first_position[15:0]} + {1'b0, unit_step[15:0]};
       first_in_row <= 1'b1;
     end else begin
-      unit_x <= unit_x_next;
       position_x <= position_x_next[28:16];
-      position_x_next <= position_x_next + unit_step;
-      first_in_row <= 1'b0;
+      position_x_next[28:16] <= position_x_next[28:16] + unit_step[28:16] + {12'd0, position_x_carry};
+      position_x_next[15:0] <= position_x_ahead;
+      {position_x_carry, position_x_ahead} <= {1'b0, position_x_ahead} + {1'b0, unit_step[15:0]};
+      if (state == COL) begin
+        unit_x <= unit_x_next;
+        first_in_row <= 1'b0;
+      end
     end
   end
 
@@ -536,9 +590,43 @@ module lps_scaler
     end
   end
 
+  // SOURCE RECORD
+
+  logic        select_valid;
+  logic        select_clk;
+  logic [37:0] select_record;
+  logic [2:0]  select_rung;
+  logic [10:0] select_address;
+  logic        select_half;
+  logic        select_end;
+  logic [1:0]  select_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      select_valid <= 1'b0;
+    end else if (advance) begin
+      select_valid <= token_valid;
+    end
+  end
+
+  lps_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (token_valid & advance),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_record <= records[token_source];
+    select_rung <= token_rung;
+    select_address <= token_row_address + {token_column[7:1], 2'b0, token_column[0]};
+    select_half <= token_half;
+    select_end <= token_end;
+    select_mask <= token_mask;
+  end
+
   // OPERANDS
 
-  logic [37:0] source_record;
   logic        operand_valid;
   logic        operand_clk;
   logic [15:0] magnitude_x;
@@ -552,44 +640,48 @@ module lps_scaler
   logic        operand_end;
   logic [1:0]  operand_mask;
 
-  assign source_record = records[token_source];
-
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       operand_valid <= 1'b0;
     end else if (advance) begin
-      operand_valid <= token_valid;
+      operand_valid <= select_valid;
     end
   end
 
   lps_clock_gate u_operand_gate (
     .clk       (clk),
-    .enable    (token_valid & advance),
+    .enable    (select_valid & advance),
     .scan_en   (scan_en),
     .gated_clk (operand_clk)
   );
 
   always_ff @(posedge operand_clk) begin
-    magnitude_x <= source_record[15] ? 16'(-source_record[15:0]) : source_record[15:0];
-    magnitude_y <= source_record[31] ? 16'(-source_record[31:16]) : source_record[31:16];
-    negative_x <= source_record[15];
-    negative_y <= source_record[31];
-    operand_ratio <= rung_ratio[token_rung];
-    operand_tail <= source_record[37:32];
-    operand_address <= token_row_address + {token_column[7:1], 2'b0, token_column[0]};
-    operand_half <= token_half;
-    operand_end <= token_end;
-    operand_mask <= token_mask;
+    magnitude_x <= select_record[15] ? 16'(-select_record[15:0]) : select_record[15:0];
+    magnitude_y <= select_record[31] ? 16'(-select_record[31:16]) : select_record[31:16];
+    negative_x <= select_record[15];
+    negative_y <= select_record[31];
+    operand_ratio <= rung_ratio[select_rung];
+    operand_tail <= select_record[37:32];
+    operand_address <= select_address;
+    operand_half <= select_half;
+    operand_end <= select_end;
+    operand_mask <= select_mask;
   end
 
   // PARTIAL PRODUCTS
+  // Each magnitude is multiplied by the ratio in four 8x8 quarters. Only the
+  // upper byte of the low quarter can carry into the rounded result.
 
   logic        product_valid;
   logic        product_clk;
-  logic [23:0] product_x_low;
-  logic [23:0] product_x_high;
-  logic [23:0] product_y_low;
-  logic [23:0] product_y_high;
+  logic [7:0]  product_x_low;
+  logic [15:0] product_x_cross_low;
+  logic [15:0] product_x_cross_high;
+  logic [15:0] product_x_high;
+  logic [7:0]  product_y_low;
+  logic [15:0] product_y_cross_low;
+  logic [15:0] product_y_cross_high;
+  logic [15:0] product_y_high;
   logic        product_negative_x;
   logic        product_negative_y;
   logic [5:0]  product_tail;
@@ -614,10 +706,14 @@ module lps_scaler
   );
 
   always_ff @(posedge product_clk) begin
-    product_x_low <= magnitude_x * operand_ratio[7:0];
-    product_x_high <= magnitude_x * operand_ratio[15:8];
-    product_y_low <= magnitude_y * operand_ratio[7:0];
-    product_y_high <= magnitude_y * operand_ratio[15:8];
+    product_x_low <= 8'(({8'd0, magnitude_x[7:0]} * {8'd0, operand_ratio[7:0]}) >> 8);
+    product_x_cross_low <= magnitude_x[15:8] * operand_ratio[7:0];
+    product_x_cross_high <= magnitude_x[7:0] * operand_ratio[15:8];
+    product_x_high <= magnitude_x[15:8] * operand_ratio[15:8];
+    product_y_low <= 8'(({8'd0, magnitude_y[7:0]} * {8'd0, operand_ratio[7:0]}) >> 8);
+    product_y_cross_low <= magnitude_y[15:8] * operand_ratio[7:0];
+    product_y_cross_high <= magnitude_y[7:0] * operand_ratio[15:8];
+    product_y_high <= magnitude_y[15:8] * operand_ratio[15:8];
     product_negative_x <= negative_x;
     product_negative_y <= negative_y;
     product_tail <= operand_tail;
@@ -627,6 +723,57 @@ module lps_scaler
     product_mask <= operand_mask;
   end
 
+  // ROUNDING CARRY
+  // The lower half of m * ratio + 0x8000 leaves only its carry (0 to 3) into
+  // bit 16, so it is registered with the byte sum of the cross quarters.
+
+  logic        middle_valid;
+  logic        middle_clk;
+  logic [1:0]  middle_carry_x;
+  logic [1:0]  middle_carry_y;
+  logic [8:0]  middle_cross_x;
+  logic [8:0]  middle_cross_y;
+  logic [15:0] middle_high_x;
+  logic [15:0] middle_high_y;
+  logic        middle_negative_x;
+  logic        middle_negative_y;
+  logic [5:0]  middle_tail;
+  logic [10:0] middle_address;
+  logic        middle_half;
+  logic        middle_end;
+  logic [1:0]  middle_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      middle_valid <= 1'b0;
+    end else if (advance) begin
+      middle_valid <= product_valid;
+    end
+  end
+
+  lps_clock_gate u_middle_gate (
+    .clk       (clk),
+    .enable    (product_valid & advance),
+    .scan_en   (scan_en),
+    .gated_clk (middle_clk)
+  );
+
+  always_ff @(posedge middle_clk) begin
+    middle_carry_x <= 2'(({2'd0, product_x_low} + {2'd0, product_x_cross_low[7:0]} + {2'd0, product_x_cross_high[7:0]} + 10'h80) >> 8);
+    middle_carry_y <= 2'(({2'd0, product_y_low} + {2'd0, product_y_cross_low[7:0]} + {2'd0, product_y_cross_high[7:0]} + 10'h80) >> 8);
+    middle_cross_x <= {1'b0, product_x_cross_low[15:8]} + {1'b0, product_x_cross_high[15:8]};
+    middle_cross_y <= {1'b0, product_y_cross_low[15:8]} + {1'b0, product_y_cross_high[15:8]};
+    middle_high_x <= product_x_high;
+    middle_high_y <= product_y_high;
+    middle_negative_x <= product_negative_x;
+    middle_negative_y <= product_negative_y;
+    middle_tail <= product_tail;
+    middle_address <= product_address;
+    middle_half <= product_half;
+    middle_end <= product_end;
+    middle_mask <= product_mask;
+  end
+
   // ROUNDED MAGNITUDES
   // The magnitude is at most 32768 and the ratio below 1.0, so m never
   // exceeds 32767 for a positive vector or 32768 for a negative one, and
@@ -634,8 +781,6 @@ module lps_scaler
 
   logic        rounded_valid;
   logic        rounded_clk;
-  logic [31:0] sum_x;
-  logic [31:0] sum_y;
   logic [15:0] rounded_x;
   logic [15:0] rounded_y;
   logic        rounded_negative_x;
@@ -646,34 +791,31 @@ module lps_scaler
   logic        rounded_end;
   logic [1:0]  rounded_mask;
 
-  assign sum_x = {8'd0, product_x_low} + {product_x_high, 8'd0} + 32'h8000;
-  assign sum_y = {8'd0, product_y_low} + {product_y_high, 8'd0} + 32'h8000;
-
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       rounded_valid <= 1'b0;
     end else if (advance) begin
-      rounded_valid <= product_valid;
+      rounded_valid <= middle_valid;
     end
   end
 
   lps_clock_gate u_rounded_gate (
     .clk       (clk),
-    .enable    (product_valid & advance),
+    .enable    (middle_valid & advance),
     .scan_en   (scan_en),
     .gated_clk (rounded_clk)
   );
 
   always_ff @(posedge rounded_clk) begin
-    rounded_x <= 16'(sum_x >> 16);
-    rounded_y <= 16'(sum_y >> 16);
-    rounded_negative_x <= product_negative_x;
-    rounded_negative_y <= product_negative_y;
-    rounded_tail <= product_tail;
-    rounded_address <= product_address;
-    rounded_half <= product_half;
-    rounded_end <= product_end;
-    rounded_mask <= product_mask;
+    rounded_x <= middle_high_x + {7'd0, middle_cross_x} + {14'd0, middle_carry_x};
+    rounded_y <= middle_high_y + {7'd0, middle_cross_y} + {14'd0, middle_carry_y};
+    rounded_negative_x <= middle_negative_x;
+    rounded_negative_y <= middle_negative_y;
+    rounded_tail <= middle_tail;
+    rounded_address <= middle_address;
+    rounded_half <= middle_half;
+    rounded_end <= middle_end;
+    rounded_mask <= middle_mask;
   end
 
   // WORD ASSEMBLY
@@ -738,8 +880,10 @@ module lps_scaler
 
   assign ctu_done = (state == DRAIN)
                   & !token_valid
+                  & !select_valid
                   & !operand_valid
                   & !product_valid
+                  & !middle_valid
                   & !rounded_valid
                   & !vector_write_req;
 
