@@ -54,7 +54,14 @@ def dump(odb_path, chains_path):
     def box(shape):
         return [shape.xMin() / unit, shape.yMin() / unit, shape.xMax() / unit, shape.yMax() / unit]
 
+    drivers = {}
+
     def driver(net):
+        if net.getId() not in drivers:
+            drivers[net.getId()] = trace(net)
+        return drivers[net.getId()]
+
+    def trace(net):
         # The instance that drives a net, looking back through buffers.
         while net is not None:
             source = None
