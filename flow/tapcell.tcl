@@ -1,3 +1,25 @@
+# ROWS
+# Rows are cut around the SRAMs, and the rows under the channel keep-outs
+# are removed, so that no tap or endcap is left where no cell may stand.
+cut_rows \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+set block [ord::get_db_block]
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set keepout [$blockage getBBox]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [$keepout xMin] && [$box xMax] <= [$keepout xMax] && [$box yMin] >= [$keepout yMin] && [$box yMax] <= [$keepout yMax]} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+}
+puts "tapcell: $removed rows removed under channel keep-outs"
+
 # TAPS
 tapcell \
   -distance 25 \
@@ -9,7 +31,6 @@ tapcell \
 # SHORT ROWS
 # Rows beside the SRAMs and in their channels are short. Each must hold a tap,
 # or its cells are too far from one.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set taps [dict create]
 foreach inst [$block getInsts] {
