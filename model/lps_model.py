@@ -11,7 +11,20 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 import numpy as np  # noqa: E402
 
 # SIZES
-LANES = 4
+# LANES follows the RTL package, so the model and the bench cases track it.
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "lps_pkg.sv")
+
+
+def package_lanes(path=PACKAGE):
+    with open(path) as package:
+        for line in package:
+            words = line.split()
+            if words[:3] == ["parameter", "int", "LANES"]:
+                return int(words[4].rstrip(";"))
+    raise SystemExit(f"{path}: no LANES parameter")
+
+
+LANES = package_lanes()
 CTU_BEATS = 2304 // LANES
 RUNGS = 5
 VECTOR_WORDS = 1536

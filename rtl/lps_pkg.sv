@@ -2,7 +2,7 @@
 package lps_pkg;
 
   // SIZING
-  parameter int LANES = 4;                       // SATD lanes, 2 to 4
+  parameter int LANES = 2;                       // SATD lanes, 2 to 4, set from the trial placement
   parameter int LANE_BITS = 160;                 // sample bits per lane in a beat
   parameter int CTU_BEATS = 2304 / LANES;        // sample beats per lower-rung CTU
   parameter int RUNGS = 5;                       // lower rungs
