@@ -17,6 +17,7 @@ set sram_height [expr {[$master getHeight] / double($dbu)}]
 set pair_pitch 47.52
 set channel [expr {$pair_pitch - 2 * $sram_width}]
 set mouth 8.1
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc bank_order {pattern} {
   set found {}
@@ -44,10 +45,11 @@ foreach {first second} [concat $tree $vector] {
   place_macro -macro_name $second -location [list [expr {$x + $sram_width + $channel}] $core_bottom] -orientation R0
 
   # CHANNEL BLOCKAGE
-  # Only the mouth of the channel takes cells, for the read data flops.
+  # Only the mouth of the channel takes cells, for the read data flops. The
+  # blockage ends on a row edge, so no row is left half blocked.
   set left [expr {round(($x + $sram_width) * $dbu)}]
   set right [expr {round(($x + $sram_width + $channel) * $dbu)}]
-  set top [expr {round(($core_bottom + $sram_height - $mouth) * $dbu)}]
+  set top [expr {[$core yMin] + int(($sram_height - $mouth) * $dbu / $row_height) * $row_height}]
   odb::dbBlockage_create $block $left [$core yMin] $right $top
   incr pair
 }

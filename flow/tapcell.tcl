@@ -12,7 +12,7 @@ foreach blockage [$block getBlockages] {
   set keepout [$blockage getBBox]
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] >= [$keepout xMin] && [$box xMax] <= [$keepout xMax] && [$box yMin] >= [$keepout yMin] && [$box yMax] <= [$keepout yMax]} {
+    if {[$box xMin] >= [$keepout xMin] && [$box xMax] <= [$keepout xMax] && [$box yMin] < [$keepout yMax] && [$box yMax] > [$keepout yMin]} {
       odb::dbRow_destroy $row
       incr removed
     }
