@@ -5,7 +5,6 @@
 # so both of its ends lie near the scan pins.
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 proc centre {inst} {
   set box [$inst getBBox]
