@@ -14,23 +14,30 @@ report_worst_slack -min
 
 # WORST PATHS BY UNIT
 # A unit is the first part of the endpoint's name (u_scaler, g_lane[2] ...).
+# The 5000 worst endpoints are grouped, with those under 100 ps counted.
 set worst [dict create]
 set count [dict create]
-foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1] {
   set endpoint [get_full_name [$path_end pin]]
   set unit [lindex [split [string map {\\ {}} $endpoint] ./] 0]
   if {![string match u_* $unit] && ![string match g_* $unit]} {
     set unit top
   }
   set slack [$path_end slack]
-  dict incr count $unit
-  if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
+  if {![dict exists $worst $unit]} {
+    dict set worst $unit $slack
+    dict set count $unit 0
+  }
+  if {$slack < [dict get $worst $unit]} {
     dict set worst $unit $slack
   }
+  if {[sta::time_sta_ui $slack] < 100} {
+    dict incr count $unit
+  }
 }
-puts "\n== failing endpoints by unit (slow corner)"
+puts "\n== worst setup slack by unit (slow corner)"
 foreach unit [lsort [dict keys $worst]] {
-  puts [format "%-24s %6d endpoints, worst %7.1f ps" $unit [dict get $count $unit] [sta::time_sta_ui [dict get $worst $unit]]]
+  puts [format "%-24s worst %7.1f ps, %5d endpoints under 100 ps" $unit [sta::time_sta_ui [dict get $worst $unit]] [dict get $count $unit]]
 }
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 
