@@ -12,9 +12,9 @@ set master [[ord::get_db] findMaster fakeram_256x128]
 set sram_width [expr {[$master getWidth] / double($dbu)}]
 set sram_height [expr {[$master getHeight] / double($dbu)}]
 
-# A pair pitch of 47.52 um keeps every pair on the site and M5 track grid,
-# which leaves a channel of 14.08 um.
-set pair_pitch 47.52
+# The pair pitch comes with the outline (flow/outline.mk). It keeps every
+# pair on the site and M5 track grid.
+set pair_pitch $::env(LPS_PAIR_PITCH)
 set channel [expr {$pair_pitch - 2 * $sram_width}]
 set mouth 8.1
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

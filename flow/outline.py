@@ -12,7 +12,9 @@ MARGIN = 2.16               # core to die, a whole number of rows and of M4 trac
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 SRAM_WIDTH = 16.72
-CHANNEL = 14.08
+PAIR_PITCH = 47.52          # two SRAMs and a 14.08 um channel
+PAIR_GRID = 0.432           # common grid of sites and M5 tracks
+NARROWEST_CHANNEL = 12.0
 CLOCK_COLUMN = 18.0
 SRAM_PAIRS = 4
 
@@ -72,9 +74,12 @@ def main():
     core_area = (cell_area + sram_area) / UTILIZATION
     core_width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
     core_height = snap(core_width / ASPECT, ROW_HEIGHT)
-    row_width = SRAM_PAIRS * (2 * SRAM_WIDTH + CHANNEL) + CLOCK_COLUMN
-    if core_width < row_width:
-        sys.exit(f"outline: the core is {core_width} um wide, and the SRAM row with the clock column needs {row_width:.2f} um")
+    # A narrow core takes the width for the clock column from the channels.
+    pair_pitch = min(PAIR_PITCH, math.floor((core_width - CLOCK_COLUMN) / SRAM_PAIRS / PAIR_GRID) * PAIR_GRID)
+    pair_pitch = round(pair_pitch, 4)
+    channel = round(pair_pitch - 2 * SRAM_WIDTH, 4)
+    if channel < NARROWEST_CHANNEL:
+        sys.exit(f"outline: the core is {core_width} um wide, which leaves channels of {channel} um beside the clock column")
 
     die_width = round(core_width + 2 * MARGIN, 4)
     die_height = round(core_height + 2 * MARGIN, 4)
@@ -82,9 +87,10 @@ def main():
     with open(args.output, "w") as out:
         out.write("# Written by flow/outline.py from the synthesized netlist (make outline). Do not edit.\n")
         out.write(f"# {cells} cells of {cell_area:.0f} um2 with {flops} flops at SDFH size, {srams} SRAMs of {sram_area:.0f} um2\n")
-        out.write(f"# {UTILIZATION:.0%} of a {core_width} x {core_height} um core\n")
+        out.write(f"# {UTILIZATION:.0%} of a {core_width} x {core_height} um core, SRAM channels of {channel} um\n")
         out.write(f"export CORE_AREA = {MARGIN} {MARGIN} {round(MARGIN + core_width, 4)} {round(MARGIN + core_height, 4)}\n")
         out.write(f"export DIE_AREA = 0 0 {die_width} {die_height}\n")
+        out.write(f"export LPS_PAIR_PITCH = {pair_pitch}\n")
 
 
 if __name__ == "__main__":

@@ -12,7 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 UTILIZATION = (0.50, 0.70)     # cells, taps and SRAMs over the core; sized at 54%, and routable up to 70%
 ASPECT = 1.2
-CHANNEL = (13.5, 14.5)         # um between the SRAMs of a pair
+CHANNEL = (12.0, 14.5)         # um between the SRAMs of a pair
 CLOCK_COLUMN = 18.0            # um of open core east of the SRAM row
 CHAINS = 16
 TOP_SIGNAL_LAYER = "M7"
@@ -184,8 +184,9 @@ def check(facts):
             fail(f"{row[0]['name']} is not on the west edge of the core")
         for index in range(0, 8, 2):
             gap = row[index + 1]["box"][0] - row[index]["box"][2]
-            if not CHANNEL[0] <= gap <= CHANNEL[1]:
-                fail(f"channel between {row[index]['name']} and {row[index + 1]['name']} is {gap:.2f} um")
+            planned = float(setting("LPS_PAIR_PITCH")) - 2 * (row[index]["box"][2] - row[index]["box"][0])
+            if not CHANNEL[0] <= gap <= CHANNEL[1] or abs(gap - planned) > 0.01:
+                fail(f"channel between {row[index]['name']} and {row[index + 1]['name']} is {gap:.2f} um, planned {planned:.2f} um")
             channels.append([row[index]["box"][2], bottom, row[index + 1]["box"][0], row[index]["box"][3]])
             if index + 2 < 8 and abs(row[index + 2]["box"][0] - row[index + 1]["box"][2]) > 1e-3:
                 fail(f"{row[index + 1]['name']} and {row[index + 2]['name']} are not back to back")
