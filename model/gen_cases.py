@@ -44,6 +44,19 @@ SMALL_432 = ((384, 216), [(192, 108), (128, 72), (96, 54), (77, 43), (42, 23)])
 NARROW_CLOSE = ((128, 2160), [(43, 720), (38, 648), (34, 576), (30, 504), (26, 432)])
 WIDE = ((4000, 64), [(3750, 60), (3500, 56), (3250, 52), (3000, 48), (2750, 44)])
 WIDE_RATIOS = (0xF000, 0xE000, 0xD000, 0xC000, 0xB000)
+BANKS = ((3200, 64), [(1600, 32), (1066, 21), (800, 16), (533, 16), (346, 16)])
+# rung 1 row 3 waits for its tree slot until rung 2 row 0 has been issued
+SLOT_WAIT = ((64, 244), [(54, 202), (24, 88), (16, 64), (16, 28), (16, 22)], (0xD490, 0x5C41, 0x43F2, 0x1D49, 0x16E8))
+MISSIZED = ((128, 128), [(64, 64), (42, 42), (49, 32), (21, 21), (16, 16)])
+
+# The order of each ladder stops only because a row of the keyed rung waits for its tree
+# slot. It would complete if that rung issued rows 3 and up without the slot condition.
+SLOT_BOUND = {
+    1: ((64, 365), [(43, 332), (26, 134), (16, 85), (23, 40), (16, 22)], (0xE70B, 0x5497, 0x33BD, 0x25EE, 0x1318)),
+    2: ((64, 511), [(51, 390), (41, 326), (16, 133), (19, 91), (16, 45)], (0xC4DE, 0xAB1C, 0x404E, 0x2D1A, 0x15C6)),
+    3: ((64, 728), [(41, 555), (24, 366), (16, 324), (16, 124), (16, 54)], (0xC3BB, 0x83BE, 0x7206, 0x2B12, 0x1232)),
+    4: ((64, 1377), [(60, 1085), (41, 677), (16, 469), (16, 383), (16, 157)], (0xC6C7, 0x7DFE, 0x56A6, 0x4705, 0x1B6F)),
+}
 
 
 # PACKETS
@@ -255,11 +268,23 @@ def malformed():
     dec += [m.frame_beat(3, close.top_width, close.top_height, 12)] + short_ctus(close, rng, 2)
     dec += config_packets(tiny) + frame_packets(tiny, 4, 13, rng)
 
+    # A rejected frame start is followed by its whole frame of CTU packets from here on.
+    # A block that wrongly accepts it then waits for samples that never come.
+    missized = ladder(*MISSIZED)
+    dec += config_packets(missized, rungs=(3,)) + frame_packets(missized, 5, 14, rng)
+
+    # early-row tree slot exception of each rung 1 to 4
+    for number, (top, sizes, ratios) in zip((15, 0, 8, 10), SLOT_BOUND.values()):
+        bound = ladder(top, sizes, ratios=ratios)
+        dec += config_packets(bound) + frame_packets(bound, 6, number, rng)
+    dec += config_packets(tiny) + frame_packets(tiny, 7, 5, rng)
+
     case.dec = dec
     block = case.model()
     expected = ["unknown packet type", "unknown rung", "CTU packet out of order",
                 "dec_first inside a CTU packet", "frame start rejected: depth map",
-                "frame start rejected: stores", "frame start rejected: order"]
+                "frame start rejected: stores", "frame start rejected: order",
+                "frame start rejected: width against ratio"] + ["frame start rejected: order"] * 4
     for got, want in zip(block.errors, expected):
         assert got.startswith(want), (got, want)
     assert len(block.errors) == len(expected), block.errors
@@ -280,6 +305,9 @@ def edges():
     case = Case("edges", 0x1008)
     lad = ladder(*EDGES, rng=case.rng)
     case.dec = config_packets(lad, case.rng, reserved=True) + frame_packets(lad, 4, 9, case.rng, reserved=True)
+    # one CTU row per rung whose windows reach the upper vector banks and tree bank 1
+    banks = ladder(*BANKS, rng=case.rng)
+    case.dec += config_packets(banks, case.rng, reserved=True) + frame_packets(banks, 1, 10, case.rng, reserved=True)
     case.model()
     return case
 
@@ -318,6 +346,9 @@ def ladder432():
     if m.check_ladder(lad):
         tiny = ladder(*TINY, rng=case.rng)
         case.dec += config_packets(tiny) + frame_packets(tiny, 0, 15, case.rng)
+    top, sizes, ratios = SLOT_WAIT
+    wait = ladder(top, sizes, ratios=ratios, rng=case.rng)
+    case.dec += config_packets(wait) + frame_packets(wait, 3, 1, case.rng)
     case.model()
     return case
 
