@@ -82,6 +82,32 @@ the stores for priority and the read-modify-write hold, the sequencer for
 the standard ladder's order over 973 CTUs, and the seed output for every
 field.
 
+Mutants and coverage
+--------------------
+
+``signoff run signoff/lps.toml --only bench,coverage,mutants`` on commit
+``b308f4b`` caught 29 of 30 mutants over all modules and 19 of 20 in control
+logic, and the runs covered 100% of the RTL's lines (1,398) and 99.6% of its
+branches (544 of 546). Six earlier survivors were answered with new cases: a
+3200 x 64 ladder in ``edges`` that reaches the high vector and tree banks and
+a read-modify-write in vector bank 4, a ladder in ``malformed`` rejected only
+by the size-against-ratio rule, four ladders rejected only by the early tree
+slot rule, and a second ``ladder432`` frame whose row order depends on the
+first-row bound.
+
+Two mutants survive and are listed here as weaknesses of the bench:
+
+* ``lps_order.sv`` line 328, ``row_valid`` without its reset. A probe on a
+  hand-mutated copy showed that any reset of two cycles or more takes the
+  waiting row and clears the flag, and the specified minimum is four cycles,
+  so no legal stimulus reaches it. The tool's proof starts from zeros and
+  cannot use that limit.
+* the test pin of the scaler's middle-stage clock gate stuck at 1. We expect
+  it to show only when the vector pipeline stalls with both its product and
+  middle stages full (a read-modify-write hold or a seed read on the same bank
+  in the middle of a burst of units). No run makes that stall, and it was not
+  analysed further.
+
 Own checks
 ----------
 
