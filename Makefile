@@ -70,7 +70,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff:
-	signoff run signoff/lps.toml --only lock,design,bench
+	signoff run signoff/lps.toml --only lock,design,bench,mutants
 
 ci-flow:
 	$(MAKE) global-place
