@@ -57,7 +57,7 @@ test-floorplan:
 
 # CONTINUOUS INTEGRATION
 # Each step counts once, and a failed step does not stop the later ones.
-CI_STEPS = ci-signoff ci-flow ci-early ci-floorplan ci-floorplan-test
+CI_STEPS = ci-model ci-signoff ci-flow ci-early ci-floorplan ci-floorplan-test
 
 ci:
 	@passed=0; failed=0; \
@@ -69,8 +69,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+ci-model:
+	python3 model/test_model.py
+
 ci-signoff:
-	signoff run signoff/lps.toml --only lock,design,bench,mutants
+	signoff run signoff/lps.toml --only lock,design,bench,coverage,mutants
 
 ci-flow:
 	$(MAKE) global-place
