@@ -3,15 +3,16 @@
 # Use BACKEND_CPUS=8-11 BACKEND_THREADS=4 while the front half is running.
 BACKEND_CPUS ?= 0-7
 BACKEND_THREADS ?= 8
+BACKEND_VARIANT ?= base
 BACKEND_WORK = $(CURDIR)/build/backend
-BACKEND_RESULTS = $(BACKEND_WORK)/results/asap7/lps/base
-BACKEND_LOGS = $(BACKEND_WORK)/logs/asap7/lps/base
+BACKEND_RESULTS = $(BACKEND_WORK)/results/asap7/lps/$(BACKEND_VARIANT)
+BACKEND_LOGS = $(BACKEND_WORK)/logs/asap7/lps/$(BACKEND_VARIANT)
 ECO_RESULTS = $(BACKEND_WORK)/results/asap7/lps/eco
 ECO_LOGS = $(BACKEND_WORK)/logs/asap7/lps/eco
 VIEWS = $(BACKEND_WORK)/views
 CHECKS = $(BACKEND_WORK)/checks
 BACKEND_ORFS = taskset -c $(BACKEND_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BACKEND_WORK) NUM_CORES=$(BACKEND_THREADS) \
+	DESIGN_CONFIG=$(CURDIR)/flow/backend_design.mk WORK_HOME=$(BACKEND_WORK) NUM_CORES=$(BACKEND_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 BACKEND_OPENROAD = taskset -c $(BACKEND_CPUS) openroad -exit -no_init -no_splash -threads $(BACKEND_THREADS)
 
@@ -22,16 +23,16 @@ backend-start:
 	  $(RESULTS)/scan_chains.txt $(BACKEND_RESULTS)/
 
 cts:
-	$(BACKEND_ORFS) do-cts
+	$(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) do-cts
 
 grt:
-	$(BACKEND_ORFS) do-5_1_grt
+	$(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) do-5_1_grt
 
 route:
-	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final:
-	$(BACKEND_ORFS) do-finish do-gds
+	$(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) do-finish do-gds
 
 backend: backend-start cts grt route final
 
@@ -41,7 +42,8 @@ backend: backend-start cts grt route final
 eco:
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	LPS_ECO_BASE=$(BACKEND_RESULTS)/6_final.odb LPS_SIGNOFF_PARASITICS=$(CURDIR)/build/signoff/lps/parasitics \
+	LPS_ECO_BASE=$(BACKEND_RESULTS)/6_final.odb LPS_ECO_SPEF=$(BACKEND_RESULTS)/6_final.spef \
+	  LPS_SIGNOFF_PARASITICS=$(CURDIR)/build/signoff/lps/parasitics \
 	  $(BACKEND_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
@@ -68,6 +70,11 @@ views:
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/lps.v
 	ls -l $(VIEWS)
 
+# LAYOUT PICTURE
+picture:
+	klayout -zz -r flow/layout_png.py -rd gds=$(ECO_RESULTS)/6_final.gds -rd png=runs/lps.png \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd width=600
+
 # OWN CHECKS
 # The targets that sign-off does not measure, on the final layout. A check
 # that fails is excused only by its row in signoff/pending.
@@ -83,13 +90,16 @@ own-tests:
 	python3 scripts/own_checks.py --work $(BACKEND_WORK)/tests --tests
 
 # SIGN-OFF
-# From a clean checkout to GDS, then every check. It takes hours.
+# From a clean checkout to GDS, then every check. It takes hours. The own
+# checks run even when sign-off fails, and either failure fails the target.
 signoff:
 	$(MAKE) place
 	$(MAKE) backend
 	$(MAKE) eco
 	$(MAKE) views
-	signoff run signoff/lps.toml
-	$(MAKE) own-checks
+	status=0; \
+	signoff run signoff/lps.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
-.PHONY: backend-start cts grt route final backend eco views own-checks own-tests signoff
+.PHONY: backend-start cts grt route final backend eco views picture own-checks own-tests signoff

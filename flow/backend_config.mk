@@ -1,15 +1,17 @@
 LPS_BACKEND_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # CLOCK TREE
-# LVT buffers of x12 and up, with the tree's wire model on M5 (cts_pre.tcl).
-# The non-default rule is assigned after timing repair (cts_post.tcl), so the
-# builder applies none.
+# Buffers of x12 and up, with the tree's wire model on M5 (cts_pre.tcl). They
+# are LVT unless LPS_CLOCK_VT names SL. The non-default rule is assigned after
+# timing repair (cts_post.tcl), so the builder applies none.
+LPS_CLOCK_VT ?= L
 export PRE_CTS_TCL = $(LPS_BACKEND_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(LPS_BACKEND_FLOW)/cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-export LPS_SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+  -root_buf BUFx24_ASAP7_75t_$(LPS_CLOCK_VT) \
+  -buf_list {$(foreach size,12 12f 16f 24,BUFx$(size)_ASAP7_75t_$(LPS_CLOCK_VT))}
+export LPS_SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_$(LPS_CLOCK_VT)
+export LPS_CLOCK_GATE = ICGx2_ASAP7_75t_$(LPS_CLOCK_VT)
 export SKIP_CTS_REPAIR_TIMING = 1
 export LPS_FUNC_SDC = $(abspath $(LPS_BACKEND_FLOW)/../constraints/func.sdc)
 
@@ -20,6 +22,7 @@ export HOLD_SLACK_MARGIN ?= 10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(LPS_BACKEND_FLOW)/route_global.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LPS_BACKEND_FLOW)/route_global_post.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LPS_BACKEND_FLOW)/final_report.tcl

@@ -151,3 +151,24 @@ proc upper_clock_nets {} {
   }
   return $nets
 }
+
+# Latest and earliest clock arrival over the flops, and the SRAM pins apart.
+proc report_register_clock {stage} {
+  set latest ""
+  set earliest ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_flop $inst]} {
+      set arrival [pin_arrival [$inst getName]/CLK]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    } elseif {[[$inst getMaster] isBlock]} {
+      puts [format "lps: %s: %s clock at %.1f ps" $stage [$inst getName] [pin_arrival [$inst getName]/clk]]
+    }
+  }
+  puts [format "lps: %s: flop clock arrivals %.1f to %.1f ps, spread %.1f ps (late, slow corner)" \
+    $stage $earliest $latest [expr {$latest - $earliest}]]
+}

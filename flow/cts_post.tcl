@@ -85,12 +85,15 @@ estimate_parasitics -placement
 report_tns
 report_wns
 report_worst_slack -min
+report_register_clock cts
 
 # UPPER TREE LEVELS
-# Nets that drive only buffers and clock gates get double width and spacing.
-# They are assigned after repair, which stops with ODB-0445 on a tree that
-# already carries the rule.
-create_ndr -name clock_2w2s -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Nets that drive only buffers and clock gates get double spacing, and
+# double width on M7. M2 to M6 allow rectangles only, and a wide wire there
+# leaves notches at its vias that the router cannot clear (Rect Only). The
+# rule is assigned after repair, which stops with ODB-0445 on a tree that
+# already carries it.
+create_ndr -name clock_2w2s -width {M7 *2} -spacing {M4:M7 *2}
 set count 0
 foreach net [upper_clock_nets] {
   assign_ndr -ndr clock_2w2s -net [$net getName]

@@ -3,12 +3,58 @@
 # and above, and M5 has 19.
 set_wire_rc -clock -layer M5
 
+set block [ord::get_db_block]
+
+# BUFFERS ON THE CLOCK PIN
+# Placement repair buffers the long net from the clock pin like any other.
+# Such a buffer keeps the tree's root away from the pin and adds a stage, so
+# it is taken out and the tree starts at the pin.
+set port_net [[$block findBTerm clk_core] getNet]
+set removed 0
+while {1} {
+  set buffer ""
+  foreach pin [$port_net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set buffer $inst
+      break
+    }
+  }
+  if {$buffer eq ""} {
+    break
+  }
+  set output [[$buffer findITerm Y] getNet]
+  foreach pin [$output getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin disconnect
+      $pin connect $port_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "lps: $removed buffers taken off the clock pin"
+
+# CLOCK GATES
+# The wrapper instantiates ICGx1 in RVT. On the clock path the gates take the
+# size and threshold voltage of the tree's buffers.
+set gate_master [[ord::get_db] findMaster $::env(LPS_CLOCK_GATE)]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne [$gate_master getName]} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "lps: $swapped clock gates now [$gate_master getName]"
+
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # far ahead of the registers. Their clock pins are taken off the net here and
 # hung back on the register tree in cts_post.tcl.
 set ::lps_sram_clocks {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }

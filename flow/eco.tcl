@@ -3,7 +3,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # ROUTED DATABASE
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(LPS_ECO_BASE)
-source $::env(LAYER_PARASITICS_FILE)
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set ::clock_tree_built 1
 source $::env(LPS_FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -11,7 +15,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
 # Sign-off's own extraction is read when it is newer than the database, one
-# file a corner. Otherwise the routed wires are extracted here.
+# file a corner. Otherwise the final report's SPEF of the same database
+# serves both corners. Nothing is extracted here, because extraction drops
+# the router's patches and leaves the nets open for the detailed router.
 set signoff_files {}
 if {[info exists ::env(LPS_SIGNOFF_PARASITICS)]} {
   set signoff_files [glob -nocomplain $::env(LPS_SIGNOFF_PARASITICS)/*.spef]
@@ -28,18 +34,15 @@ foreach file $signoff_files {
     dict set corner_files fast $file
   }
 }
-proc read_parasitics {corner_files} {
-  if {[dict size $corner_files] == 2} {
-    dict for {corner file} $corner_files {
-      log_cmd read_spef -corner $corner $file
-    }
-    return
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
+if {[dict size $corner_files] != 2} {
+  set corner_files {}
   foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_before.spef
+    dict set corner_files $corner $::env(LPS_ECO_SPEF)
+  }
+}
+proc read_parasitics {corner_files} {
+  dict for {corner file} $corner_files {
+    log_cmd read_spef -corner $corner $file
   }
 }
 read_parasitics $corner_files
@@ -59,11 +62,30 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# repair_design reads no SPEF, so slews and loads are estimated from the
+# placement for it. Timing repair then works on the extracted values again.
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -placement
 repair_design
+read_parasitics $corner_files
 repair_timing_helper
+
+# Cells that repair left alone are locked while the new and resized ones are
+# legalized, so that the clock tree and the other routed nets stay put.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 set touched [dict create]

@@ -13,8 +13,8 @@ LIBERTY = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
 RUNS = ("workload", "idle", "quarter")
 IDLE_LIMIT = 15.0
 QUARTER_LIMIT = 40.0
-WINDOW_CYCLES = 5000
-IDLE_WINDOW_CYCLES = 2500
+WINDOW_CYCLES = 2000
+IDLE_WINDOW_CYCLES = 2000
 PERIOD_NS = 1.0
 THREADS = "4"
 
@@ -66,22 +66,25 @@ def write_cells(work):
 
 
 def write_top(work):
-    """A top that holds the bench and writes the dut's activity between two times."""
+    """A top that holds the bench and writes the dut's activity between two times.
+
+    Verilator ignores $dumpoff, so the window run starts its dump late and ends at the window's end.
+    """
     path = os.path.join(work, "lps_power_top.sv")
     with open(path, "w") as out:
         out.write("""`timescale 1ns / 1ps
 module lps_power_top;
   lps_tb tb ();
-  real from_ns = 1.0e12;
-  real to_ns = 1.0e12;
+  longint from_ns = 1000000000;
+  longint to_ns = 1000000000;
   initial begin
-    void'($value$plusargs("dump_from_ns=%f", from_ns));
-    void'($value$plusargs("dump_to_ns=%f", to_ns));
+    void'($value$plusargs("dump_from_ns=%d", from_ns));
+    void'($value$plusargs("dump_to_ns=%d", to_ns));
+    #(from_ns);
     $dumpfile("activity.vcd");
     $dumpvars(0, lps_power_top.tb.dut);
-    $dumpoff;
-    #(from_ns) $dumpon;
-    #(to_ns - from_ns) $dumpoff;
+    #(to_ns - from_ns);
+    $finish;
   end
   final $display("POWER_END_NS %0t", $time);
 endmodule
@@ -93,10 +96,15 @@ def simulate(args, work):
     """Each bench run on the routed netlist: once to find its length, once to write a window of it."""
     cells = write_cells(work)
     top = write_top(work)
+    # Verilator 5.046 stops in V3Localize when it traces the dut's ports, which are the bench's
+    # variables. Keeping those variables public avoids it.
+    config = os.path.join(work, "bench.vlt")
+    with open(config, "w") as out:
+        out.write('`verilator_config\npublic -module "lps_tb" -var "*"\n')
     binary = os.path.join(work, "obj", "Vlps_power_top")
-    run(["verilator", "--binary", "--timing", "--trace", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    run(["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "--x-initial", "unique", "--x-assign", "unique", "-j", THREADS, "--top-module", "lps_power_top",
-         "-Mdir", os.path.join(work, "obj"), os.path.join(ROOT, "rtl", "lps_pkg.sv"), args.netlist, cells,
+         "-Mdir", os.path.join(work, "obj"), config, os.path.join(ROOT, "rtl", "lps_pkg.sv"), args.netlist, cells,
          os.path.join(ROOT, "tb", "models", "fakeram_256x128.sv"), os.path.join(ROOT, "tb", "lps_tb.sv"), top],
         os.path.join(work, "verilator.log"))
     activity = {}

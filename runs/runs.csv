@@ -1,0 +1,3 @@
+run,database,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+trial_placement,build/flow four lanes,3_4_place_resized,-1.6,,,,,,trial_placement.rst
+cts_four_lanes,build/backend base four lanes,4_cts,0.0,0.0,-50.9,,,,cts_four_lanes.rst
