@@ -2,9 +2,10 @@ LPS_BACKEND_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # CLOCK TREE
 # Buffers of x12 and up, with the tree's wire model on M5 (cts_pre.tcl). They
-# are LVT unless LPS_CLOCK_VT names SL. The non-default rule is assigned after
-# timing repair (cts_post.tcl), so the builder applies none.
-LPS_CLOCK_VT ?= L
+# are SLVT, because LVT left the insertion delay about 160 ps over its cap
+# (runs/cts_two_lanes.rst). The non-default rule is assigned after timing
+# repair (cts_post.tcl), so the builder applies none.
+LPS_CLOCK_VT ?= SL
 export PRE_CTS_TCL = $(LPS_BACKEND_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(LPS_BACKEND_FLOW)/cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \

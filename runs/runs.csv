@@ -1,3 +1,6 @@
 run,database,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 trial_placement,build/flow four lanes,3_4_place_resized,-1.6,,,,,,trial_placement.rst
 cts_four_lanes,build/backend base four lanes,4_cts,0.0,0.0,-50.9,,,,cts_four_lanes.rst
+cts_two_lanes_base,build/backend base,4_cts,0.0,0.0,9.7,,,,cts_two_lanes.rst
+cts_two_lanes_slvt,build/backend slvt,5_1_grt,11.3,0.0,5.6,0,,,cts_two_lanes.rst
+cts_two_lanes_tuned,build/backend tuned,4_cts,0.0,0.0,9.7,,,,cts_two_lanes.rst
