@@ -2,10 +2,14 @@ include = "signoff/lps.limits.toml"
 design = "design.json"
 patience = 4
 
+# The routed database that make signoff leaves; -D final=FOLDER judges another.
+[vars]
+final = "build/backend/results/asap7/lps/eco"
+
 [files]
 synth = "build/flow/results/asap7/lps/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/lps/base/6_final.odb"
-gds = "build/flow/results/asap7/lps/base/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"
