@@ -132,8 +132,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[llength [$input_net getITerms]]} {
     error "scan_stitch: scan_in\[$chain\] already drives logic"
   }
-  set previous [odb::dbNet_create $block "scan_chain_in\[$chain\]"]
-  port_buffer $input_port "scan_in_buffer\[$chain\]" $input_net $previous
+  # New names carry no brackets. A bracket in an instance name is escaped in
+  # the SPEF, and the power analysis then could not match the two.
+  set previous [odb::dbNet_create $block "scan_chain_in_$chain"]
+  port_buffer $input_port "scan_in_buffer_$chain" $input_net $previous
 
   foreach inst $members {
     [$inst findITerm SE] connect $enable_net
@@ -160,9 +162,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     odb::dbNet_destroy $tied
     set tied $upstream
   }
-  set output_net [odb::dbNet_create $block "scan_chain_out\[$chain\]"]
+  set output_net [odb::dbNet_create $block "scan_chain_out_$chain"]
   $output_port connect $output_net
-  port_buffer $output_port "scan_out_buffer\[$chain\]" $previous $output_net
+  port_buffer $output_port "scan_out_buffer_$chain" $previous $output_net
 
   puts $listing "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $members] [expr {[llength $members] % 2}]"
   foreach inst $members {
