@@ -53,6 +53,21 @@ report_wns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# NAMES WITHOUT BRACKETS
+# Older scan stitching named its port buffers and chain nets with brackets,
+# which the SPEF escapes, so power analysis could not match them.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_(in|out)_buffer\[([0-9]+)\]$} [$inst getName] -> kind chain]} {
+    $inst rename scan_${kind}_buffer_$chain
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^scan_chain_(in|out)\[([0-9]+)\]$} [$net getName] -> kind chain]} {
+    $net rename scan_chain_${kind}_$chain
+  }
+}
+
 # REPAIR
 # Every cell's master and place is noted first, so that the nets of new,
 # resized and moved cells can be found afterwards.
@@ -63,11 +78,18 @@ foreach inst [$block getInsts] {
 }
 
 # repair_design reads no SPEF, so slews and loads are estimated from the
-# placement for it. Timing repair then works on the extracted values again.
+# placement for it. That estimate put the scan enable's slews about 100 ps
+# under the extracted ones, so the limits get a margin. Timing repair then
+# works on the extracted values again.
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
+
+# Some gated leaves reach read-data flops that placement put in the open
+# column east of the SRAM row, 80 um from their buffer, and their clock slew
+# passed 60 ps at TT. Long clock wires get a buffer near their sinks.
+repair_clock_nets -max_wire_length 40
 read_parasitics $corner_files
 repair_timing_helper
 
@@ -105,7 +127,7 @@ foreach inst [$block getInsts] {
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+    ::odb::dbWire_destroy $wire
   }
 }
 puts "ECO: [dict size $touched] nets rerouted"
