@@ -49,6 +49,16 @@ foreach inst [$block getInsts] {
 }
 puts "lps: $swapped clock gates now [$gate_master getName]"
 
+# NAMES ENDING IN AN INDEX
+# An instance named like a bus bit (scan_out_buffer[15]) is not found again
+# when sign-off reads the parasitics of the netlist that it writes, so the
+# index is made part of the name.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(.*)\[(\d+)\]$} [$inst getName] -> stem index]} {
+    $inst rename ${stem}_$index
+  }
+}
+
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # far ahead of the registers. Their clock pins are taken off the net here and

@@ -68,6 +68,16 @@ foreach net [$block getNets] {
   }
 }
 
+# NAMES ENDING IN AN INDEX
+# An instance named like a bus bit (scan_out_buffer[15]) is not found again
+# when sign-off reads the parasitics of the netlist that it writes, so the
+# index is made part of the name.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(.*)\[(\d+)\]$} [$inst getName] -> stem index]} {
+    $inst rename ${stem}_$index
+  }
+}
+
 # REPAIR
 # Every cell's master and place is noted first, so that the nets of new,
 # resized and moved cells can be found afterwards.

@@ -4,3 +4,4 @@ cts_four_lanes,build/backend base four lanes,4_cts,0.0,0.0,-50.9,,,,cts_four_lan
 cts_two_lanes_base,build/backend base,4_cts,0.0,0.0,9.7,,,,cts_two_lanes.rst
 cts_two_lanes_slvt,build/backend slvt,5_1_grt,11.3,0.0,5.6,0,,,cts_two_lanes.rst
 cts_two_lanes_tuned,build/backend tuned,4_cts,0.0,0.0,9.7,,,,cts_two_lanes.rst
+route_slvt,build/backend slvt,6_final,6.3,0.0,-3.2,0,0,21352,route_slvt.rst
