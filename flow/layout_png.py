@@ -1,9 +1,9 @@
 import pya
 
 # Variables from the command line: gds, png, lyp, width.
-# Only the signal layers M2 to M7 are drawn, since the M8 and M9 straps and
-# the cells' own layers cover the rest.
-SHOWN = {(20, 0), (30, 0), (40, 0), (50, 0), (60, 0), (70, 0)}
+# Only the signal layers M2 to M4 are drawn, in strong colours, because the
+# straps above them and the fill hide the logic and the SRAM row.
+colors = {"M2 drawing": 0x3050c0, "M3 drawing": 0xc03030, "M4 drawing": 0x209040}
 
 view = pya.LayoutView()
 view.load_layout(gds, 0)
@@ -12,12 +12,19 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()
-    props.visible = (props.source_layer, props.source_datatype) in SHOWN
+    colour = [value for name, value in colors.items() if name in props.name]
+    props.visible = bool(colour)
+    if colour:
+        props.fill_color = colour[0]
+        props.frame_color = colour[0]
+        props.dither_pattern = 0
     view.set_layer_properties(layer, props)
     layer.next()
+
 view.zoom_fit()
 size = int(width)
 view.save_image(png, size, int(size / 1.2))
