@@ -116,8 +116,24 @@ Floorplan
 
 The outline is 1.2:1, wider than tall. It is derived in ``flow/`` from the
 synthesized cell area at the starting utilization of 54%, with the scan flops
-counted at their scan size and the eight SRAMs (16.72 x 84 um each). The
-outline at RTL freeze is given in the README.
+counted at their scan size and the eight SRAMs (16.72 x 84 um each).
+
+The RTL is frozen at commit ``cede295`` (LANES = 2). Its synthesis has 50,490
+cells of 8,400 um2, with 11,813 flops counted at SDFH size, and the eight
+SRAMs take 11,236 um2. At 54% that gives the outline below
+(``flow/outline.mk``, written by ``flow/outline.py``).
+
+==========  =====================  ===========
+outline     width x height         area
+==========  =====================  ===========
+core        208.87 x 174.15 um     36,375 um2
+die         213.19 x 178.47 um     38,048 um2
+==========  =====================  ===========
+
+The SRAM row then takes four pairs at a pitch of 47.52 um with 14.08 um
+channels, which leaves an 18.8 um column at the east end. After the freeze an
+RTL change needs a reason from a report, a review or a failing test, recorded
+in ``runs/``.
 
 * The sample pins run along the north edge, each lane's 160 pins above its
   lane. The input flops and the lane clock gates sit in a band under the pins,
