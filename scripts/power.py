@@ -170,7 +170,7 @@ def main():
     for path in (args.netlist, args.spef, args.sdc):
         if not os.path.isfile(path):
             fail(f"no file {path}")
-    args.netlist, args.spef, args.sdc = map(os.path.abspath, (args.netlist, args.spef, args.sdc))
+    args.netlist, args.spef, args.sdc, args.work = map(os.path.abspath, (args.netlist, args.spef, args.sdc, args.work))
     os.makedirs(args.work, exist_ok=True)
 
     if args.activity:
