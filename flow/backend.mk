@@ -71,9 +71,12 @@ views:
 	ls -l $(VIEWS)
 
 # LAYOUT PICTURE
+# The README shows the final report's placement view of the ECO result; the
+# routing picture from the GDS goes beside it.
 picture:
-	klayout -zz -r flow/layout_png.py -rd gds=$(ECO_RESULTS)/6_final.gds -rd png=runs/lps.png \
-	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd width=600
+	convert $(BACKEND_WORK)/reports/asap7/lps/eco/final_placement.webp.png -resize 480x -colors 64 runs/lps.png
+	klayout -zz -r flow/layout_png.py -rd gds=$(ECO_RESULTS)/6_final.gds -rd png=runs/lps_routing.png \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd width=480
 
 # OWN CHECKS
 # The targets that sign-off does not measure, on the final layout. A check
