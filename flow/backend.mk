@@ -9,6 +9,7 @@ BACKEND_RESULTS = $(BACKEND_WORK)/results/asap7/lps/$(BACKEND_VARIANT)
 BACKEND_LOGS = $(BACKEND_WORK)/logs/asap7/lps/$(BACKEND_VARIANT)
 ECO_RESULTS = $(BACKEND_WORK)/results/asap7/lps/eco
 ECO_LOGS = $(BACKEND_WORK)/logs/asap7/lps/eco
+ECO_PARASITICS ?= $(CURDIR)/build/signoff/lps/parasitics
 VIEWS = $(BACKEND_WORK)/views
 CHECKS = $(BACKEND_WORK)/checks
 BACKEND_ORFS = taskset -c $(BACKEND_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -43,7 +44,7 @@ eco:
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
 	LPS_ECO_BASE=$(BACKEND_RESULTS)/6_final.odb LPS_ECO_SPEF=$(BACKEND_RESULTS)/6_final.spef \
-	  LPS_SIGNOFF_PARASITICS=$(CURDIR)/build/signoff/lps/parasitics \
+	  LPS_SIGNOFF_PARASITICS=$(ECO_PARASITICS) \
 	  $(BACKEND_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc

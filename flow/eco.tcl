@@ -100,7 +100,11 @@ repair_design -slew_margin 30 -cap_margin 20
 # column east of the SRAM row, 80 um from their buffer, and their clock slew
 # passed 60 ps at TT. Long clock wires get a buffer near their sinks.
 repair_clock_nets -max_wire_length 40
+
+# With sign-off's extraction read back, repair_design sees the scan enable's
+# real slews, which the placement estimate put about 100 ps low.
 read_parasitics $corner_files
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing_helper
 
 # Cells that repair left alone are locked while the new and resized ones are
