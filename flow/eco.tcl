@@ -96,11 +96,6 @@ global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 20
 
-# Some gated leaves reach read-data flops that placement put in the open
-# column east of the SRAM row, 80 um from their buffer, and their clock slew
-# passed 60 ps at TT. Long clock wires get a buffer near their sinks.
-repair_clock_nets -max_wire_length 40
-
 # With sign-off's extraction read back, repair_design sees the scan enable's
 # real slews, which the placement estimate put about 100 ps low.
 read_parasitics $corner_files

@@ -54,3 +54,11 @@ should carry a placement blockage for logic, so that the read-data flops sit
 at their channel mouths, and the non-default rule should use an odd width
 multiple on M7. Both need a new run from the floorplan and were not made in
 this session.
+
+The own clock script on the first round's result read an insertion of
+542.8 ps and a skew of 154.7 ps at SS, against 403.7 and 79.4 ps before, so
+the leaf buffers of ``repair_clock_nets`` did more harm than the slew they
+cured. The second round on that result was stopped, ``repair_clock_nets``
+was taken out of the ECO script, and the next round starts again from the
+routed ``slvt`` layout with sign-off's extraction of it (``build/lead/eco3``),
+leaving the clock-pin slew of the 19 column flops open.
