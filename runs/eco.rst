@@ -62,3 +62,31 @@ cured. The second round on that result was stopped, ``repair_clock_nets``
 was taken out of the ECO script, and the next round starts again from the
 routed ``slvt`` layout with sign-off's extraction of it (``build/lead/eco3``),
 leaving the clock-pin slew of the 19 column flops open.
+
+Second ECO round
+----------------
+
+From the routed ``slvt`` layout again, with sign-off's extraction of it and
+``repair_design`` run a second time on that extraction
+(``build/lead/eco3``)::
+
+  [INFO RSZ-0038] Inserted 96 buffers in 47 nets.
+  [INFO RSZ-0038] Inserted 49 buffers in 52 nets.
+  [INFO RSZ-0046] Found 278 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 116 hold buffers.
+  ECO: 787 nets rerouted
+
+=========================  ==========================  ==========================
+item                       routed (slvt)               second ECO round
+=========================  ==========================  ==========================
+setup, worst (SS, func)    +6.3 ps                     +10.2 ps
+hold, worst (FF)           -3.2 ps, 1 endpoint         +3.0 ps
+SE slew over 320 ps        634 pins (SS), 834 (FF)     26 pins (SS), 53 (FF)
+clock-pin slew at TT       19 pins at 120 ps           unchanged, open
+power, IR, parasitics      could not run               pass
+insertion, skew (SS)       403.7 ps, 79.4 ps           404.0 ps, 80.0 ps
+placed cells               63,761                      64,175
+=========================  ==========================  ==========================
+
+This is the layout that the README's figures and ``runs/signoff.csv`` come
+from.

@@ -6,3 +6,4 @@ cts_two_lanes_slvt,build/backend slvt,5_1_grt,11.3,0.0,5.6,0,,,cts_two_lanes.rst
 cts_two_lanes_tuned,build/backend tuned,4_cts,0.0,0.0,9.7,,,,cts_two_lanes.rst
 route_slvt,build/backend slvt,6_final,6.3,0.0,-3.2,0,0,21352,route_slvt.rst
 eco_round1,build/lead/ecow eco,6_final,30.7,0.0,-37.9,0,4,21413,eco.rst
+eco_round2,build/lead/eco3 eco,6_final,10.2,0.0,3.0,0,,21407,eco.rst

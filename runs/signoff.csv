@@ -1,16 +1,16 @@
 name,figure,value
 lps,bench_ctu_cycles,1171
 lps,bench_lanes,2
-lps,cell_area_um2,10092.9
+lps,cell_area_um2,10086.4
 lps,core_area_um2,36375.1
 lps,ctu_cycle_ratio,1.01649
 lps,die_area_um2,38048.4
 lps,excepted_endpoints,0
 lps,exceptions,2
-lps,hold_slack_ns,-0.037891
+lps,hold_slack_ns,0.002968
 lps,period_ns,1
-lps,power_mw,64.651
-lps,setup_slack_ns,0.030674
+lps,power_mw,64.5863
+lps,setup_slack_ns,0.010197
 lps,synth_cells,50490
 lps,timed_endpoints,50104
-lps,wire_length_um,457390
+lps,wire_length_um,456572
