@@ -9,7 +9,8 @@ BACKEND_RESULTS = $(BACKEND_WORK)/results/asap7/lps/$(BACKEND_VARIANT)
 BACKEND_LOGS = $(BACKEND_WORK)/logs/asap7/lps/$(BACKEND_VARIANT)
 ECO_RESULTS = $(BACKEND_WORK)/results/asap7/lps/eco
 ECO_LOGS = $(BACKEND_WORK)/logs/asap7/lps/eco
-ECO_PARASITICS ?= $(CURDIR)/build/signoff/lps/parasitics
+EXTRACTION = $(BACKEND_WORK)/extraction
+ECO_PARASITICS ?= $(EXTRACTION)/parasitics
 VIEWS = $(BACKEND_WORK)/views
 CHECKS = $(BACKEND_WORK)/checks
 BACKEND_ORFS = taskset -c $(BACKEND_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -37,10 +38,19 @@ final:
 
 backend: backend-start cts grt route final
 
+# EXTRACTION
+# The ECO repairs on sign-off's own extraction of the routed layout. The
+# check itself may fail there (64 partly routed nets on the first layout),
+# so only the files count.
+extract:
+	signoff run signoff/lps.toml --only parasitics -D final=$(BACKEND_RESULTS) --out $(EXTRACTION) || true
+	test -f $(EXTRACTION)/parasitics/SS.spef -a -f $(EXTRACTION)/parasitics/FF.spef
+
 # ECO
 # A round of repair on the routed database. It writes 6_1_fill of the
 # variant eco, from which the stock final report and GDS steps run.
 eco:
+	test -f $(ECO_PARASITICS)/SS.spef -a -f $(ECO_PARASITICS)/FF.spef
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
 	LPS_ECO_BASE=$(BACKEND_RESULTS)/6_final.odb LPS_ECO_SPEF=$(BACKEND_RESULTS)/6_final.spef \
@@ -96,14 +106,17 @@ own-tests:
 # SIGN-OFF
 # From a clean checkout to GDS, then every check. It takes hours. The own
 # checks run even when sign-off fails, and either failure fails the target.
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) place
 	$(MAKE) backend
+	$(MAKE) extract
 	$(MAKE) eco
 	$(MAKE) views
 	status=0; \
-	signoff run signoff/lps.toml || status=1; \
+	signoff run signoff/lps.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-.PHONY: backend-start cts grt route final backend eco views picture own-checks own-tests signoff
+.PHONY: backend-start cts grt route final backend extract eco views picture own-checks own-tests signoff

@@ -88,15 +88,16 @@ report_worst_slack -min
 report_register_clock cts
 
 # UPPER TREE LEVELS
-# Nets that drive only buffers and clock gates get double spacing, and
-# double width on M7. M2 to M6 allow rectangles only, and a wide wire there
-# leaves notches at its vias that the router cannot clear (Rect Only). The
-# rule is assigned after repair, which stops with ODB-0445 on a tree that
-# already carries it.
-create_ndr -name clock_2w2s -width {M7 *2} -spacing {M4:M7 *2}
+# Nets that drive only buffers and clock gates get double spacing on M4 to
+# M7. They keep the minimum width, because M2 to M6 allow rectangles only
+# (a wide wire leaves notches at its vias that the router cannot clear) and
+# M7 takes only the widths of its width table, where double width broke
+# M7.W.3 (runs/eco.rst). The rule is assigned after repair, which stops with
+# ODB-0445 on a tree that already carries it.
+create_ndr -name clock_2s -spacing {M4:M7 *2}
 set count 0
 foreach net [upper_clock_nets] {
-  assign_ndr -ndr clock_2w2s -net [$net getName]
+  assign_ndr -ndr clock_2s -net [$net getName]
   incr count
 }
-puts "lps: $count upper clock nets on clock_2w2s"
+puts "lps: $count upper clock nets on clock_2s"

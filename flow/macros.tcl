@@ -54,6 +54,17 @@ foreach {first second} [concat $tree $vector] {
   incr pair
 }
 
+# EAST COLUMN
+# The column between the last pair and the east core edge carries the clock
+# from the corner pin. Logic placed there sat 80 um from its leaf buffer and
+# missed the clock slew limit at TT (runs/eco.rst), so global placement keeps
+# out of it up to the SRAM row's top. The blockage is soft, so the clock and
+# repair buffers can still be legalized there.
+set east_left [expr {round(($core_left + $pair * $pair_pitch) * $dbu)}]
+set east_top [expr {[$core yMin] + int(ceil($sram_height * $dbu / $row_height)) * $row_height}]
+set east [odb::dbBlockage_create $block $east_left [$core yMin] [$core xMax] $east_top]
+$east setSoft
+
 # LEGALITY
 # Each SRAM must be fixed, inside the core, on the manufacturing grid and
 # clear of the others.

@@ -1,8 +1,9 @@
 # SCAN CHAINS
-# The scan flops are cut into one horizontal band per chain, from the south
-# edge up, with equal counts. A chain enters its band at the east edge, runs
-# west along the band's upper half and comes back east along its lower half,
-# so both of its ends lie near the scan pins.
+# The chains run through the flops one clock-gate domain at a time. Flops of
+# one domain hang on one branch of the clock tree, so a shift path between
+# them needs no hold buffers. Chains stitched by position alone crossed
+# between domains at nearly every step, and took 8,700 hold buffers
+# (runs/scan_domains.rst).
 
 set block [ord::get_db_block]
 
@@ -49,20 +50,53 @@ if {$chains == 0 || [llength $flops] < 2 * $chains} {
   error "scan_stitch: [llength $flops] scan flops for $chains chains"
 }
 
-# BANDS
-set flops [lsort -integer -index 1 $flops]
-set base [expr {[llength $flops] / $chains}]
-set extra [expr {[llength $flops] % $chains}]
+# ORDER
+# Domains follow each other along a serpentine over the core, and the flops
+# of a domain along a finer one. The list is then cut into equal chains.
+proc serpentine {entries band} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry x y
+    set row [expr {int($y / $band)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $entry]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed {lindex $entry 2}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set domains [dict create]
+foreach entry $flops {
+  set clock [[[lindex $entry 2] findITerm CLK] getNet]
+  dict lappend domains [expr {$clock eq "NULL" ? "" : [$clock getName]}] $entry
+}
+set centres {}
+dict for {clock members} $domains {
+  set x 0
+  set y 0
+  foreach entry $members {
+    set x [expr {$x + [lindex $entry 0]}]
+    set y [expr {$y + [lindex $entry 1]}]
+  }
+  set count [llength $members]
+  lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $clock]
+}
+set core_height [[$block getCoreArea] dy]
+set sequence {}
+foreach centre [serpentine $centres [expr {$core_height / 8}]] {
+  set members [dict get $domains [lindex $centre 2]]
+  lappend sequence {*}[lmap entry [serpentine $members [expr {5 * $dbu}]] {lindex $entry 2}]
+}
+
+set base [expr {[llength $sequence] / $chains}]
+set extra [expr {[llength $sequence] % $chains}]
 set first 0
 set order {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-  set band [lrange $flops $first [expr {$first + $length - 1}]]
+  lappend order [lrange $sequence $first [expr {$first + $length - 1}]]
   incr first $length
-  set half [expr {$length / 2}]
-  set lower [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -decreasing -index 0 [lrange $band $half end]]
-  lappend order [lmap entry [concat $upper $lower] {lindex $entry 2}]
 }
 
 # SYNCHRONISERS
@@ -172,4 +206,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 close $listing
-puts "scan_stitch: [llength $flops] flops in $chains chains of $base to [expr {$base + ($extra ? 1 : 0)}], $synchronisers synchroniser stages"
+puts "scan_stitch: [llength $flops] flops of [dict size $domains] clock domains in $chains chains of $base to [expr {$base + ($extra ? 1 : 0)}], $synchronisers synchroniser stages"
