@@ -145,7 +145,9 @@ in ``runs/``.
   placement blockage except at their mouths, where the read-data registers
   sit.
 * An open column of about 18 um is left at the east end of the SRAM row for
-  the clock entry.
+  the clock entry. It carries a soft placement blockage up to the SRAM row's
+  top, so logic stays out of it and only clock and repair buffers are placed
+  there.
 * The tree-store pair is the westmost, under the seed output and near the
   evaluator. The decision input, configuration decoder and scaler sit at the
   west edge under the decision pins.
@@ -158,7 +160,8 @@ Clock, reset and scan
 
 ``clk_core`` enters at the south-east corner, where the chip's spine passes.
 The tree is the stock builder's from the pin, with the clock wire model on M5,
-large buffers and double width and spacing on its upper levels. The targets
+large SLVT buffers, clusters of 30 sinks within 50 um and double spacing on
+its upper levels. The targets
 are at most 350 ps of insertion delay and 80 ps of skew over register clock
 pins, at SS and FF, so the block balances with the adjoining encoder stages.
 The SRAM clock pins are hung about 60 ps ahead of the flops that drive them,
@@ -178,7 +181,10 @@ it is in reset.
 
 Scan is full. Flops are mapped to DFFHQN cells and swapped for SDFH scan flops
 after the floorplan (ASAP7 scan flops have QN only and no asynchronous reset),
-then stitched by location into 16 chains after global placement. Every clock
+then stitched into 16 chains after global placement. A chain runs through
+one clock-gate domain after another, by location within each, so that shift
+paths between neighbours stay on one branch of the tree and need no hold
+buffers. Every clock
 gate's test enable is ``scan_en``, so every flop shifts. The scan ports stand
 in the RTL, with ``scan_out`` tied low until stitching. Shift runs at 100 MHz.
 

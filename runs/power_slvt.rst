@@ -40,3 +40,27 @@ next to the root, enabled one cycle ahead by the OR of that unit's own
 enables, so that at idle only the root and these few gates toggle. That is
 an RTL change after freeze and a new clock tree; it was not made in this
 session, and both ratios stay open in ``signoff/pending``.
+
+Where the idle power goes
+-------------------------
+
+The clock tree of the routed ``eco_round2`` layout was traced from the pin
+through buffers down to the first clock gate or register, and the idle
+run's per-instance report (``report_power -instances`` on the same activity)
+was summed over what was found. The tree above the gates drives the 175
+gates, 340 free flops and the 8 SRAM clock pins through 141 buffers, 140 of
+them BUFx24 SLVT::
+
+  tree above the gates     141 cells   3.15 mW  (2.37 internal, 0.76 switching)
+  trees below the gates  1,399 cells   0.26 mW
+  dummy clock loads        830 cells   0.05 mW
+  everything else       61,383 cells   0.63 mW
+
+So three quarters of the idle power is the ungated top of the tree. Even with
+that part at zero, idle would be about 1.05 of 7.15 mW (15%), so the idle
+target needs the top of the tree gated almost entirely, including the branch
+to the free flops. The quarter run's power below the top of the tree is 4.85
+mW, 68% of the full load's 7.15 mW, against the 25% that its activity would
+suggest, so the register-level enables also stay on between beats. Both
+findings point at the RTL's gating (unit-level gates at the root and
+narrower enables), which was not changed after the freeze.
