@@ -120,58 +120,18 @@ foreach inst $locked {
 check_placement
 
 # NETS TO REROUTE
-# The nets of new, resized and moved cells, and those of their neighbours in
-# the same and the adjacent rows, clock nets aside. A neighbour's old wires
-# can leave one of its pins without an access point next to a new cell,
-# which stopped the router with DRT-1231 (runs/make_signoff.rst).
-proc signal_nets {inst {clocks 1}} {
-  set nets {}
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net isSpecial] || (!$clocks && [$net getSigType] eq "CLOCK")} continue
-    lappend nets $net
-  }
-  return $nets
-}
-
-set changed {}
+# The nets of new, resized and moved cells get new global routes.
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    lappend changed $inst
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
   }
-}
-
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set bucket_width [expr {10 * [$block getDbUnitsPerMicron]}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  set box [$inst getBBox]
-  dict lappend buckets "[expr {[$box yMin] / $row_height}],[expr {[$box xMin] / $bucket_width}]" $inst
-}
-
-set touched [dict create]
-foreach inst $changed {
-  foreach net [signal_nets $inst] {
-    dict set touched [$net getName] $net
-  }
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  set left [expr {([$box xMin] - $reach) / $bucket_width - 1}]
-  set right [expr {([$box xMax] + $reach) / $bucket_width}]
-  for {set y [expr {$row - 1}]} {$y <= $row + 1} {incr y} {
-    for {set x $left} {$x <= $right} {incr x} {
-      if {![dict exists $buckets "$y,$x"]} continue
-      foreach other [dict get $buckets "$y,$x"] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
-        foreach net [signal_nets $other 0] {
-          dict set touched [$net getName] $net
-        }
-      }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
     }
   }
 }
@@ -181,8 +141,23 @@ dict for {name net} $touched {
     ::odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [llength $changed] cells new, resized or moved, [dict size $touched] nets rerouted"
 global_route -end_incremental
+
+# Every other net keeps its global route and loses its detailed wires too.
+# With old wires in place, the router's later iterations tore up untouched
+# nets near the changes and stopped on their pins, which had no access
+# point (DRT-1231), twice, also with the neighbours' nets torn up
+# (runs/make_signoff.rst).
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || ![llength [$net getGuides]]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    ::odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "ECO: [dict size $touched] nets with new global routes, $cleared nets routed again in detail"
 
 # DETAILED ROUTE AND FILL
 set_propagated_clock [all_clocks]
