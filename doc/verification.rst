@@ -115,7 +115,8 @@ Own checks
 power-up X, after a reset of the minimum length, no control output
 (``dec_ready``, ``dec_error``, ``smp_ready``, ``seed_valid``,
 ``seed_first``) is unknown. A committed negative case with ``rst_n`` unknown
-for one cycle must fail it.
+for one cycle must fail it. ``make own-checks`` runs it first, ahead of the
+checks on the final layout.
 
 The scan, clock, utilization, Vt, clock-gating and power scripts are
 described with the flow in the README.

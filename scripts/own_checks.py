@@ -22,6 +22,7 @@ def final_checks(args):
     """Each check on the final layout: name, command and environment."""
     sdc = os.path.join(ROOT, "constraints", "func.sdc")
     checks = [
+        ("xcheck", (["bash", os.path.join(ROOT, "scripts", "xcheck.sh")], {})),
         ("scan_shift", python("scan_shift.py", "--netlist", args.netlist, "--chains", args.chains,
                               "--sram-model", SRAM_MODEL, "--work", os.path.join(args.work, "scan_shift"))),
     ]

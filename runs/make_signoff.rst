@@ -1,0 +1,131 @@
+make signoff from a clean checkout
+==================================
+
+First run (commit 8d39912)
+--------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
+``8d39912`` with an empty ``build/``, at 8 threads on cores 0 to 7. It took
+the block through synthesis, placement, the clock tree, global and detailed
+route and the final report in 85 minutes, and stopped in the ECO.
+
+==========================  ==========  ===================================
+stage                       minutes     result
+==========================  ==========  ===================================
+synthesis and floorplan     3.5
+placement                   8.5         floorplan check passed, 16 chains
+clock tree                  7.9         arrivals 315.7 to 394.4 ps (SS)
+global route                10.0        no overflow, setup +10.0, hold +9.9
+detailed route              36.9        0 violations
+final report and GDS        5.2         setup met, one SE pin at 408 ps
+extraction for the ECO      2.1         parasitics check passed
+ECO                         stopped     DRT-1231 in the detailed route
+==========================  ==========  ===================================
+
+The ECO repaired 33 and 52 slew violations and 90 hold endpoints on the
+sign-off extraction, rerouted 380 nets, and its detailed route then stopped
+in the second optimization iteration::
+
+  [ERROR DRT-1231] Pin g_lane\[0\].u_lane.g_buffer\[0\].g_row\[7\].row_data\[28\]$_DFF_P_/SI does not have access point
+  [ERROR DRT-1231] Pin g_lane\[0\].u_lane.g_buffer\[1\].g_row\[6\].row_data\[7\]$_DFF_P_/SI does not have access point
+  Error: eco.tcl, 148 DRT-1231
+
+Both pins sit in the lanes' row buffers, where scan flops stand packed and
+the ECO had placed new buffers. The router tears up the nets in each
+worker's window in its later iterations, and these nets had kept their old
+wires, so their pins had no access points computed.
+
+A second attempt on the same routed layout (``make eco`` at 6 threads) also
+tore up the nets of every cell within 2 um of a new, resized or moved cell
+(5,445 nets). It stopped in the same iteration on another scan-in pin of the
+same kind::
+
+  [ERROR DRT-1231] Pin g_lane\[1\].u_lane.g_buffer\[1\].g_row\[5\].row_data\[97\]$_DFF_P_/SI does not have access point
+
+The ECO now keeps every global route and routes every net again in detail,
+so no net enters the router with old wires. That costs about one detailed
+route of the whole block.
+
+Second run (commit 1601162)
+---------------------------
+
+With the ECO routing every net again in detail, ``make signoff
+SIGNOFF_ARGS=--record`` ran in a fresh clone of commit ``1601162`` at 14
+threads on cores 0 to 13 (``BACKEND_THREADS=14``). It reached a verdict in
+108 minutes. Up to the routed layout the figures equal the first run's.
+
+==========================  ==========  ===================================
+stage                       ends at     result
+==========================  ==========  ===================================
+place                       13:38       floorplan check passed
+clock tree to GDS           14:12       setup +32.3 ps, hold +2.0 ps (flow)
+extraction for the ECO      14:16       parasitics check passed
+ECO                         14:40       0 router violations
+final report, GDS, views    14:47       GDS, LEF, Liberty SS and FF, SPEF, SDC
+``signoff run``             15:00       SIGNOFF FAIL (see below)
+own checks                  15:13       4 passed, 2 failed
+==========================  ==========  ===================================
+
+The ECO's own lines::
+
+  [INFO RSZ-0034] Found 33 slew violations.
+  [INFO RSZ-0038] Inserted 64 buffers in 28 nets.
+  [INFO RSZ-0034] Found 52 slew violations.
+  [INFO RSZ-0038] Inserted 51 buffers in 52 nets.
+  [INFO RSZ-0046] Found 90 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 88 hold buffers.
+  ECO: 380 nets with new global routes, 55773 nets routed again in detail
+  [INFO DRT-0199]   Number of violations = 21296.
+  ...
+  [INFO DRT-0199]   Number of violations = 0.
+
+Its detailed route took 22 minutes at 14 threads.
+
+``signoff run`` passed 25 checks. It failed ``clocks`` only on the pending
+row for the clock-pin slew at TT, which it found met (54.3 ps against 60),
+so the soft blockage over the east column cured it. ``electrical`` and
+``rtl`` stood open under their rows::
+
+  FAIL  clocks       10 of 11 items passed, 826 s
+          fail pending/slew/*/TT: nothing fails under the pending row lps:clocks:slew/*/TT: remove the row
+  OPEN  electrical   7 of 13 items passed, 123 s
+          fail slew/func/SS: 40 pins over; worst u_scaler.select_rung[2]$_DFF_P_/SE 0.339 ns (at most 0.32)
+          fail slew/func/FF: 151 pins over; worst u_scaler.select_rung[2]$_DFF_P_/SE 0.3607 ns (at most 0.32)
+  SIGNOFF FAIL lps (not signed off): 25 passed; failed: clocks; open: rtl, electrical
+
+The own checks passed the scan shift through all 16 chains, the Vt mix
+(12.0% SLVT), the gated share (97.1%) and the utilization (55,567 placed
+cells, 54.2% at the start). The clock script met insertion and skew but not
+the SRAM clock advance, which was listed. ``utilization`` failed because its
+pending row had to go, and ``power`` because its row was listed under
+another key (``power_ratios``)::
+
+  clock_tree: slow: 11813 register clock pins, insertion 320.1 ps at g_lane[0].u_lane.g_buffer[1].g_row[5].row_data[30]$_DFF_P_/CLK (limit 350)
+  clock_tree: slow: skew 71.3 ps, earliest 248.8 ps at u_tree_store.g_bank[1].mouth_data[15]$_DFF_P_/CLK (limit 80)
+  clock_tree: slow: u_vector_store.g_bank\[1\].u_sram.u_ram clocked 35.4 ps ahead of its 326 input registers (60 +- 15)
+  utilization: 50507 placed cells at the floorplan, 55567 in the final layout (50000 +- 15%)
+  power: idle is 36.8% of full load (limit 15%)
+  power: 25% occupancy is 75.8% of full load (limit 40%)
+
+The four-state reset check was not among the own checks of this run. It was
+added to them afterwards, and ``scripts/xcheck.sh`` passed on its own on the
+same RTL, with its negative case caught.
+
+=============================  ==================  ==================
+item                           eco_round2          make_signoff_2
+=============================  ==================  ==================
+setup, worst (SS)              +10.2 ps            +19.1 ps
+hold, worst (FF)               +3.0 ps             +8.1 ps
+insertion delay, SS            404.0 ps            320.1 ps
+skew, SS                       80.0 ps             71.3 ps
+clock-pin slew at TT           19 pins at 120 ps   54.3 ps, met
+data-pin slew over 320 ps, SS  26 pins             40 pins
+placed cells                   64,175              55,567
+idle and 25% power ratios      40.4%, 76.9%        36.8%, 75.8%
+=============================  ==================  ==================
+
+The pending rows were brought up to date after the run. The scan enable's
+slew is left at the ends of its tree, where one buffer drives up to 83 SE
+pins. A fanout limit on the scan enable during placement repair, or a third
+repair pass in the ECO with a larger margin, is the next step; neither was
+run.
