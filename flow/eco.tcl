@@ -97,9 +97,11 @@ estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 20
 
 # With sign-off's extraction read back, repair_design sees the scan enable's
-# real slews, which the placement estimate put about 100 ps low.
+# real slews, which the placement estimate put about 100 ps low. At a 10%
+# margin 40 SE pins were still over the limit after routing, at 30% none
+# were (runs/make_signoff.rst).
 read_parasitics $corner_files
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing_helper
 
 # Cells that repair left alone are locked while the new and resized ones are

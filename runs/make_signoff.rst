@@ -124,8 +124,53 @@ placed cells                   64,175              55,567
 idle and 25% power ratios      40.4%, 76.9%        36.8%, 75.8%
 =============================  ==================  ==================
 
-The pending rows were brought up to date after the run. The scan enable's
-slew is left at the ends of its tree, where one buffer drives up to 83 SE
-pins. A fanout limit on the scan enable during placement repair, or a third
-repair pass in the ECO with a larger margin, is the next step; neither was
-run.
+The pending rows were brought up to date after the run, with the power row
+under the check's own key. On the same layout, ``signoff run --only
+clocks,electrical,rtl`` then passed ``clocks`` and left ``electrical`` and
+``rtl`` open under their rows, and the own checks, the four-state check
+among them, ended with 7 passed and 0 failed, ``clock_tree`` and ``power``
+standing as listed::
+
+  PASS  clocks       10 of 10 items passed, 831 s
+  SIGNOFF PARTIAL lps (not signed off): 1 passed; open: rtl, electrical
+  power: FAIL, pending: power
+  own checks: 7 passed, 0 failed
+
+A whole ``make signoff`` with the corrected rows and the four-state check
+inside it has not run yet.
+
+The scan enable's slew is left at the ends of its tree, where one buffer
+drives up to 83 SE pins.
+
+ECO with a larger margin
+------------------------
+
+The ECO stage was run again on the routed layout of the second run, with the
+second repair pass at a slew margin of 30% in place of 10% (``eco_se_margin``,
+10 threads). Repair found 130 slew violations on sign-off's extraction in
+place of 52, and the layout routed clean::
+
+  [INFO RSZ-0034] Found 130 slew violations.
+  [INFO RSZ-0038] Inserted 126 buffers in 130 nets.
+  [INFO RSZ-0032] Inserted 88 hold buffers.
+  ECO: 524 nets with new global routes, 55704 nets routed again in detail
+  [INFO DRT-0199]   Number of violations = 0.
+
+``signoff run --only electrical,slack`` on it::
+
+  FAIL  electrical   13 of 14 items passed, 125 s
+          fail pending/slew/*: nothing fails under the pending row lps:electrical:slew/*: remove the row
+  PASS  slack        36 of 36 items passed, 126 s
+
+=========================  ===============  ===============
+item                       make_signoff_2   eco_se_margin
+=========================  ===============  ===============
+slew pins over 320 ps, SS  40               0 (worst 268 ps)
+slew pins over 320 ps, FF  151              0 (worst 278 ps)
+setup, worst (SS)          +19.1 ps         +33.9 ps
+hold, worst (FF)           +8.1 ps          +5.4 ps
+=========================  ===============  ===============
+
+The ECO script now uses the 30% margin. The pending row for the slew stays
+until a whole ``make signoff`` with it has run, since the layout of record
+is still the second run's.

@@ -11,3 +11,4 @@ make_signoff_1,build/backend base (clean checkout 8d39912),6_final,32.3,0.0,2.0,
 make_signoff_1_eco,build/backend eco (clean checkout 8d39912),6_0_eco stopped (DRT-1231),,,,,,,make_signoff.rst
 eco_neighbours,build/backend eco (6 threads on make_signoff_1),6_0_eco stopped (DRT-1231),,,,,,,make_signoff.rst
 make_signoff_2,build/backend eco (clean checkout 1601162),6_final,19.1,0.0,8.1,0,0,20755,make_signoff.rst
+eco_se_margin,build/lead/eco_se eco (ECO at 30% slew margin on make_signoff_2's routed layout),6_final,33.9,0.0,5.4,0,0,20781,make_signoff.rst

@@ -37,7 +37,7 @@ remaining misses are the two listed ones, the scan enable's slew and the
 | SRAM clock advance (design figure) | 60 +- 15 ps | 35.4 to 68.6 ps SS, 28.3 to 56.5 ps FF (open) | own check |
 | clock-pin slew | 60 ps at TT | 54.3 ps | signoff |
 | port budgets (400, 500, 450 ps) | held at the mean clock arrival | met in every mode and corner; port registers within 39 ps of the mean | signoff |
-| slew on data pins | 320 ps | 40 scan-enable pins over at SS, 151 at FF, up to 361 ps (open) | signoff |
+| slew on data pins | 320 ps | 40 scan-enable pins over at SS, 151 at FF, up to 361 ps (open); none, worst 278 ps, after the ECO at a 30% margin (`eco_se_margin`) | signoff |
 | starting utilization | 54% | 54.2% (57.1% after routing) | own check |
 | placed cells | about 50,000 | 55,567 | own check |
 | SLVT share of cells | at most 32% | 12.0% | own check |
@@ -60,7 +60,9 @@ starting utilization and the throughput goals. What is open, with causes in
 `runs/` and rows in `signoff/pending`: the power ratios (the ungated top of
 the clock tree is three quarters of the idle power, and the register-level
 enables stay on between beats at 25% occupancy; both need RTL changes after
-the freeze), the slew at the ends of the scan enable's tree, the SRAM clock
+the freeze), the slew at the ends of the scan enable's tree (cleared on the
+same routed layout by the ECO at the larger margin that the script now uses,
+`eco_se_margin`, but not yet by a whole `make signoff`), the SRAM clock
 advance at FF, and the `rtl` check, which is a fault of the check (it pairs
 registers by name, and synthesis re-encodes merged array words and one-hot
 state machines under colliding names); `scripts/rtl_equiv.sh` stands in for
