@@ -171,6 +171,18 @@ setup, worst (SS)          +19.1 ps         +33.9 ps
 hold, worst (FF)           +8.1 ps          +5.4 ps
 =========================  ===============  ===============
 
-The ECO script now uses the 30% margin. The pending row for the slew stays
-until a whole ``make signoff`` with it has run, since the layout of record
-is still the second run's.
+The ECO script now uses the 30% margin. A whole ``signoff run`` on this
+layout then passed 27 checks, left ``rtl`` open under its row and failed
+``electrical`` only on the slew row, which it found met. The own checks
+gave 7 passed and 0 failed, with ``clock_tree`` (SRAM advance) and
+``power`` as listed::
+
+  SIGNOFF FAIL lps (not signed off): 27 passed; failed: electrical; open: rtl
+          fail pending/slew/*: nothing fails under the pending row lps:electrical:slew/*: remove the row
+  clock_tree: slow: 11813 register clock pins, insertion 319.2 ps at g_lane[0].u_lane.g_buffer[1].g_row[5].row_data[30]$_DFF_P_/CLK (limit 350)
+  clock_tree: slow: skew 70.0 ps, earliest 249.2 ps at u_tree_store.g_bank[1].mouth_data[10]$_DFF_P_/CLK (limit 80)
+  own checks: 7 passed, 0 failed
+
+The slew row was then removed, and no run has been made with the rows as
+they now stand. This layout was made by the ECO stage alone on the second
+run's routed layout, at 10 threads, not by a whole ``make signoff``.

@@ -25,7 +25,11 @@ hand-off views, `signoff run signoff/lps.toml` and the own checks
 off.** That `signoff` run ended SIGNOFF FAIL only on a pending row that it
 found fixed (the clock-pin slew at TT, now met); with that row gone the
 remaining misses are the two listed ones, the scan enable's slew and the
-`rtl` check.
+`rtl` check. The ECO stage at the larger slew margin that the script now
+uses was then run on the same routed layout (`eco_se_margin`), and a whole
+`signoff` run on that layout passed 27 checks, with setup +33.9 ps, hold
++5.4 ps and no slew miss. It failed only on the slew row, which it found
+met and which has since been removed, and left the `rtl` row open.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -55,21 +59,20 @@ What is closed: the function (bench, gate-level simulation from random
 starts, coverage, mutants), equivalence of the final and synthesized
 netlists, LVS, DRC, routing, the power grid and IR drop, setup and hold in
 both modes at every corner, port budgets, the clock insertion delay, skew
-and clock-pin slew, the placed-cell count, the Vt mix, the gated share, the
+and clock-pin slew, the slew on data pins (on `eco_se_margin`), the
+placed-cell count, the Vt mix, the gated share, the
 starting utilization and the throughput goals. What is open, with causes in
 `runs/` and rows in `signoff/pending`: the power ratios (the ungated top of
 the clock tree is three quarters of the idle power, and the register-level
 enables stay on between beats at 25% occupancy; both need RTL changes after
-the freeze), the slew at the ends of the scan enable's tree (cleared on the
-same routed layout by the ECO at the larger margin that the script now uses,
-`eco_se_margin`, but not yet by a whole `make signoff`), the SRAM clock
-advance at FF, and the `rtl` check, which is a fault of the check (it pairs
-registers by name, and synthesis re-encodes merged array words and one-hot
+the freeze), the SRAM clock advance (one bank at SS, five at FF), and the
+`rtl` check, which is a fault of the check (it pairs registers by name, and synthesis re-encodes merged array words and one-hot
 state machines under colliding names); `scripts/rtl_equiv.sh` stands in for
 it and proves 36,747 of 36,767 points. The four-state reset check joined the
 own checks of `make signoff` after that run; it was run on its own on the
-same commit's RTL and passed. The block is flat, so there is no flat timing
-across a hierarchy to check.
+same commit's RTL and passed. A whole `make signoff` with the ECO's larger
+margin and the four-state check inside it has not run yet. The block is
+flat, so there is no flat timing across a hierarchy to check.
 
 The RTL is frozen at `cede295` with LANES = 2 (the trial placement of four
 lanes held 64,044 cells). The outline at 54% and 1.2:1 is a core of
