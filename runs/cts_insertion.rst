@@ -38,7 +38,7 @@ detailed route was stopped after an hour on three cores to free the machine
 for the ECO round, so it was not carried to sign-off.
 
 The same settings were then carried through global route on the same
-placement (``x4full``, ``build/lead/ctsx``), where the flow's own report
+placement (``x4full``, scratch build ``ctsx``), where the flow's own report
 gave +19.0 ps of setup and +9.1 ps of hold slack, against +11.3 and +5.6 ps
 for ``slvt`` at the same stage. Its detailed route was stopped at 30% after
 14 minutes on three cores, so it has no routed figures. These settings are

@@ -5,7 +5,7 @@ The first routed layout (``slvt``, runs/route_slvt.rst) failed sign-off on
 the scan enable's slew, one hold endpoint, the clock-pin slew of 19 flops and
 power, IR and parasitics, which could not run because of bracketed instance
 names. ``make eco`` (``flow/eco.tcl``) was run on it in
-``build/lead/ecow``:
+scratch build ``ecow``:
 
 * the scan port buffers and chain nets renamed without brackets;
 * ``repair_design -slew_margin 30`` on the placement estimate;
@@ -23,7 +23,7 @@ The tool's own lines::
   [INFO RSZ-0032] Inserted 354 hold buffers.
   ECO: 1239 nets rerouted
 
-Sign-off before and after (``build/lead/so_slvt`` and ``build/lead/so_eco``):
+Sign-off before and after (scratch build ``so_slvt`` and scratch build ``so_eco``):
 
 =========================  ==========================  ==========================
 item                       routed (slvt)               first ECO round
@@ -48,7 +48,7 @@ which the deck forbids.
 
 The ECO script now runs ``repair_design`` a second time on sign-off's own
 extraction before timing repair, and a second round was started on the first
-round's result with that extraction (``build/lead/eco2``). The cause of the
+round's result with that extraction (scratch build ``eco2``). The cause of the
 clock-column problem is in placement: the open column east of the SRAM row
 should carry a placement blockage for logic, so that the read-data flops sit
 at their channel mouths, and the non-default rule should use an odd width
@@ -60,7 +60,7 @@ The own clock script on the first round's result read an insertion of
 the leaf buffers of ``repair_clock_nets`` did more harm than the slew they
 cured. The second round on that result was stopped, ``repair_clock_nets``
 was taken out of the ECO script, and the next round starts again from the
-routed ``slvt`` layout with sign-off's extraction of it (``build/lead/eco3``),
+routed ``slvt`` layout with sign-off's extraction of it (scratch build ``eco3``),
 leaving the clock-pin slew of the 19 column flops open.
 
 Second ECO round
@@ -68,7 +68,7 @@ Second ECO round
 
 From the routed ``slvt`` layout again, with sign-off's extraction of it and
 ``repair_design`` run a second time on that extraction
-(``build/lead/eco3``)::
+(scratch build ``eco3``)::
 
   [INFO RSZ-0038] Inserted 96 buffers in 47 nets.
   [INFO RSZ-0038] Inserted 49 buffers in 52 nets.

@@ -1,7 +1,7 @@
 The rtl check and its stand-in
 ==============================
 
-Sign-off on the first routed layout (``slvt``, ``build/lead/so_slvt``)
+Sign-off on the first routed layout (``slvt``, scratch build ``so_slvt``)
 reported::
 
   FAIL  rtl          4 of 6 items passed

@@ -5,10 +5,10 @@ cts_two_lanes_base,build/backend base,4_cts,0.0,0.0,9.7,,,,cts_two_lanes.rst
 cts_two_lanes_slvt,build/backend slvt,5_1_grt,11.3,0.0,5.6,0,,,cts_two_lanes.rst
 cts_two_lanes_tuned,build/backend tuned,4_cts,0.0,0.0,9.7,,,,cts_two_lanes.rst
 route_slvt,build/backend slvt,6_final,6.3,0.0,-3.2,0,0,21352,route_slvt.rst
-eco_round1,build/lead/ecow eco,6_final,30.7,0.0,-37.9,0,4,21413,eco.rst
-eco_round2,build/lead/eco3 eco,6_final,10.2,0.0,3.0,0,,21407,eco.rst
+eco_round1,scratch build ecow eco,6_final,30.7,0.0,-37.9,0,4,21413,eco.rst
+eco_round2,scratch build eco3 eco,6_final,10.2,0.0,3.0,0,,21407,eco.rst
 make_signoff_1,build/backend base (clean checkout 8d39912),6_final,32.3,0.0,2.0,0,0,20717,make_signoff.rst
 make_signoff_1_eco,build/backend eco (clean checkout 8d39912),6_0_eco stopped (DRT-1231),,,,,,,make_signoff.rst
 eco_neighbours,build/backend eco (6 threads on make_signoff_1),6_0_eco stopped (DRT-1231),,,,,,,make_signoff.rst
 make_signoff_2,build/backend eco (clean checkout 1601162),6_final,19.1,0.0,8.1,0,0,20755,make_signoff.rst
-eco_se_margin,build/lead/eco_se eco (ECO at 30% slew margin on make_signoff_2's routed layout),6_final,33.9,0.0,5.4,0,0,20781,make_signoff.rst
+eco_se_margin,scratch build eco_se eco (ECO at 30% slew margin on make_signoff_2's routed layout),6_final,33.9,0.0,5.4,0,0,20781,make_signoff.rst
