@@ -13,8 +13,8 @@ LIBERTY = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
 RUNS = ("workload", "idle", "quarter")
 IDLE_LIMIT = 15.0
 QUARTER_LIMIT = 40.0
-WINDOW_CYCLES = 2000
 IDLE_WINDOW_CYCLES = 2000
+WINDOW_CTUS = 2
 PERIOD_NS = 1.0
 THREADS = "4"
 
@@ -92,6 +92,23 @@ endmodule
     return path
 
 
+def ctu_window(name, text, log):
+    """Whole CTU periods in the middle of the first sample frame, in ns.
+
+    A window in the middle of the whole run can fall between two frames, where the
+    block waits for the next frame's trees: the workload's middle 2,000 cycles took
+    a beat in 40% of them. Whole CTU periods inside a frame hold the same work at
+    every occupancy, so the power ratios compare like with like.
+    """
+    starts = [int(cycle) for cycle, frame, beat in
+              re.findall(r"^(\d+): sample frame (\d+) beat (\d+) taken", text, re.M)
+              if frame == "0" and beat != "1"]
+    if len(starts) < WINDOW_CTUS + 2:
+        fail(f"the {name} run shows {len(starts)} CTU starts in its first frame, see {log}")
+    first = (len(starts) - WINDOW_CTUS) // 2
+    return (starts[first] * PERIOD_NS, starts[first + WINDOW_CTUS] * PERIOD_NS)
+
+
 def simulate(args, work):
     """Each bench run on the routed netlist: once to find its length, once to write a window of it."""
     cells = write_cells(work)
@@ -114,7 +131,7 @@ def simulate(args, work):
         folder = os.path.join(work, name)
         os.makedirs(folder, exist_ok=True)
         log = os.path.join(folder, "length.log")
-        run([binary] + plusargs, log, cwd=folder)
+        run([binary] + plusargs + ["+verbose"], log, cwd=folder)
         with open(log) as out:
             text = out.read()
         if "BENCH PASS" not in text:
@@ -126,8 +143,7 @@ def simulate(args, work):
         if name == "idle":
             window = (end_ns - (IDLE_WINDOW_CYCLES + 100) * PERIOD_NS, end_ns - 100 * PERIOD_NS)
         else:
-            middle = end_ns / 2
-            window = (middle - WINDOW_CYCLES * PERIOD_NS / 2, middle + WINDOW_CYCLES * PERIOD_NS / 2)
+            window = ctu_window(name, text, log)
         if window[0] <= 0:
             fail(f"the {name} run is too short for its window ({end_ns:.0f} ns)")
         run([binary] + plusargs + [f"+dump_from_ns={window[0]:.0f}", f"+dump_to_ns={window[1]:.0f}"],

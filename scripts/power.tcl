@@ -25,4 +25,4 @@ report_activity_annotation
 
 # POWER
 # The caller takes the standard cells' share, without the SRAMs.
-report_power
+report_power -digits 6
