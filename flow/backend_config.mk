@@ -1,13 +1,17 @@
 LPS_BACKEND_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # CLOCK TREE
-# Buffers of x12 and up, with the tree's wire model on M5 (cts_pre.tcl). They
-# are SLVT, because LVT left the insertion delay about 160 ps over its cap
-# (runs/cts_two_lanes.rst). Clusters of 30 sinks within 50 um, buffers every
-# 80 um, balanced levels and ICGx4 gates took the latest arrival at the tree
-# from 470 to 412 ps, and left more setup and hold slack at global route
-# (runs/cts_insertion.rst). The non-default rule is assigned after timing
-# repair (cts_post.tcl), so the builder applies none.
+# SLVT buffers, with the tree's wire model on M5 (cts_pre.tcl), because LVT
+# left the insertion delay over its cap (runs/cts_two_lanes.rst; again 40 ps
+# later at global route in runs/cts_power.rst). Clusters of 30 sinks within
+# 50 um, buffers every 80 um, balanced levels and ICGx4 gates took the latest
+# arrival at the tree from 470 to 412 ps (runs/cts_insertion.rst). The root
+# and the levels above the clusters are BUFx24; the builder takes the leaf
+# buffers from the list, and BUFx8 leaves in place of BUFx24 took the
+# ungated top of the tree from 2.19 to 1.46 mW at placement, with the same
+# insertion delay and less skew (runs/cts_power.rst). Its delay buffers are
+# swapped for BUFx4f after the tree (cts_post.tcl). The non-default rule is
+# assigned after timing repair (cts_post.tcl), so the builder applies none.
 LPS_CLOCK_VT ?= SL
 export PRE_CTS_TCL = $(LPS_BACKEND_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(LPS_BACKEND_FLOW)/cts_post.tcl
@@ -15,7 +19,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -balance_levels -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
   -distance_between_buffers 80 \
   -root_buf BUFx24_ASAP7_75t_$(LPS_CLOCK_VT) \
-  -buf_list {$(foreach size,12 12f 16f 24,BUFx$(size)_ASAP7_75t_$(LPS_CLOCK_VT))}
+  -buf_list {$(foreach size,6f 8 12f,BUFx$(size)_ASAP7_75t_$(LPS_CLOCK_VT))}
+export LPS_CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_$(LPS_CLOCK_VT)
 export LPS_SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_$(LPS_CLOCK_VT)
 export LPS_CLOCK_GATE = ICGx4_ASAP7_75t_$(LPS_CLOCK_VT)
 export SKIP_CTS_REPAIR_TIMING = 1

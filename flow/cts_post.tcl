@@ -1,5 +1,22 @@
 source [file join [file dirname [info script]] clock_tools.tcl]
 
+# DELAY BUFFERS
+# The tree builder pads the shallow branches of the ungated tree with delay
+# buffers of the root buffer's size, which switch in every cycle whether the
+# block works or not. Each drives one to three clock-gate pins or the next
+# delay buffer. BUFx4f there draws less and loads its driver less: at
+# placement the ungated top of the tree fell from 1.46 to 0.98 mW, insertion
+# from 199 to 192 ps and skew from 45 to 37 ps at SS (runs/cts_power.rst).
+set delay_buffer_master [[ord::get_db] findMaster $::env(LPS_CLOCK_DELAY_BUFFER)]
+set delay_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match delaybuf_* [$inst getName]] && [[$inst getMaster] getName] ne [$delay_buffer_master getName]} {
+    replace_cell [$inst getName] [$delay_buffer_master getName]
+    incr delay_buffers
+  }
+}
+puts "lps: $delay_buffers delay buffers of the tree swapped for [$delay_buffer_master getName]"
+
 # PROPAGATED CLOCK
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -12,3 +12,6 @@ make_signoff_1_eco,build/backend eco (clean checkout 8d39912),6_0_eco stopped (D
 eco_neighbours,build/backend eco (6 threads on make_signoff_1),6_0_eco stopped (DRT-1231),,,,,,,make_signoff.rst
 make_signoff_2,build/backend eco (clean checkout 1601162),6_final,19.1,0.0,8.1,0,0,20755,make_signoff.rst
 eco_se_margin,scratch build eco_se eco (ECO at 30% slew margin on make_signoff_2's routed layout),6_final,33.9,0.0,5.4,0,0,20781,make_signoff.rst
+cts_power_c,scratch build ctsexp c (leaves x6f x8 x12f),5_1_grt,10.4,0.0,10.0,0,,,cts_power.rst
+cts_power_d,scratch build ctsexp d (BUFx12f root),5_1_grt,10.1,0.0,10.0,0,,,cts_power.rst
+cts_power_f,scratch build ctsexp f (LVT tree),5_1_grt,10.6,0.0,9.9,0,,,cts_power.rst

@@ -1,0 +1,68 @@
+Clock tree power: leaf and delay buffers
+=========================================
+
+At idle the ungated top of the clock tree (the cells reached from
+``clk_core`` through buffers only) drew 2.44 of the 3.51 mW of standard-cell
+power on make_signoff_2 (``runs/power_window.rst``). All 104 of its cells were
+BUFx24 SLVT: the builder took the leaf buffers of the clusters from a list of
+x12 to x24, and padded the shallow branches with 34 delay buffers of the root
+buffer's size, each driving one to three clock-gate pins.
+
+Variants of the clock-tree step, each from make_signoff_2's placed database
+(scratch build ``ctsexp``, four threads). The power is that of the ungated top
+at TT with the clock running (SRAM clock buffers included, no other
+activity), and insertion and skew are those of ``scripts/clock_tree.tcl`` at
+SS, both on placement parasitics after the tree's timing repair. Variant a is
+make_signoff_2's setting:
+
+=========  ========  ===============  =====  ========  =========  =======  ============
+variant    root      leaf list        Vt     top mW    insertion  skew     hold buffers
+=========  ========  ===============  =====  ========  =========  =======  ============
+a          BUFx24    x12 to x24       SLVT   2.19      217.1      59.5     2,465
+b          BUFx24    x8 x12f x16f     SLVT   1.82      212.8      59.8     2,356
+c          BUFx24    x6f x8 x12f      SLVT   1.46      198.4      41.6     2,336
+d          BUFx12f   x6f x8 x12f      SLVT   1.33      185.9      49.9     1,790
+f          BUFx24    x6f x8 x12f      LVT    1.21      228.8      48.5     2,433
+g          BUFx12f   x6f x8 x12f      LVT    1.18      217.5      59.7     2,236
+=========  ========  ===============  =====  ========  =========  =======  ============
+
+A list of x4f, x6f and x8 under a BUFx12f root gave the same database as d,
+and so did d with ``-tree_buf BUFx24``: the builder uses the root buffer for
+every level above the clusters and for its delay buffers, and picks BUFx8 for
+the leaves from either list.
+
+Three went on to global route, where the flow reports the late flop clock
+arrivals at SS (``lps: grt:`` in the step's log):
+
+=========  ==================  ======
+variant    arrivals (ps)       spread
+=========  ==================  ======
+a          326.3 to 413.3      87.1   (make_signoff_2)
+c          325.4 to 401.1      75.7
+d          288.1 to 401.5      113.4
+f          363.2 to 453.7      90.5
+=========  ==================  ======
+
+A BUFx12f root and upper levels (d) left the spread over the skew limit, and
+LVT (f) added 40 ps to the latest arrival, which at make_signoff_2's 320 ps
+of routed insertion would cross the 350 ps cap. So c stays SLVT with the
+BUFx24 root.
+
+Its delay buffers were then swapped on c's tree database (``replace_cell``
+on each ``delaybuf_*``):
+
+===============  ========  =========  =====
+delay buffers    top mW    insertion  skew
+===============  ========  =========  =====
+BUFx24 (c)       1.46      198.4      41.6
+BUFx8            1.08      198.9      45.1
+BUFx4f           0.98      191.5      37.3
+===============  ========  =========  =====
+
+A small buffer on a light load is no slower than a large one, and its input
+loads the driver less. ``flow/backend_config.mk`` now gives the builder the
+x6f, x8 and x12f list, and ``flow/cts_post.tcl`` swaps the delay buffers for
+BUFx4f before the SRAM clock taps are chosen and timing is repaired. At
+placement this takes the always-on part of the tree from 2.19 to 0.98 mW. The
+power, insertion, skew and slack of the routed layout come from the next
+``make signoff``.
