@@ -186,3 +186,48 @@ gave 7 passed and 0 failed, with ``clock_tree`` (SRAM advance) and
 The slew row was then removed, and no run has been made with the rows as
 they now stand. This layout was made by the ECO stage alone on the second
 run's routed layout, at 10 threads, not by a whole ``make signoff``.
+
+Third run (commit d7bb30e)
+--------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
+``d7bb30e`` with an empty ``build/``, at 14 threads on cores 0 to 13, with
+the four-state check and the ECO's 30% margin inside it. It reached a verdict
+in 113 minutes (``make_signoff_3``). The routed layout before the ECO equals
+the second run's, and the ECO repeated ``eco_se_margin`` line for line.
+
+==========================  ==========  ===================================
+stage                       ends at     result
+==========================  ==========  ===================================
+place                       16:43       floorplan check passed
+clock tree                  16:51
+global route                16:58       arrivals 326.3 to 413.3 ps (SS)
+detailed route to GDS       17:27
+extraction for the ECO      17:27       parasitics check passed
+ECO                         17:56       0 router violations
+views                       17:58       GDS, LEF, Liberty SS and FF, SPEF, SDC
+``signoff run``             18:11       SIGNOFF OPEN, rtl alone
+own checks                  18:22       7 passed, 0 failed
+==========================  ==========  ===================================
+
+::
+
+  OPEN  rtl          4 of 6 items passed, 772 s
+          fail registers: 7036 of 11577 registers' next states differ from the RTL: ... [open: tool: ...]
+  SIGNOFF OPEN lps (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  clock_tree: slow: 11813 register clock pins, insertion 319.2 ps at g_lane[0].u_lane.g_buffer[1].g_row[5].row_data[30]$_DFF_P_/CLK (limit 350)
+  clock_tree: slow: skew 70.0 ps, earliest 249.2 ps at u_tree_store.g_bank[1].mouth_data[10]$_DFF_P_/CLK (limit 80)
+  utilization: 50507 placed cells at the floorplan, 55642 in the final layout (50000 +- 15%)
+  vt_mix: 55642 cells, LVT 15118, RVT 33877, SLVT 6647 (11.9%, limit 32%)
+  gated_flops: 11813 flops, 11473 behind clock gates (97.1%, at least 90%), 340 free, 0 other
+  power: idle is 36.8% of full load (limit 15%)
+  power: 25% occupancy is 75.8% of full load (limit 40%)
+  own checks: 7 passed, 0 failed
+
+Setup was +33.9 ps and hold +5.4 ps, and no pin was over the slew limit.
+The ``rtl`` check, tried again, gave the same result as before, so its
+'tool:' row stands. ``clock_tree`` (SRAM advance, one bank at SS at 35.1 ps and
+four at FF at 28.1 to 38.1 ps) and ``power`` stood under their rows. The power figures of this run
+come from the old window, which fell on the workload's frame gap
+(``runs/power_window.rst``). On make_signoff_2's routed netlist the
+corrected script gave 19.4% and 39.8%.

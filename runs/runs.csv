@@ -15,3 +15,4 @@ eco_se_margin,scratch build eco_se eco (ECO at 30% slew margin on make_signoff_2
 cts_power_c,scratch build ctsexp c (leaves x6f x8 x12f),5_1_grt,10.4,0.0,10.0,0,,,cts_power.rst
 cts_power_d,scratch build ctsexp d (BUFx12f root),5_1_grt,10.1,0.0,10.0,0,,,cts_power.rst
 cts_power_f,scratch build ctsexp f (LVT tree),5_1_grt,10.6,0.0,9.9,0,,,cts_power.rst
+make_signoff_3,build/backend eco (clean checkout d7bb30e),6_final,33.9,0.0,5.4,0,0,20781,make_signoff.rst

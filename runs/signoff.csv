@@ -1,16 +1,16 @@
 name,figure,value
 lps,bench_ctu_cycles,1171
 lps,bench_lanes,2
-lps,cell_area_um2,9434.48
+lps,cell_area_um2,9460.79
 lps,core_area_um2,36375.1
 lps,ctu_cycle_ratio,1.01649
 lps,die_area_um2,38048.4
 lps,excepted_endpoints,0
 lps,exceptions,2
-lps,hold_slack_ns,0.0081
+lps,hold_slack_ns,0.005362
 lps,period_ns,1
-lps,power_mw,63.5272
-lps,setup_slack_ns,0.019122
+lps,power_mw,63.5268
+lps,setup_slack_ns,0.033876
 lps,synth_cells,50490
 lps,timed_endpoints,50104
-lps,wire_length_um,456087
+lps,wire_length_um,456133
