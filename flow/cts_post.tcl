@@ -3,19 +3,62 @@ source [file join [file dirname [info script]] clock_tools.tcl]
 # DELAY BUFFERS
 # The tree builder pads the shallow branches of the ungated tree with delay
 # buffers of the root buffer's size, which switch in every cycle whether the
-# block works or not. Each drives one to three clock-gate pins or the next
-# delay buffer. BUFx4f there draws less and loads its driver less: at
-# placement the ungated top of the tree fell from 1.46 to 0.98 mW, insertion
-# from 199 to 192 ps and skew from 45 to 37 ps at SS (runs/cts_power.rst).
-set delay_buffer_master [[ord::get_db] findMaster $::env(LPS_CLOCK_DELAY_BUFFER)]
-set delay_buffers 0
+# block works or not. Most drive one to three clock-gate pins or the next
+# delay buffer, and BUFx4f there draws less and loads its driver less. Those
+# that drive other clock buffers carry the trunk and keep their size: swapped
+# as well, they made the latest arrival at global route 432 ps in place of
+# 401 (runs/cts_power.rst).
+proc clock_loads {inst} {
+  set loads {}
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      foreach load [[$pin getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+set delay_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match delaybuf_* [$inst getName]] && [[$inst getMaster] getName] ne [$delay_buffer_master getName]} {
-    replace_cell [$inst getName] [$delay_buffer_master getName]
-    incr delay_buffers
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend delay_buffers $inst
   }
 }
-puts "lps: $delay_buffers delay buffers of the tree swapped for [$delay_buffer_master getName]"
+
+# A delay buffer is on the trunk if it drives a clock buffer of the tree or a
+# delay buffer on the trunk.
+set trunk [dict create]
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst $delay_buffers {
+    if {[dict exists $trunk [$inst getName]]} {
+      continue
+    }
+    foreach load [clock_loads $inst] {
+      set name [$load getName]
+      if {[is_clock_buffer $load] && (![string match delaybuf_* $name] || [dict exists $trunk $name])} {
+        dict set trunk [$inst getName] 1
+        set changed 1
+        break
+      }
+    }
+  }
+}
+
+set delay_buffer_master [[ord::get_db] findMaster $::env(LPS_CLOCK_DELAY_BUFFER)]
+set swapped 0
+foreach inst $delay_buffers {
+  if {![dict exists $trunk [$inst getName]]} {
+    replace_cell [$inst getName] [$delay_buffer_master getName]
+    incr swapped
+  }
+}
+puts "lps: $swapped delay buffers of the tree swapped for [$delay_buffer_master getName], [dict size $trunk] on the trunk kept"
 
 # PROPAGATED CLOCK
 set_propagated_clock [all_clocks]
