@@ -9,9 +9,10 @@ LPS_BACKEND_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # and the levels above the clusters are BUFx24; the builder takes the leaf
 # buffers from the list, and BUFx8 leaves in place of BUFx24 took the
 # ungated top of the tree from 2.19 to 1.46 mW at placement, with the same
-# insertion delay and less skew (runs/cts_power.rst). Its delay buffers are
-# swapped for BUFx4f after the tree (cts_post.tcl). The non-default rule is
-# assigned after timing repair (cts_post.tcl), so the builder applies none.
+# insertion delay and less skew (runs/cts_power.rst). Its delay buffers in
+# front of clock gates become BUFx4f after the tree (cts_post.tcl). The
+# non-default rule is assigned after timing repair (cts_post.tcl), so the
+# builder applies none.
 LPS_CLOCK_VT ?= SL
 export PRE_CTS_TCL = $(LPS_BACKEND_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(LPS_BACKEND_FLOW)/cts_post.tcl

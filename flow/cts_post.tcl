@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] clock_tools.tcl]
 # block works or not. Most drive one to three clock-gate pins or the next
 # delay buffer, and BUFx4f there draws less and loads its driver less. Those
 # that drive other clock buffers carry the trunk and keep their size: swapped
-# as well, they made the latest arrival at global route 432 ps in place of
+# as well, they made the latest arrival at global route 433 ps in place of
 # 401 (runs/cts_power.rst).
 proc clock_loads {inst} {
   set loads {}

@@ -49,7 +49,7 @@ of routed insertion would cross the 350 ps cap. So c stays SLVT with the
 BUFx24 root.
 
 Its delay buffers were then swapped on c's tree database (``replace_cell``
-on each ``delaybuf_*``):
+on each ``delaybuf_*``), at placement:
 
 ===============  ========  =========  =====
 delay buffers    top mW    insertion  skew
@@ -61,8 +61,36 @@ BUFx4f           0.98      191.5      37.3
 
 A small buffer on a light load is no slower than a large one, and its input
 loads the driver less. ``flow/backend_config.mk`` now gives the builder the
-x6f, x8 and x12f list, and ``flow/cts_post.tcl`` swaps the delay buffers for
-BUFx4f before the SRAM clock taps are chosen and timing is repaired. At
-placement this takes the always-on part of the tree from 2.19 to 0.98 mW. The
-power, insertion, skew and slack of the routed layout come from the next
+x6f, x8 and x12f list.
+
+The first whole run with every delay buffer swapped (``make_signoff_4``,
+commit ``7124582``) was stopped at global route, where the latest flop
+arrival had grown instead::
+
+  lps: grt: flop clock arrivals 322.6 to 433.0 ps, spread 110.4 ps (late, slow corner)
+
+The latest flops (``u_scaler.operand_tail``) sit below two of the swapped
+buffers, which drive five to seven leaf buffers of the trunk each over long
+wires, at 51 ps a stage::
+
+  clkbuf_2_2__f_clk_core (BUFx24)       191.2
+  delaybuf_8_clk_core (BUFx4f)          242.1
+  delaybuf_7_clk_core (BUFx4f)          293.3
+  clkbuf_leaf_34_clk_core (BUFx8)       341.0
+  u_scaler.u_operand_gate.u_cell        364.5
+
+Placement parasitics model the clock wires on M5 and did not show it.
+``flow/cts_post.tcl`` now keeps at the root buffer's size every delay
+buffer that drives a clock buffer of the tree or a kept delay buffer (11 of
+34 on c's tree), and swaps the other 23, which drive clock gates only. On
+c's tree at placement:
+
+===================  ========  =========  =====
+delay buffers        top mW    insertion  skew
+===================  ========  =========  =====
+all BUFx24 (c)       1.46      198.4      41.6
+23 of 34 BUFx4f      1.13      198.4      42.7
+===================  ========  =========  =====
+
+The power, insertion, skew and slack of the routed layout come from the next
 ``make signoff``.
