@@ -55,7 +55,8 @@ workload        sustained full load over two frames; prints ``ctu_cycles``
 idle            configured, no valid input; no output moves
 quarter         ``smp_valid`` on one cycle in four
 backpressure    random valid on both inputs and random ``seed_ready``
-reconfig        three ladders and channels, one rung at ratio 0x5555
+reconfig        four ladders and channels, one rung at ratio 0x5555, one
+                with back-to-back read-modify-writes in the scaler
 malformed       seven faults, each followed by a valid frame
 reset           resets in mid-CTU, mid seed packet and mid decision packet
                 with the sources still sending, at the minimum length, from
@@ -67,7 +68,7 @@ ladder432       the 1080, 720, 540, 432, 234 ladder
 misplaced       a misplaced ``smp_first`` mid-CTU and a first beat without it
 ==============  ==============================================================
 
-All twelve runs take about 6 s under Verilator. ``signoff`` reruns them on
+All twelve runs take about 8 s under Verilator. ``signoff`` reruns them on
 the synthesized and final netlists and against mutants.
 
 Unit benches
@@ -85,28 +86,46 @@ field.
 Mutants and coverage
 --------------------
 
-``signoff run signoff/lps.toml --only bench,coverage,mutants`` on commit
-``b308f4b`` caught 29 of 30 mutants over all modules and 19 of 20 in control
-logic, and the runs covered 100% of the RTL's lines (1,398) and 99.6% of its
-branches (544 of 546). Six earlier survivors were answered with new cases: a
-3200 x 64 ladder in ``edges`` that reaches the high vector and tree banks and
-a read-modify-write in vector bank 4, a ladder in ``malformed`` rejected only
-by the size-against-ratio rule, four ladders rejected only by the early tree
-slot rule, and a second ``ladder432`` frame whose row order depends on the
-first-row bound.
+``signoff run signoff/lps.toml --only lock,design,bench,coverage,mutants``
+with the fourth ``reconfig`` frame in place caught 30 of 30 mutants over all
+modules and 19 of 20 in control logic, and the runs covered 100% of the RTL's
+lines (1,398) and 99.6% of its branches (544 of 546). Seven earlier survivors
+were answered with new cases: a 3200 x 64 ladder in ``edges`` that reaches
+the high vector and tree banks and a read-modify-write in vector bank 4, a
+ladder in ``malformed`` rejected only by the size-against-ratio rule, four
+ladders rejected only by the early tree slot rule, a second ``ladder432``
+frame whose row order depends on the first-row bound, and a fourth
+``reconfig`` frame (below).
 
-Two mutants survive and are listed here as weaknesses of the bench:
+The fourth ``reconfig`` frame catches the test pin of the scaler's
+middle-stage clock gate stuck at 1. That gate matters only when the vector
+pipeline stalls while its product and middle stages both hold a unit, because
+a middle stage clocked during the stall takes the product's unit in place of
+its own. The stall comes from back-to-back read-modify-writes:
 
-* ``lps_order.sv`` line 328, ``row_valid`` without its reset. A probe on a
-  hand-mutated copy showed that any reset of two cycles or more takes the
-  waiting row and clears the flag, and the specified minimum is four cycles,
-  so no legal stimulus reaches it. The tool's proof starts from zeros and
-  cannot use that limit.
-* the test pin of the scaler's middle-stage clock gate stuck at 1. We expect
-  it to show only when the vector pipeline stalls with both its product and
-  middle stages full (a read-modify-write hold or a seed read on the same bank
-  in the middle of a burst of units). No run makes that stall, and it was not
-  analysed further.
+* A unit row of a rung whose share of a top CTU is two units from an odd
+  column, with the next column still in the picture, is written as two half
+  words (masks ``10`` and ``01``). The second write waits two cycles for the
+  first.
+* The walk steps to the next unit row during that wait, because only the
+  pipeline stages hold, so the next row enters one slot behind the row before
+  instead of three.
+* With three such unit rows in one top CTU, the wait of the second row finds
+  the third row's two units in the middle and product stages.
+
+A probe bound into the scaler in a scratch build counted 12 such stalls of two
+cycles in ``reconfig`` and none in the other runs, and no ladder of the
+earlier runs has three such rows in one top CTU. In the signoff run the
+mutant was caught by ``reconfig``. A scratch copy of the RTL with that pin
+tied high failed ``reconfig`` with 11 seed packets of the fourth frame in
+error, each in one or two vector words.
+
+One mutant survives and is listed here as a weakness of the bench:
+``lps_order.sv`` line 328, ``row_valid`` without its reset. A probe on a
+hand-mutated copy showed that any reset of two cycles or more takes the
+waiting row and clears the flag, and the specified minimum is four cycles,
+so no legal stimulus reaches it. The tool's proof starts from zeros and
+cannot use that limit.
 
 Own checks
 ----------

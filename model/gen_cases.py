@@ -48,6 +48,10 @@ BANKS = ((3200, 64), [(1600, 32), (1066, 21), (800, 16), (533, 16), (346, 16)])
 # rung 1 row 3 waits for its tree slot until rung 2 row 0 has been issued
 SLOT_WAIT = ((64, 244), [(54, 202), (24, 88), (16, 64), (16, 28), (16, 22)], (0xD490, 0x5C41, 0x43F2, 0x1D49, 0x16E8))
 MISSIZED = ((128, 128), [(64, 64), (42, 42), (49, 32), (21, 21), (16, 16)])
+# Where a top CTU holds two units of a rung's row from an odd column, the row makes two
+# read-modify-writes back to back. The second waits while the walk steps to the next row,
+# so the rows close up and a later wait finds the scaler's product and middle stages full.
+HALFWORD = ((384, 256), [(252, 168), (217, 145), (96, 64), (49, 33), (31, 21)], (0xA800, 0x9100, 0x4000, 0x2100, 0x1500))
 
 # The order of each ladder stops only because a row of the keyed rung waits for its tree
 # slot. It would complete if that rung issued rows 3 and up without the slot condition.
@@ -218,6 +222,9 @@ def reconfig():
     # third frame rewrites rungs 2 to 5 only; rung 1 keeps the second ladder's ratio until rewritten
     case.dec += config_packets(third, rungs=(2, 3, 4, 5)) + config_packets(third, rungs=(1,))
     case.dec += frame_packets(third, 2, 7, rng)
+    top, sizes, ratios = HALFWORD
+    fourth = ladder(top, sizes, ratios=ratios, rng=rng)
+    case.dec += config_packets(fourth) + frame_packets(fourth, 5, 8, rng)
     case.model()
     return case
 

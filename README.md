@@ -52,7 +52,7 @@ met and which has since been removed, and left the `rtl` row open.
 | throughput `ctu_cycles * lanes / 2304` | at most 1.05 | 1.016 (1,171 cycles, 2 lanes) | bench workload |
 | `ctu_cycles` | at most 2,141 | 1,171 | bench workload |
 | DRC, LVS, routing, antennas | clean | DRC clean (stock-block markers aside), LVS and routing clean; ASAP7 has no antenna rules | signoff |
-| bench, gatesim, coverage, mutants, equiv | pass | pass; 100% lines, 99.6% branches; 29/30 and 19/20 mutants | signoff |
+| bench, gatesim, coverage, mutants, equiv | pass | pass; 100% lines, 99.6% branches; 30/30 and 19/20 mutants | signoff |
 | four-state reset check, scan shift through 16 chains | pass | pass | own checks |
 
 What is closed: the function (bench, gate-level simulation from random
