@@ -92,5 +92,22 @@ all BUFx24 (c)       1.46      198.4      41.6
 23 of 34 BUFx4f      1.13      198.4      42.7
 ===================  ========  =========  =====
 
-The power, insertion, skew and slack of the routed layout come from the next
-``make signoff``.
+On the routed layout of ``make_signoff_5`` (commit ``ec804e2``), against
+``make_signoff_3`` with the old tree:
+
+===============================  ==============  ==============
+item                             make_signoff_3  make_signoff_5
+===============================  ==============  ==============
+latest arrival at global route   413.3 ps        401.1 ps
+insertion delay, SS              319.2 ps        307.6 ps
+skew, SS                         70.0 ps         61.9 ps
+setup, worst (SS)                +33.9 ps        +22.0 ps
+ungated top of the tree, idle    2.44 mW         1.41 mW
+idle power                       3.51 mW         2.36 mW
+full load                        18.06 mW        16.94 mW
+idle and 25% occupancy ratios    19.4%, 39.8%    13.9%, 35.7%
+===============================  ==============  ==============
+
+The power in make_signoff_3's column was measured on make_signoff_2's
+netlist, whose layout is the same up to the ECO. Both ratios now meet their
+limits. ``runs/make_signoff.rst`` has the rest of the run.

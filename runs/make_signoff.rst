@@ -231,3 +231,78 @@ four at FF at 28.1 to 38.1 ps) and ``power`` stood under their rows. The power f
 come from the old window, which fell on the workload's frame gap
 (``runs/power_window.rst``). On make_signoff_2's routed netlist the
 corrected script gave 19.4% and 39.8%.
+
+Fifth run (commit ec804e2)
+--------------------------
+
+The fourth run (commit ``7124582``, every delay buffer of the tree at
+BUFx4f) was stopped at global route (``runs/cts_power.rst``). The fifth,
+``make_signoff_5``, ran ``make signoff SIGNOFF_ARGS=--record`` in a fresh
+clone of commit ``ec804e2`` with an empty ``build/``, at 14 threads on cores
+0 to 13, with the x6f/x8/x12f leaf list and only the delay buffers in front
+of clock gates swapped. It reached a verdict in 100 minutes.
+
+==========================  ==========  ===================================
+stage                       ends at     result
+==========================  ==========  ===================================
+place                       18:57       floorplan check passed
+clock tree                  19:03       23 delay buffers swapped, 11 kept
+global route                19:09       arrivals 324.6 to 401.1 ps (SS)
+detailed route to GDS       19:32
+extraction for the ECO      19:32       parasitics check passed
+ECO                         19:58       0 router violations
+views                       20:00       GDS, LEF, Liberty SS and FF, SPEF, SDC
+``signoff run``             20:12       SIGNOFF OPEN, rtl alone
+own checks                  20:29       6 passed, 1 failed (stale power row)
+==========================  ==========  ===================================
+
+::
+
+  [INFO RSZ-0034] Found 136 slew violations.
+  [INFO RSZ-0032] Inserted 92 hold buffers.
+  ECO: 537 nets with new global routes, 55609 nets routed again in detail
+  SIGNOFF OPEN lps (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  clock_tree: slow: 11813 register clock pins, insertion 307.6 ps at u_scaler.state[7]$_DFF_P_/CLK (limit 350)
+  clock_tree: slow: skew 61.9 ps, earliest 245.7 ps at u_evaluator.depth_map[1]$_DFF_P_/CLK (limit 80)
+  power: idle is 13.9% of full load (limit 15%)
+  power: 25% occupancy is 35.7% of full load (limit 40%)
+  power: passes, so its row in signoff/pending must go
+  own checks: 6 passed, 1 failed
+
+The power ratios are met, so the own checks failed only on the power row,
+which the run found stale. The row was removed and ``make own-checks`` was
+run again on the same layout (below).
+
+=============================  ==================  ==================
+item                           make_signoff_3      make_signoff_5
+=============================  ==================  ==================
+setup, worst (SS)              +33.9 ps            +22.0 ps
+hold, worst                    +5.4 ps             +8.2 ps
+insertion delay, SS / FF       319.2 / 229.9 ps    307.6 / 219.5 ps
+skew, SS / FF                  70.0 / 52.2 ps      61.9 / 46.8 ps
+clock-pin slew at TT           54.3 ps             54.7 ps
+placed cells                   55,642              55,560
+SLVT share                     11.9%               11.9%
+ungated top of the tree, idle  2.44 mW (104)       1.41 mW (108)
+power at full load             18.06 mW            16.94 mW
+idle, 25% occupancy            19.4%, 39.8%        13.9%, 35.7%
+SRAM advance off band, SS      1 bank              2 banks
+SRAM advance off band, FF      4 banks             8 banks
+=============================  ==================  ==================
+
+The power of make_signoff_3's column is that of make_signoff_2's netlist
+with the corrected window (``runs/power_window.rst``). The top of the tree
+is the cells reached from ``clk_core`` through buffers only, at TT with the
+idle run's activity (SRAM clock buffers counted in the fifth run only). The
+SRAM advance moved further below its band at FF. The taps were again
+chosen for 58 to 67 ps on placement parasitics, and the routed advance came
+out 3 to 16 ps lower at SS and 17 to 29 ps lower at FF. Why the new tree
+loses more of it after routing was not analysed.
+
+With the power row removed (commit ``981b839``), ``make own-checks`` on the
+same layout::
+
+  power: idle is 13.9% of full load (limit 15%)
+  power: 25% occupancy is 35.7% of full load (limit 40%)
+  clock_tree: FAIL, pending: clock_tree_slow (...), clock_tree_fast (...)
+  own checks: 7 passed, 0 failed

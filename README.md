@@ -18,61 +18,74 @@ edge with routing channels between the pair members, the sample pins along
 the north edge, the decision and seed pins on the west edge and the clock at
 the south-east corner. `runs/lps_routing.png` shows M2 to M4.
 
-The figures below come from `make_signoff_2`, one `make signoff` from a clean
-checkout of commit `1601162`, from synthesis through GDS, the ECO round, the
-hand-off views, `signoff run signoff/lps.toml` and the own checks
-(`runs/make_signoff.rst`, `runs/signoff.csv`). **The block is not signed
-off.** That `signoff` run ended SIGNOFF FAIL only on a pending row that it
-found fixed (the clock-pin slew at TT, now met); with that row gone the
-remaining misses are the two listed ones, the scan enable's slew and the
-`rtl` check. The ECO stage at the larger slew margin that the script now
-uses was then run on the same routed layout (`eco_se_margin`), and a whole
-`signoff` run on that layout passed 27 checks, with setup +33.9 ps, hold
-+5.4 ps and no slew miss. It failed only on the slew row, which it found
-met and which has since been removed, and left the `rtl` row open.
+The figures below come from `make_signoff_5`, one `make signoff` from a
+clean checkout of commit `ec804e2`, from synthesis through GDS, the ECO round,
+the hand-off views, `signoff run signoff/lps.toml` and the own checks
+(`runs/make_signoff.rst`, `runs/cts_power.rst`, `runs/signoff.csv`). **The
+block is not signed off.** The `signoff` run ended SIGNOFF OPEN: 27 checks
+passed, and `rtl` stood open under its 'tool:' row. The own checks of that
+run failed only on the power row, which they found stale, since both power
+ratios are met. With the row removed, `make own-checks` on the same layout
+gave the result in the last line of the table.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| clk_core at SS, 0.63 V, 100 C, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +19.1 ps at SS; met in both modes at SS, TT and FF | signoff |
-| hold at SS, TT and FF | 8 ps uncertainty | +8.1 ps at FF; met everywhere | signoff |
+| clk_core at SS, 0.63 V, 100 C, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +22.0 ps at SS; met in both modes at SS, TT and FF | signoff |
+| hold at SS, TT and FF | 8 ps uncertainty | +8.2 ps at FF; met everywhere | signoff |
 | scan shift mode | 100 MHz | setup and hold met | signoff |
-| insertion delay from the corner pin | at most 350 ps | 320.1 ps SS, 230.8 ps FF | own check |
-| clock skew over register clock pins | at most 80 ps | 71.3 ps SS, 53.2 ps FF | own check |
-| SRAM clock advance (design figure) | 60 +- 15 ps | 35.4 to 68.6 ps SS, 28.3 to 56.5 ps FF (open) | own check |
-| clock-pin slew | 60 ps at TT | 54.3 ps | signoff |
-| port budgets (400, 500, 450 ps) | held at the mean clock arrival | met in every mode and corner; port registers within 39 ps of the mean | signoff |
-| slew on data pins | 320 ps | 40 scan-enable pins over at SS, 151 at FF, up to 361 ps (open); none, worst 278 ps, after the ECO at a 30% margin (`eco_se_margin`) | signoff |
+| insertion delay from the corner pin | at most 350 ps | 307.6 ps SS, 219.5 ps FF | own check |
+| clock skew over register clock pins | at most 80 ps | 61.9 ps SS, 46.8 ps FF | own check |
+| SRAM clock advance (design figure) | 60 +- 15 ps | 42.7 to 59.6 ps SS (two banks below), 32.5 to 43.3 ps FF (all eight below) (open) | own check |
+| clock-pin slew | 60 ps at TT | 54.7 ps | signoff |
+| port budgets (400, 500, 450 ps) | held at the mean clock arrival | met in every mode and corner; port registers within 35.3 ps of the mean | signoff |
+| slew and capacitance on data pins | 320 ps | no pin over, worst 289 ps (FF) | signoff |
 | starting utilization | 54% | 54.2% (57.1% after routing) | own check |
-| placed cells | about 50,000 | 55,567 | own check |
-| SLVT share of cells | at most 32% | 12.0% | own check |
+| placed cells | about 50,000 | 55,560 | own check |
+| SLVT share of cells | at most 32% | 11.9% | own check |
 | flops behind clock gates | at least 90% | 97.1% | own check |
-| static IR drop, SRAMs at 3 mW | at most 3% per rail | 0.90% VDD, 1.05% VSS (SRAMs at 3 mW, estimate) | signoff |
-| standard-cell power at idle | at most 15% of full load | 36.8% (3.5 of 9.5 mW) (open) | own check |
-| standard-cell power at 25% sample occupancy | at most 40% of full load | 75.8% (7.2 of 9.5 mW) (open) | own check |
+| static IR drop, SRAMs at 3 mW | at most 3% per rail | 0.89% VDD, 1.05% VSS (SRAMs at 3 mW, estimate) | signoff |
+| standard-cell power at idle | at most 15% of full load | 13.9% (2.36 of 16.94 mW) | own check |
+| standard-cell power at 25% sample occupancy | at most 40% of full load | 35.7% (6.04 of 16.94 mW) | own check |
 | throughput `ctu_cycles * lanes / 2304` | at most 1.05 | 1.016 (1,171 cycles, 2 lanes) | bench workload |
 | `ctu_cycles` | at most 2,141 | 1,171 | bench workload |
 | DRC, LVS, routing, antennas | clean | DRC clean (stock-block markers aside), LVS and routing clean; ASAP7 has no antenna rules | signoff |
-| bench, gatesim, coverage, mutants, equiv | pass | pass; 100% lines, 99.6% branches; 30/30 and 19/20 mutants | signoff |
+| bench, gatesim, coverage, mutants, equiv | pass | pass; 100% lines, 99.6% branches; 29/30 and 19/20 mutants (30/30 with the case added after the run, see below) | signoff |
 | four-state reset check, scan shift through 16 chains | pass | pass | own checks |
+| own checks with the current rows | every miss listed | 7 passed, 0 failed; `clock_tree` stands under its row for the SRAM advance | own checks |
 
 What is closed: the function (bench, gate-level simulation from random
 starts, coverage, mutants), equivalence of the final and synthesized
 netlists, LVS, DRC, routing, the power grid and IR drop, setup and hold in
-both modes at every corner, port budgets, the clock insertion delay, skew
-and clock-pin slew, the slew on data pins (on `eco_se_margin`), the
-placed-cell count, the Vt mix, the gated share, the
-starting utilization and the throughput goals. What is open, with causes in
-`runs/` and rows in `signoff/pending`: the power ratios (the ungated top of
-the clock tree is three quarters of the idle power, and the register-level
-enables stay on between beats at 25% occupancy; both need RTL changes after
-the freeze), the SRAM clock advance (one bank at SS, five at FF), and the
-`rtl` check, which is a fault of the check (it pairs registers by name, and synthesis re-encodes merged array words and one-hot
-state machines under colliding names); `scripts/rtl_equiv.sh` stands in for
-it and proves 36,747 of 36,767 points. The four-state reset check joined the
-own checks of `make signoff` after that run; it was run on its own on the
-same commit's RTL and passed. A whole `make signoff` with the ECO's larger
-margin and the four-state check inside it has not run yet. The block is
-flat, so there is no flat timing across a hierarchy to check.
+both modes at every corner, port budgets, the slew on data and clock pins,
+the clock insertion delay and skew, the placed-cell count, the Vt mix, the
+gated share, both power ratios, the starting utilization and the throughput
+goals. The power ratios were closed in the clock tree: the builder's leaf
+buffers are now BUFx8 in place of BUFx24, and its delay buffers in front of
+clock gates BUFx4f, which took the always-on top of the tree from 2.44 to
+1.41 mW at idle (`runs/cts_power.rst`). The power check also now measures
+whole CTU periods inside a frame; its earlier window fell on the gap between
+two frames, where full load read 9.5 mW in place of 18.1
+(`runs/power_window.rst`).
+
+What is open, with causes in `runs/` and rows in `signoff/pending`:
+
+- the SRAM clock advance, a design figure of our own (60 +- 15 ps at both
+  corners) for the SRAMs' 50 ps input hold. Hold at the SRAM inputs is met
+  at every corner in `signoff`, but the routed advance sits below the band
+  at two banks at SS and at all eight at FF.
+- the `rtl` check, which is a fault of the check: it pairs registers by
+  name, and synthesis re-encodes merged array words and one-hot state
+  machines under colliding names. It was tried again on this run with the
+  same result. `scripts/rtl_equiv.sh` stands in for it and proves 36,747 of
+  36,767 points.
+
+After the run, a fourth frame in the `reconfig` bench case caught the last
+surviving mutant of the all-modules draw (the test pin of the scaler's
+middle-stage clock gate stuck at 1). `signoff run signoff/lps.toml --only
+lock,design,bench,coverage,mutants` on commit `0b4e579` passed with 30 of 30
+and 19 of 20 mutants, 100% lines and 99.6% branches. The remaining survivor
+is described in `doc/verification.rst`. The block is flat, so there is no
+flat timing across a hierarchy to check.
 
 The RTL is frozen at `cede295` with LANES = 2 (the trial placement of four
 lanes held 64,044 cells). The outline at 54% and 1.2:1 is a core of
@@ -92,7 +105,7 @@ specification's limits in `signoff/lps.limits.toml`.
 | `make place` | synthesis, floorplan, power grid, scan swap and stitch, placement (`build/flow`) | about 10 min |
 | `make backend` | clock tree, global and detailed route, fill, GDS (`build/backend`) | about 1 h at 8 threads |
 | `make extract eco views` | sign-off's extraction of the routed layout, the ECO round on it and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode) | about 45 min |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/lps.toml` and the project's own checks | about 2 h 20 min at 14 threads |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/lps.toml` and the project's own checks | about 1 h 45 min at 14 threads |
 
 `.ci/run` installs what is missing and calls `make ci`. `build/` may be a link
 to a cache folder; every result rebuilds from the committed files.
