@@ -160,8 +160,11 @@ Clock, reset and scan
 
 ``clk_core`` enters at the south-east corner, where the chip's spine passes.
 The tree is the stock builder's from the pin, with the clock wire model on M5,
-large SLVT buffers, clusters of 30 sinks within 50 um and double spacing on
-its upper levels. The targets
+SLVT buffers, clusters of 30 sinks within 50 um and double spacing on its
+upper levels. The root and the levels above the clusters are BUFx24, the
+cluster leaves BUFx8, and the delay buffers that balance the clock gates
+against the free flops BUFx4f. The tree above the clock gates runs in every
+cycle, so its size sets most of the idle power. The targets
 are at most 350 ps of insertion delay and 80 ps of skew over register clock
 pins, at SS and FF, so the block balances with the adjoining encoder stages.
 The SRAM clock pins are hung about 60 ps ahead of the flops that drive them,
@@ -195,7 +198,7 @@ The grid has M1 rails, M5 and M6 straps, then M7, M8 and M9 straps, with the
 block's power pins on M9. M5 straps cross every SRAM's M4 supply pins. Static
 IR drop must stay within 3% per rail with each SRAM taken at 3 mW.
 
-Flops and clock buffers are LVT. Logic is LVT and RVT, with SLVT only where
-timing needs it, at most 32% of cells. At least 90% of the flops sit behind
+Flops are LVT and clock buffers SLVT. Logic is LVT and RVT, with SLVT only
+where timing needs it, at most 32% of cells. At least 90% of the flops sit behind
 clock gates. Standard-cell power at idle (configured, no valid input) must be
 at most 15% of full load, and at 25% sample-port occupancy at most 40%.
