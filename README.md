@@ -62,7 +62,8 @@ gated share, both power ratios, the starting utilization and the throughput
 goals. The power ratios were closed in the clock tree: the builder's leaf
 buffers are now BUFx8 in place of BUFx24, and its delay buffers in front of
 clock gates BUFx4f, which took the always-on top of the tree from 2.44 to
-1.41 mW at idle (`runs/cts_power.rst`). The power check also now measures
+1.41 mW at idle, the second figure with the eight SRAM clock buffers counted
+(`runs/cts_power.rst`). The power check also now measures
 whole CTU periods inside a frame; its earlier window fell on the gap between
 two frames, where full load read 9.5 mW in place of 18.1
 (`runs/power_window.rst`).
