@@ -53,3 +53,8 @@ max = 1.05
 [[goal]]
 figure = "bench_ctu_cycles"
 max = 2141
+
+# Outline at RTL freeze: 54% starting utilization, 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 38050
