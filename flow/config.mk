@@ -26,7 +26,8 @@ export LAYER_PARASITICS_FILE = $(LPS_FLOW)/parasitics.tcl
 # 1 GHz, so adders go through abc's speed script like the rest of the logic.
 export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(LPS_FLOW)/synth_names.tcl
 export ABC_AREA = 0
 
 # FLOORPLAN

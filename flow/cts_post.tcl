@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] clock_tools.tcl]
+source [file join [file dirname [info script]] sram_taps.tcl]
 
 # DELAY BUFFERS
 # The tree builder pads the shallow branches of the ungated tree with delay
@@ -66,29 +66,14 @@ estimate_parasitics -placement
 
 # SRAM CLOCK PINS
 # Each SRAM gets a buffer beside its clock pin, fed from the ungated register
-# tree at the level that brings the pin closest to 60 ps ahead of the flops
-# that drive its inputs. The advance covers the SRAM's 50 ps input hold.
-# Every SRAM tries its candidate taps in turn, all SRAMs in the same round,
-# so the parasitics are estimated once a round.
+# tree at the level that leaves the largest least margin of the three that
+# bound its advance (sram_taps.tcl), at both corners on placement
+# parasitics. The ECO chooses again on the routed layout.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(LPS_SRAM_CLOCK_BUFFER)]
-set advance_target 60.0
-set srams {}
-set rounds 0
 foreach entry $::lps_sram_clocks {
   set name [lindex $entry 0]
-  set sram [$block findInst $name]
-  set drivers [sram_drivers $sram]
-  if {![llength $drivers]} {
-    error "no registers drive $name"
-  }
-  set taps [tree_taps $drivers]
-  if {![llength $taps]} {
-    error "no ungated clock net feeds the registers of $name"
-  }
-  set rounds [expr {max($rounds, [llength $taps])}]
-
-  set pin [$sram findITerm clk]
+  set pin [[$block findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found x y
   regsub -all {[./]} $name _ stem
   set buffer [odb::dbInst_create $block $buffer_master ${stem}_clock_buffer]
@@ -98,38 +83,14 @@ foreach entry $::lps_sram_clocks {
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   $pin connect $output
-  lappend srams [dict create name $name input [$buffer findITerm A] drivers $drivers taps $taps best ""]
 }
 
-proc connect_tap {pin net} {
-  if {[$pin getNet] ne "NULL"} {
-    $pin disconnect
-  }
-  $pin connect $net
-}
-
-for {set round 0} {$round < $rounds} {incr round} {
-  foreach sram $srams {
-    set taps [dict get $sram taps]
-    connect_tap [dict get $sram input] [lindex $taps [expr {min($round, [llength $taps] - 1)}]]
-  }
-  estimate_parasitics -placement
-  set updated {}
-  foreach sram $srams {
-    set advance [expr {[mean_arrival [dict get $sram drivers]] - [pin_arrival [dict get $sram name]/clk]}]
-    set best [dict get $sram best]
-    if {$best eq "" || abs($advance - $advance_target) < abs([lindex $best 1] - $advance_target)} {
-      dict set sram best [list [[dict get $sram input] getNet] $advance]
-    }
-    lappend updated $sram
-  }
-  set srams $updated
-}
+set srams [sram_clock_inputs]
+set trials [sram_tap_trials $srams $::env(CORNERS)]
 foreach sram $srams {
-  lassign [dict get $sram best] net advance
-  connect_tap [dict get $sram input] $net
-  puts [format "lps: %s clocked from %s, %.0f ps ahead of its %d input registers" \
-    [dict get $sram name] [$net getName] $advance [llength [dict get $sram drivers]]]
+  lassign [best_tap [dict get $trials [dict get $sram name]]] net margins
+  connect_tap [dict get $sram input] [$block findNet $net]
+  puts "lps: [dict get $sram name] clocked from $net, margins [format_margins $margins] ps"
 }
 detailed_placement
 

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] sram_taps.tcl]
 
 # ROUTED DATABASE
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -93,6 +94,34 @@ foreach inst [$block getInsts] {
 # works on the extracted values again.
 remove_fillers
 global_route -start_incremental
+
+# SRAM CLOCK TAPS
+# The taps chosen at the clock tree lost 3 to 29 ps of advance in routing
+# (runs/make_signoff.rst). Each SRAM chooses again here: a tap's margins are
+# the routed ones of the current tap, moved by the difference that the tap
+# makes on placement parasitics.
+set srams [sram_clock_inputs]
+set routed [dict create]
+foreach sram $srams {
+  dict set routed [dict get $sram name] [scene_margins [dict get $sram name] $::env(CORNERS)]
+}
+set trials [sram_tap_trials $srams $::env(CORNERS)]
+set retapped {}
+foreach sram $srams {
+  set name [dict get $sram name]
+  set current [[dict get $sram current] getName]
+  set base [dict get $trials $name $current]
+  set predicted [dict create]
+  dict for {net margins} [dict get $trials $name] {
+    dict set predicted $net [lmap now [dict get $routed $name] tap $margins was $base {expr {$now + $tap - $was}}]
+  }
+  lassign [best_tap $predicted] net margins
+  connect_tap [dict get $sram input] [$block findNet $net]
+  if {$net ne $current} {
+    lappend retapped [dict get $sram current] [$block findNet $net]
+  }
+  puts "ECO: $name clocked from $net (was $current), margins [format_margins [dict get $routed $name]] ps routed, [format_margins $margins] ps expected"
+}
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 20
 
@@ -136,6 +165,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $retapped {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load_design.tcl
-source [file dirname [info script]]/../flow/clock_tools.tcl
+source [file dirname [info script]]/../flow/sram_taps.tcl
 
 # ONE CORNER
 set corner [required_env LPS_CORNER]
@@ -63,9 +63,11 @@ if {$skew > $skew_limit} {
 
 # SRAM CLOCK ADVANCE
 # Each SRAM's clock pin against the mean of the registers that drive its
-# inputs. This offset is deliberate and is not counted as skew.
-set advance_target 60.0
-set advance_tolerance 15.0
+# inputs. This offset is deliberate and is not counted as skew. Its band at
+# this corner runs from the advance at which the SRAM's input hold, with no
+# logic behind the launching register, is just met, to the one at which its
+# input setup or the read data's hold at the mouth registers, again with no
+# logic, is just met.
 set srams 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -83,10 +85,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     set sum [expr {$sum + [latency [sta::find_pin [$flop getName]/CLK]]}]
   }
   set advance [expr {$sum / [llength $drivers] - [latency [sta::find_pin [$inst getName]/clk]]}]
-  puts [format "clock_tree: %s: %s clocked %.1f ps ahead of its %d input registers (%.0f +- %.0f)" \
-    $corner [$inst getName] $advance [llength $drivers] $advance_target $advance_tolerance]
-  if {abs($advance - $advance_target) > $advance_tolerance} {
-    puts "clock_tree: $corner: [$inst getName] advance off target"
+  lassign [sram_margins [$inst getName]] hold setup read
+  set low [expr {$advance - $hold}]
+  set high [expr {$advance + min($setup, $read)}]
+  puts [format "clock_tree: %s: %s clocked %.1f ps ahead of its %d input registers, band %.1f to %.1f (input hold %.1f, input setup %.1f, read hold %.1f)" \
+    $corner [$inst getName] $advance [llength $drivers] $low $high $hold $setup $read]
+  if {$advance < $low || $advance > $high} {
+    puts "clock_tree: $corner: [$inst getName] advance outside its band"
     set failed 1
   }
 }
