@@ -2,6 +2,7 @@
 import argparse
 import glob
 import gzip
+import math
 import os
 import re
 import subprocess
@@ -11,12 +12,14 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LIBERTY = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
 RUNS = ("workload", "idle", "quarter")
+TITLES = {"workload": "full load (workload)", "quarter": "25% occupancy (quarter)", "idle": "idle"}
+CORNER = "TT"
+PARTS = ("clock", "registers", "logic")
 IDLE_LIMIT = 15.0
 QUARTER_LIMIT = 40.0
 IDLE_WINDOW_CYCLES = 2000
 WINDOW_CTUS = 2
 PERIOD_NS = 1.0
-THREADS = "4"
 
 
 def fail(message):
@@ -120,11 +123,12 @@ def simulate(args, work):
         out.write('`verilator_config\npublic -module "lps_tb" -var "*"\n')
     binary = os.path.join(work, "obj", "Vlps_power_top")
     run(["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-         "--x-initial", "unique", "--x-assign", "unique", "-j", THREADS, "--top-module", "lps_power_top",
+         "--x-initial", "unique", "--x-assign", "unique", "-j", args.threads, "--top-module", "lps_power_top",
          "-Mdir", os.path.join(work, "obj"), config, os.path.join(ROOT, "rtl", "lps_pkg.sv"), args.netlist, cells,
          os.path.join(ROOT, "tb", "models", "fakeram_256x128.sv"), os.path.join(ROOT, "tb", "lps_tb.sv"), top],
         os.path.join(work, "verilator.log"))
     activity = {}
+    windows = {}
     for name in RUNS:
         plusargs = [f"+test={name}", f"+cases={os.path.join(ROOT, 'tests', 'cases')}", f"+period_ns={PERIOD_NS}",
                     "+verilator+rand+reset+2"]
@@ -149,28 +153,84 @@ def simulate(args, work):
         run([binary] + plusargs + [f"+dump_from_ns={window[0]:.0f}", f"+dump_to_ns={window[1]:.0f}"],
             os.path.join(folder, "run.log"), cwd=folder)
         activity[name] = os.path.join(folder, "activity.vcd")
+        windows[name] = window
         print(f"power: {name}: {end_ns:.0f} ns run, activity from {window[0]:.0f} to {window[1]:.0f} ns")
-    return activity
+    return activity, windows
 
 
 def cell_power(args, vcd, name, work):
-    """Standard-cell power in mW: all groups but the macros and pads."""
+    """Power in mW from report_power's groups: the standard cells' parts and total, and the SRAMs."""
     env = dict(os.environ, FLOW_HOME=FLOW_HOME, LPS_TOP=args.top, LPS_DESIGN=args.netlist, LPS_SPEF=args.spef,
                LPS_SDC=args.sdc, LPS_VCD=vcd, LPS_SCOPE=args.scope, SIGNOFF_MODE="func")
     log = os.path.join(work, f"{name}_power.log")
-    run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", THREADS,
+    run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", args.threads,
          os.path.join(ROOT, "scripts", "power.tcl")], log, env=env)
     with open(log) as out:
         text = out.read()
     annotated = re.search(r"^vcd\s+(\d+)", text, re.M)
     missing = re.search(r"^unannotated\s+(\d+)", text, re.M)
     groups = dict(re.findall(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+\S+\s+\S+\s+\S+\s+(\S+)", text, re.M))
-    if not annotated or not missing or len(groups) != 6:
+    tree = re.search(r"^clock_tree_cells (\d+) (\S+)$", text, re.M)
+    srams = re.search(r"^sram_cells (\d+)$", text, re.M)
+    if not annotated or not missing or len(groups) != 6 or not tree or not srams:
         fail(f"can't read the power report in {log}")
     share = 100.0 * int(annotated.group(1)) / max(1, int(annotated.group(1)) + int(missing.group(1)))
     if share < 80.0:
         fail(f"{name}: the activity covers {share:.0f}% of the pins, see {log}")
-    return 1e3 * (float(groups["Total"]) - float(groups["Macro"]) - float(groups["Pad"])), share
+    groups = {group: 1e3 * float(value) for group, value in groups.items()}
+    power = {"clock": groups["Clock"], "registers": groups["Sequential"], "logic": groups["Combinational"],
+             "cells": groups["Total"] - groups["Macro"] - groups["Pad"], "sram": groups["Macro"],
+             "sram_count": int(srams.group(1)), "tree_count": int(tree.group(1)), "share": share}
+
+    # A part that fell outside the three groups, or a Clock group that holds more or less than the
+    # tree, would leave the split wrong. Both sums are held to 1 uW.
+    parts = power["clock"] + power["registers"] + power["logic"]
+    if abs(parts - power["cells"]) > 1e-3:
+        fail(f"{name}: clock tree, registers and logic make {parts:.6f} mW, the standard cells {power['cells']:.6f} mW")
+    tree_mw = 1e3 * float(tree.group(2))
+    if abs(tree_mw - power["clock"]) > 1e-3:
+        fail(f"{name}: the Clock group holds {power['clock']:.6f} mW, the {power['tree_count']} cells of the "
+             f"clock tree {tree_mw:.6f} mW, see {log}")
+    return power
+
+
+def rounded_parts(values, total):
+    """Parts at three decimals that add up to the total at three decimals (largest remainder)."""
+    scaled = [value * 1000.0 for value in values]
+    floors = [math.floor(value) for value in scaled]
+    spare = round(total * 1000.0) - sum(floors)
+    if not 0 <= spare <= len(values):
+        fail(f"parts {values} do not round to the total {total:.3f}")
+    order = sorted(range(len(values)), key=lambda index: scaled[index] - floors[index], reverse=True)
+    for index in order[:spare]:
+        floors[index] += 1
+    return [floor / 1000.0 for floor in floors]
+
+
+def write_table(path, source, power, windows, ratios):
+    """The power table of doc/power.rst, with the windows in cycles."""
+    rows = []
+    for name in ("workload", "quarter", "idle"):
+        parts = rounded_parts([power[name][part] for part in PARTS], power[name]["cells"])
+        if windows[name]:
+            start = f"{round(windows[name][0] / PERIOD_NS):,}"
+            length = f"{round((windows[name][1] - windows[name][0]) / PERIOD_NS):,}"
+        else:
+            start = length = "given"
+        if name in ratios:
+            share = f"{ratios[name][0]:.1f}% (at most {ratios[name][1]:.0f}%)"
+        else:
+            share = "100%"
+        rows.append([TITLES[name], CORNER, start, length] + [f"{part:.3f}" for part in parts]
+                    + [f"{power[name]['cells']:.3f}", share, f"{power[name]['sram']:.3f}"])
+    header = ["window", "corner", "first cycle", "cycles", "clock tree", "registers", "logic", "standard cells",
+              "of full load", f"SRAMs ({power['workload']['sram_count']}, estimate)"]
+    with open(path, "w") as out:
+        out.write(f".. Generated by scripts/power.py from {source}. Edits are overwritten.\n\n")
+        out.write(f".. list-table:: Power in mW, {source}\n   :header-rows: 1\n")
+        for row in [header] + rows:
+            out.write("\n" + "\n".join(f"   {'*' if column == 0 else ' '} - {cell}"
+                                        for column, cell in enumerate(row)) + "\n")
 
 
 def main():
@@ -182,6 +242,9 @@ def main():
     parser.add_argument("--top", default="lps")
     parser.add_argument("--scope", default="lps_power_top/tb/dut")
     parser.add_argument("--activity", help="a folder with idle.vcd, quarter.vcd and workload.vcd, in place of the runs")
+    parser.add_argument("--table", help="write the power table (reStructuredText) here")
+    parser.add_argument("--source", help="the run named in the table (default: the netlist)")
+    parser.add_argument("--threads", default="4")
     args = parser.parse_args()
     for path in (args.netlist, args.spef, args.sdc):
         if not os.path.isfile(path):
@@ -192,20 +255,29 @@ def main():
     if args.activity:
         activity = {name: os.path.join(args.activity, f"{name}.vcd") for name in RUNS}
         args.scope = "top/dut"
+        windows = {name: None for name in RUNS}
         for path in activity.values():
             if not os.path.isfile(path):
                 fail(f"no file {path}")
     else:
-        activity = simulate(args, args.work)
+        activity, windows = simulate(args, args.work)
 
     power = {}
     for name in RUNS:
-        power[name], share = cell_power(args, activity[name], name, args.work)
-        print(f"power: {name}: {power[name]:.3f} mW of standard cells, {share:.0f}% of pins annotated")
-    if power["workload"] <= 0:
+        power[name] = cell_power(args, activity[name], name, args.work)
+        clock, registers, logic = rounded_parts([power[name][part] for part in PARTS], power[name]["cells"])
+        print(f"power: {name}: {power[name]['cells']:.3f} mW of standard cells (clock tree {clock:.3f} in "
+              f"{power[name]['tree_count']:,} cells, registers {registers:.3f}, logic {logic:.3f}), "
+              f"{power[name]['sram']:.3f} mW in {power[name]['sram_count']} SRAMs (estimate), "
+              f"{power[name]['share']:.0f}% of pins annotated")
+    if power["workload"]["cells"] <= 0:
         fail("no power at full load")
-    idle = 100.0 * power["idle"] / power["workload"]
-    quarter = 100.0 * power["quarter"] / power["workload"]
+    idle = 100.0 * power["idle"]["cells"] / power["workload"]["cells"]
+    quarter = 100.0 * power["quarter"]["cells"] / power["workload"]["cells"]
+    if args.table:
+        write_table(args.table, args.source or args.netlist, power, windows,
+                    {"idle": (idle, IDLE_LIMIT), "quarter": (quarter, QUARTER_LIMIT)})
+        print(f"power: table written to {args.table}")
     print(f"power: idle is {idle:.1f}% of full load (limit {IDLE_LIMIT:.0f}%)")
     print(f"power: 25% occupancy is {quarter:.1f}% of full load (limit {QUARTER_LIMIT:.0f}%)")
     failed = False
