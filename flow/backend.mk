@@ -91,13 +91,16 @@ picture:
 
 # OWN CHECKS
 # The targets that sign-off does not measure, on the final layout. A check
-# that fails is excused only by its row in signoff/pending.
+# that fails is excused only by its row in signoff/pending. The power check
+# writes doc/power_table.rst, which names RUN_NAME as its source.
+RUN_NAME ?= commit $(shell git rev-parse --short HEAD)
+
 own-checks:
 	mkdir -p $(CHECKS)
 	python3 scripts/own_checks.py --work $(CHECKS) --design $(ECO_RESULTS)/6_final.odb \
 	  --netlist $(ECO_RESULTS)/6_final.v --spef $(ECO_RESULTS)/6_final.spef \
 	  --floorplan $(RESULTS)/2_floorplan.odb --chains $(BACKEND_RESULTS)/scan_chains.txt \
-	  --pending signoff/pending
+	  --pending signoff/pending --source "$(RUN_NAME)"
 
 own-tests:
 	mkdir -p $(BACKEND_WORK)/tests

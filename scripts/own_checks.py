@@ -35,7 +35,8 @@ def final_checks(args):
         ("vt_mix", openroad("vt_mix.tcl", LPS_DESIGN=args.design)),
         ("gated_flops", openroad("gated_flops.tcl", LPS_DESIGN=args.design)),
         ("power", python("power.py", "--netlist", args.netlist, "--spef", args.spef,
-                         "--work", os.path.join(args.work, "power"))),
+                         "--work", os.path.join(args.work, "power"), "--source", args.source,
+                         "--table", os.path.join(ROOT, "doc", "power_table.rst"))),
     ]
     return checks
 
@@ -103,6 +104,7 @@ def main():
     parser.add_argument("--floorplan")
     parser.add_argument("--chains")
     parser.add_argument("--pending")
+    parser.add_argument("--source", help="the run that the power table names")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
@@ -118,7 +120,7 @@ def main():
         print(f"{len(negative_tests(args.work)) - failed} passed, {failed} failed")
         return 1 if failed else 0
 
-    for option in ("design", "netlist", "spef", "floorplan", "chains"):
+    for option in ("design", "netlist", "spef", "floorplan", "chains", "source"):
         if not getattr(args, option):
             parser.error(f"--{option} is needed")
     pending = pending_keys(args.pending)
