@@ -115,7 +115,7 @@ to a cache folder; every result rebuilds from the committed files.
 
 | folder | contents |
 | --- | --- |
-| `doc/` | the block specification, the interface specification, the design review, verification and integration notes |
+| `doc/` | the block specification, the interface specification, the design review, verification and integration notes, and the power at idle, 25% and full load |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the bit-exact reference model, its tests, the ladder sweep and the bench case generator |
 | `tb/`, `tests/cases/` | the system testbench, unit benches, the four-state reset check and the generated cases |
