@@ -66,6 +66,11 @@ def negative_tests(work):
                          "--sdc", case("power_busy_idle", "counter.sdc"),
                          "--activity", case("power_busy_idle"), "--work", os.path.join(work, "power")),
          "idle is over"),
+        ("power_split", python("power.py", "--netlist", case("power_clock_and", "clock_and.v"),
+                               "--spef", case("power_clock_and", "clock_and.spef"), "--top", "clock_and",
+                               "--sdc", case("power_clock_and", "clock_and.sdc"),
+                               "--activity", case("power_clock_and"), "--work", os.path.join(work, "power_split")),
+         "the Clock group holds"),
     ]
 
 
