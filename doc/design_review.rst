@@ -7,6 +7,10 @@ a worked case, the fix now in the specification, and the test or run that
 covers it. Rows R1 to R13 come from the first reading, rows S1 to S6 from a
 second reading of the plan. Bench runs are named by their ``+test=`` argument.
 
+The first reading worked its cases on the plan as it stood, with four lanes
+(576 sample beats a CTU), so the lane figures in R1 and R8 are those of four
+lanes. The frozen design has two lanes and 1,152 beats a CTU (R13).
+
 First reading
 -------------
 
@@ -124,7 +128,8 @@ First reading
        port and hold buffers, the tree and repair add about 15%.
      - medium
      - LANES is set from a trial placement with scan before RTL freeze, and
-       the floorplan takes LANES as a parameter.
+       the floorplan takes LANES as a parameter. The trial placement set it
+       to 2.
      - trial placement's placed-cell count in ``runs/``
 
 Second reading

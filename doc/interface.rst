@@ -94,19 +94,19 @@ Configuration packet
 It writes the entry of one lower rung. Entries are stored as given and are
 checked together at the next frame start.
 
-===========  ======  =====================================================
-field        bits    meaning
-===========  ======  =====================================================
-type         127:124 1
-rung         122:120 1 to 5 (0, 6 and 7 are an unknown packet)
-ratio        119:104 scale ratio against the top rung, unsigned Q0.16
-width        103:92  picture width in pixels
-height       91:80   picture height in pixels
-depth_map    79:72   seed depth for each depth i of the rung above,
-                     entry i in bits [73+2i:72+2i]
-lambda       71:56   unsigned Q8.8
-rate         55:24   bits per CU at depth d, entry d in bits [31+8d:24+8d]
-===========  ======  =====================================================
+===========  =======  =====================================================
+field        bits     meaning
+===========  =======  =====================================================
+type         127:124  1
+rung         122:120  1 to 5 (0, 6 and 7 are an unknown packet)
+ratio        119:104  scale ratio against the top rung, unsigned Q0.16
+width        103:92   picture width in pixels
+height       91:80    picture height in pixels
+depth_map    79:72    seed depth for each depth i of the rung above,
+                      entry i in bits [73+2i:72+2i]
+lambda       71:56    unsigned Q8.8
+rate         55:24    bits per CU at depth d, entry d in bits [31+8d:24+8d]
+===========  =======  =====================================================
 
 Frame-start packet
 ~~~~~~~~~~~~~~~~~~
@@ -286,19 +286,24 @@ winning tree is the CTU's refined tree.
 Sample port
 -----------
 
-A sample beat holds one row of eight source and eight prediction samples for
-each lane. Lane ``k`` (0 to LANES - 1) uses bits ``[160k+159:160k]``: source
-sample ``i`` in bits ``[160k+10i+9:160k+10i]`` and prediction sample ``i`` in
-``[160k+80+10i+9:160k+80+10i]``, all unsigned 10-bit. With fewer than four
-lanes the upper bits are ignored. LANES is 4.
+The block has two SATD lanes (LANES = 2). A sample beat holds one row of eight
+source and eight prediction samples for each lane. Lane ``k`` (0 or 1) uses
+bits ``[160k+159:160k]``: source sample ``i`` in bits ``[160k+10i+9:160k+10i]``
+and prediction sample ``i`` in ``[160k+80+10i+9:160k+80+10i]``, all unsigned
+10-bit. Lane 0 therefore takes bits [159:0] and lane 1 bits [319:160]. Bits
+[639:320] belong to lanes that are not built and are ignored.
 
-For every lower-rung CTU, in evaluation order, the fetch engine sends
-``2304 / LANES`` beats. They carry the 288 blocks of the CTU's three
+For every lower-rung CTU, in evaluation order, the fetch engine sends 1,152
+beats (2,304 / LANES). They carry the 288 blocks of the CTU's three
 candidates: block ``n = 96 t + m`` is block ``m`` (0 to 63 luma in raster
 order, 64 to 79 Cb, 80 to 95 Cr) of candidate ``t`` (0 seed, 1 split,
-2 merge). Block ``n`` goes to lane ``n mod LANES`` in group ``n div LANES``,
-and group ``g`` occupies beats ``8g`` to ``8g + 7``, one block row a beat, row 0
-first. Samples outside the picture are zero in both source and prediction.
+2 merge). Block ``n`` goes to lane ``n mod 2`` in group ``n div 2`` (0 to 143),
+and group ``g`` occupies beats ``8g`` to ``8g + 7`` of the CTU, one block row a
+beat, row 0 first. For example, the seed's last Cr block (``n = 95``) is sent
+in lane 1 in beats 376 to 383, the split candidate's first luma block
+(``n = 96``) in lane 0 in beats 384 to 391, and the merge candidate's last Cr
+block (``n = 287``) in lane 1 in beats 1,144 to 1,151. Samples outside the
+picture are zero in both source and prediction.
 
 The SATD of a block is ``(sum + 2) >> 2``, where ``sum`` is the sum of the
 absolute values of the unnormalized 8 x 8 Hadamard transform of source minus

@@ -17,35 +17,37 @@ holds the structure, the floorplan, the clocking and the budgets.
 Units
 -----
 
-=====================  =============================================  ========
-module                 function                                       stages
-=====================  =============================================  ========
-``lps_dec_in``         skid buffer, packet framing, type decode,      2
+=====================  ===============================================  ===========
+module                 function                                         stages
+=====================  ===============================================  ===========
+``lps_dec_in``         skid buffer, packet framing, type decode,        2
                        raster-order check, discard after an error
-``lps_cfg``            per-rung entries, serial divider for the       off path
+``lps_cfg``            per-rung entries, serial divider for the         off path
                        mapping constants, ladder check at frame start
-``lps_scaler``         top tree write, scatter of the lower units     4 to 5
+``lps_scaler``         top tree write, scatter of the lower units       4 to 5
                        whose centre falls in the top CTU, vector
                        scaling through a multiplier pair
-``lps_satd_lane``      difference, row Hadamard, transpose, column    about 14
+``lps_satd_lane``      difference, row Hadamard, transpose, column      about 14
                        Hadamard, absolute sum, ``(sum + 2) >> 2``
-``lps_evaluator``      co-located, seed, split and merge trees,       tree at
-                       bits, lambda multiply, SATD per candidate,     most 26
-                       choice and tree write                          cycles
-``lps_sequencer``      evaluation order, dispatch, tree sampling,     control
+``lps_evaluator``      co-located, seed, split and merge trees,         tree at
+                       bits, lambda multiply, SATD per candidate,       most 26
+                       choice and tree write                            cycles
+``lps_sequencer``      evaluation order, dispatch, tree sampling,       control
                        sample port, frame drain and abort
-``lps_seed_out``       queue of finished CTUs, ten-beat packets       3
-``lps_vector_store``   six SRAMs, read-modify-write, arbitration      1 in, 1 out
-``lps_tree_store``     two SRAMs, arbitration                         1 in, 1 out
+``lps_seed_out``       queue of finished CTUs, ten-beat packets         3
+``lps_vector_store``   six SRAMs, read-modify-write, arbitration        1 in, 1 out
+``lps_tree_store``     two SRAMs, arbitration                           1 in, 1 out
 ``lps_sram``           fakeram_256x128 wrapper
 ``lps_clock_gate``     ICG wrapper, test enable on ``scan_en``
-=====================  =============================================  ========
+=====================  ===============================================  ===========
 
-LANES is 4. A CTU's three candidates in luma and 4:2:0 chroma are 288 blocks
-of 8 x 8, so a CTU takes 2,304 / LANES = 576 sample beats. Nominal traffic
-uses about a quarter of that, so the block is idle or partly busy most of the
-time, and the clock gating and operand isolation below carry the power
-targets.
+The block has two SATD lanes (``LANES`` = 2 in ``rtl/lps_pkg.sv``, set from
+the trial placement in ``runs/trial_placement.rst``). A CTU's three candidates
+in luma and 4:2:0 chroma are 288 blocks of 8 x 8, and each lane takes one
+block in eight beats, so a CTU takes 2,304 / LANES = 1,152 sample beats.
+Nominal traffic uses about a quarter of that, so the block is idle or partly
+busy most of the time, and the clock gating and operand isolation below carry
+the power targets.
 
 Data flow
 ---------
@@ -60,10 +62,11 @@ top CTU into the vector store, one a cycle.
 The sequencer issues lower-rung rows in the evaluation order of the interface
 specification. For each CTU it waits for the upper trees it samples and for
 its own tree slot, reads up to nine upper tree words, forms the 64 samples and
-starts the evaluator. It then opens the sample port for the CTU's 576 beats.
-The lanes run in lockstep. The evaluator builds its four trees while the beats
-arrive, sums the SATDs per candidate and writes the winner. The seed output
-then reads the tree and eight vector words and sends ten beats.
+starts the evaluator. It then opens the sample port for the CTU's 1,152
+beats. The two lanes run in lockstep. The evaluator builds its four trees
+while the beats arrive, sums the SATDs per candidate and writes the winner.
+The seed output then reads the tree and eight vector words and sends ten
+beats.
 
 Operand isolation is done with registers and clock gates, never with gates on
 the data path:
@@ -118,9 +121,9 @@ The outline is 1.2:1, wider than tall. It is derived in ``flow/`` from the
 synthesized cell area at the starting utilization of 54%, with the scan flops
 counted at their scan size and the eight SRAMs (16.72 x 84 um each).
 
-The RTL is frozen at commit ``cede295`` (LANES = 2). Its synthesis has 50,490
-cells of 8,400 um2, with 11,813 flops counted at SDFH size, and the eight
-SRAMs take 11,236 um2. At 54% that gives the outline below
+The RTL is frozen at commit ``cede295`` (LANES = 2). Its synthesis at the
+freeze had 50,490 cells of 8,400 um2, with 11,813 flops counted at SDFH size,
+and the eight SRAMs take 11,236 um2. At 54% that gives the outline below
 (``flow/outline.mk``, written by ``flow/outline.py``).
 
 ==========  =====================  ===========
@@ -137,7 +140,10 @@ in ``runs/``.
 
 * The sample pins run along the north edge, each lane's 160 pins above its
   lane. The input flops and the lane clock gates sit in a band under the pins,
-  and the lanes fill the north half side by side, lane 0 at the west.
+  and the two lanes fill the north half side by side, lane 0 at the west.
+  The 320 pins of the lanes that are not built (``smp_data[639:320]``) are
+  spread over the whole edge between the others and have no logic behind
+  them.
 * The eight SRAMs stand in one row along the south edge, unrotated, as four
   pairs from the west edge eastwards. The two SRAMs of a pair face each other
   (MY, then R0) across a routing channel of about 14 um, so both pin edges

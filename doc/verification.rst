@@ -30,8 +30,8 @@ The sweep showed that no bounds on the rung-to-rung ratios separate the
 ladders that complete from those that deadlock, so the block runs the
 evaluation order without data at each frame start (the specification's
 *Checking a ladder*). For the standard ladder the model's timing estimate
-leaves the lanes idle 1,090 cycles a frame against 560,448 busy, all of it at
-the frame start.
+leaves the lanes idle 1,090 cycles a frame against 1,120,896 busy (973 CTUs
+of 1,152 beats), all of it at the frame start.
 
 ``python3 model/gen_cases.py`` writes the bench cases in ``tests/cases/``.
 Sample beats are computed from a formula by both the model and the bench,
