@@ -114,6 +114,52 @@ off the path to the tree write. From the last accepted beat, the lanes take at
 most 16 cycles and the evaluator at most 10 to the granted write, within the
 26-cycle limit.
 
+Size
+----
+
+The requirements estimate about 50,000 placed cells. The frozen design has
+two lanes, the fewest that the requirements accept, and its final layout in
+``make_signoff_5`` (commit ``ec804e2``) holds 55,560 placed cells, so that is
+the planned size. Placed cells are standard cells without taps, endcaps,
+fill, decaps and the eight SRAMs, as the utilization check counts them.
+
+The function is whole at that size. Every unit in the table under *Units* is
+built, and nothing was left out or simplified to come nearer the estimate.
+With two lanes the workload run still meets the throughput goal. In
+make_signoff_5 the final netlist was proved equivalent to the synthesized one
+(with ``scan_en`` low) and passed all twelve bench runs at gate level.
+
+The table follows the count from synthesis to the final layout of
+make_signoff_5. Each row is the difference between the databases before and
+after the step, split by the instance names that the tools give
+(``input``, ``output``, ``place``, ``wire``, ``load_slew``, ``rebuffer``,
+``hold``, ``clkbuf``, ``clkload``, ``delaybuf``). The steps' logs give the
+same counts for the tie cells, the removed buffers, the port, hold and ECO
+buffers and the dummy loads. Synthesis is counted from ``synth_stat.txt``
+less the eight SRAMs.
+
+======================================================  =========  ========
+step (make_signoff_5)                                   cells      total
+======================================================  =========  ========
+synthesis                                               50,490     50,490
+floorplan, the one tie cell split into one per load     +17        50,507
+scan swap, 11,813 DFFHQN to SDFH one for one            0          50,507
+synthesis buffers removed before global placement       -2,880     47,627
+port buffers, 459 on inputs and 133 on outputs          +592       48,219
+scan stitch, 32 port buffers less 16 ``scan_out`` ties  +16        48,235
+placement repair of slew, capacitance and long wires    +1,947     50,182
+clock tree                                              +2,304     52,486
+hold buffers at the clock tree and global route         +2,761     55,247
+setup and slew repair at the same two steps             +28        55,275
+ECO, 92 hold and 193 slew buffers                       +285       55,560
+======================================================  =========  ========
+
+The clock tree row holds 1,348 clock buffers, 34 delay buffers, 914 dummy
+loads that the builder adds to balance its branches and the eight SRAM clock
+buffers. Of the final 55,560 cells, 47,609 come from synthesis (logic, flops
+and clock gates) and 7,951 were added by the flow, the largest part being
+the 2,853 hold buffers.
+
 Floorplan
 ---------
 
