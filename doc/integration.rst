@@ -1,82 +1,263 @@
 Integration notes
 =================
 
-``lps`` is delivered as one hard macro with its GDS, a LEF abstract, Liberty
-views at SS and FF, the final netlist, SPEF for each corner and one SDC for
-each mode. ``make views`` builds them from the routed database (see the
-README). This page lists what the chip integrator must provide and what the
-block assumes.
+``lps`` is one flat hard macro of 213.192 x 178.47 um on ASAP7, with one
+clock (``clk_core``, 1.0 GHz), one synchronous reset and 16 scan chains. Every
+signal port is registered inside the block. ``make views`` builds the hand-off
+views from the routed and ECO'd database (see the README). The figures on this
+page come from ``make_signoff_5`` (commit ``ec804e2``) unless another run is
+named. The function seen at the ports is given in the Interface
+specification.
 
 Pins and edges
 --------------
 
-=================================  ======================================
-interface                          edge
-=================================  ======================================
-sample port (``smp_*``)            north, each lane's 160 data pins above
-                                   its lane, lane 0 at the west
-decision stream, ``dec_error``     west, upper part
-``rst_n``                          west, between the decision and seed
-                                   groups
-seed output (``seed_*``)           west, just above the SRAM row
-``clk_core``                       east edge at the south-east corner
-scan (``scan_*``)                  east, above the SRAM row
-=================================  ======================================
+Signal pins are 0.192 um deep, at least two routing tracks apart, on M4 on
+the west and east edges and on M5 on the north edge. The south edge has no
+pins. Positions are pin centres in um from the south-west corner of the die,
+as placed by ``flow/pins.tcl`` and read from the final DEF.
 
-With LANES = 2, ``smp_data[639:320]`` has pins but no logic behind it, so the
-fetch engine may leave those bits at any value.
+==========================================  =====  =====  ===============
+pins                                        edge   layer  position
+==========================================  =====  =====  ===============
+``seed_valid``, ``seed_first``,             west   M4     y 88.14 to
+``seed_ready``, ``seed_data[127:0]``                      113.10
+``rst_n``                                   west   M4     y 116.12
+``dec_error``                               west   M4     y 118.14
+``dec_ready``, ``dec_valid``,               west   M4     y 120.11 to
+``dec_first``, ``dec_data[127:0]``                        174.30
+``smp_data[159:0]`` (lane 0)                north  M5     x 3.18 to 105.61
+``smp_valid``, ``smp_ready``,               north  M5     x 104.60 to
+``smp_first``, ``smp_frame[3:0]``                         108.59
+``smp_data[319:160]`` (lane 1)              north  M5     x 107.68 to
+                                                          210.01
+``smp_data[639:320]`` (not used)            north  M5     x 2.65 to 210.54
+``clk_core``                                east   M4     y 3.18
+``scan_en``, then ``scan_in[k]`` and        east   M4     y 88.14 to
+``scan_out[k]`` in pairs from k = 0                       106.57
+==========================================  =====  =====  ===============
 
-Signals use M1 to M7 only. The block's power pins (``VDD``, ``VSS``) are
-straps on M9, and the integrator's grid must land on them. Static IR drop
-inside the block is held to 3% of the supply with every SRAM at 3 mW, and the
-integrator's share of the drop comes on top of it.
+The seed and scan groups start just above the SRAM row, which fills the
+south of the block up to y 86.2. The sample pins of the two lanes and the
+handshake in the middle of the edge are interleaved where they meet, and the
+unused sample pins are spread between all the others along the whole edge.
 
-Timing at the boundary
-----------------------
+Signal wires inside the block stay on M2 to M7. M8 and M9 carry only power.
 
-Every port is registered inside the block. The budgets below are the ones the
-block is closed to, counted from the mean clock arrival at the block's
-registers. Drivers are taken as BUFx4_ASAP7_75t_L and loads as 10 fF.
+Clock
+-----
 
-============================  =========  =========
-ports                         input      output
-============================  =========  =========
-decision stream, ``rst_n``    400 ps
-sample port                   500 ps
-seed output, ``dec_ready``,              450 ps
-``dec_error``, ``smp_ready``
-============================  =========  =========
+``clk_core`` enters on M4 at the east edge, 3.18 um above the south-east
+corner, where the chip's clock spine passes. The pin drives one BUFx16f
+buffer ahead of the tree's BUFx24 root, a load of 14.5 fF at SS and 15.0 fF
+at FF in the Liberty views. The block's timing assumes a BUFx4_ASAP7_75t_L
+driving the pin.
 
-Hold is met with a zero minimum delay at every port, at SS and FF with 8 ps
-of uncertainty. In scan shift (10 ns) every port has 4 ns on each side.
+The latency from the pin to the register clock pins, read by the clock
+script at each corner with the routed parasitics, is:
 
-Clock and reset
----------------
+=====================================  ===========  ===========
+figure (make_signoff_5)                SS           FF
+=====================================  ===========  ===========
+insertion delay, latest register       307.6 ps     219.5 ps
+earliest register                      245.7 ps     172.7 ps
+skew                                   61.9 ps      46.8 ps
+mean arrival (sign-off)                286.1 ps     201.7 ps
+=====================================  ===========  ===========
 
-``clk_core`` is the only functional clock, 1.0 GHz. Insertion delay from the
-pin to the register clock pins is at most 350 ps and skew at most 80 ps, so
-that the block balances with the adjoining encoder stages. The Liberty views
-carry the measured latency.
+The limits are 350 ps of insertion and 80 ps of skew at both corners. The
+mean arrival at TT is 230.2 ps. The port budgets below count from the mean
+arrival, so that is the latency the chip must balance against. The chip
+clock should reach ``clk_core`` earlier by that latency than it reaches the
+neighbours' registers that exchange data with the block. The Liberty views
+carry the tree as clock-tree arcs (203.4 to 319.3 ps at SS, 144.7 to
+230.7 ps at FF).
 
-``rst_n`` is synchronous and active low, and must be held for at least 4
-cycles. The ready outputs fall from the first edge that samples it low, so no
-transfer is lost, and the neighbours need no reset of their own: the block
-resynchronizes on ``dec_first``, ``smp_first`` with ``smp_frame``, and marks
-its own packets with ``seed_first``. A receiver of the seed stream must drop
-an incomplete packet when ``seed_first`` arrives.
+The SRAMs are clocked 32.5 to 59.6 ps ahead of the registers that drive them,
+on purpose, for the SRAMs' input hold. That offset stays inside the block and
+needs nothing from the chip.
+
+Port budgets
+------------
+
+Each budget is the part of the 1,000 ps cycle that the logic outside the
+block may use. An input budget is the latest arrival at the pin after the
+clock edge, and an output budget is the time that the path outside needs
+before the next edge. Both count from the mean clock arrival at the block's
+registers (286.1 ps after the pin at SS in make_signoff_5), at every corner,
+as ``constraints/func.sdc`` sets them through the sign-off's
+``at_mean_arrival``. Every input is taken as driven by a
+BUFx4_ASAP7_75t_L and every output as loaded with 10 fF.
+
+=======================================  ========  ========
+ports                                    input     output
+=======================================  ========  ========
+``dec_valid``, ``dec_first``,            400 ps
+``dec_data``
+``dec_ready``, ``dec_error``                       450 ps
+``rst_n``                                400 ps
+``seed_ready``                           400 ps
+``seed_valid``, ``seed_first``,                    450 ps
+``seed_data``
+``smp_valid``, ``smp_first``,            500 ps
+``smp_frame``, ``smp_data``
+``smp_ready``                                      450 ps
+``scan_en``, ``scan_in``                 400 ps
+``scan_out``                                       450 ps
+=======================================  ========  ========
+
+The minimum delay is 0 at every port, so an input may change right at the
+mean arrival, and hold is met there at SS, TT and FF with 8 ps of hold
+uncertainty. In the scan shift mode (``constraints/shift.sdc``, 10 ns) every
+port has 4,000 ps as input and as output delay and 0 as its minimum. In
+make_signoff_5 every budget was met in both modes at every corner, and the
+registers on port paths lay within 35.3 ps of the mean arrival.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk_core``, timed like a data
+input. It must be held low for at least 4 consecutive cycles (Interface
+specification, *Reset*). The pin clears the flops behind ``dec_ready``,
+``smp_ready`` and ``seed_valid`` directly, and the rest of the block takes a
+registered copy one cycle later. The outputs then behave as follows.
+
+==============  ===================================  ===================================
+output          while ``rst_n`` is low               after ``rst_n`` returns high
+==============  ===================================  ===================================
+``dec_ready``   low from the first edge that         low at the first edge that samples
+                samples ``rst_n`` low                ``rst_n`` high, high from the second
+``smp_ready``   low from the first edge              low until a frame start has been
+                                                     accepted and its first CTU may take
+                                                     beats
+``seed_valid``  low from the first edge              low until the first seed packet of
+                                                     a new frame
+``seed_first``  low from the second edge             low until the next header beat
+``seed_data``   not reset, holds its last value      holds until the next packet, and
+                                                     means nothing while ``seed_valid``
+                                                     is low
+``dec_error``   low from the second edge             low until an error
+``scan_out``    follows the last flop of its chain   the same
+==============  ===================================  ===================================
+
+So no transfer completes on any stream while the block is in reset. A reset
+of the block alone needs no reset of its neighbours, because the block
+resynchronizes on ``dec_first`` and on ``smp_first`` with ``smp_frame``, and
+marks its own packets with ``seed_first``. A receiver of the seed stream must
+drop an incomplete packet when ``seed_first`` arrives. The SRAM contents are
+not cleared, and the block never sends a word that it has not written in the
+current frame.
 
 Scan
 ----
 
-Scan is full, in 16 chains from ``scan_in[k]`` to ``scan_out[k]``, shifted
-with ``scan_en`` high at up to 100 MHz. The chains are built of ASAP7 SDFH
-flops, which have an inverting output, so a chain inverts or not by the parity
-listed in its chain file. ``scan_en`` is also the test enable of every clock
-gate, so every flop shifts. ``scan_en`` must be low in functional operation.
+Scan is full. The 11,813 flops are ASAP7 SDFH cells, stitched after global
+placement into 16 chains from ``scan_in[k]`` to ``scan_out[k]``, with a
+buffer beside each of those pins.
+
+==========  ======  =========
+chains      flops   inverting
+==========  ======  =========
+0 to 4      739     yes
+5 to 15     738     no
+==========  ======  =========
+
+A chain inverts when its length is odd, because the SDFH flop has an
+inverting output. The order of the flops in each chain is in
+``scan_chains.txt``, which the stitch writes beside the placed database
+(``build/flow/results/asap7/lps/base``). ``make views`` does not copy it into
+the views folder.
+
+``scan_en`` high shifts every chain at up to 100 MHz. It is also the test
+enable of every one of the 175 clock gates, so every flop is clocked while
+it is high. ``scan_en`` must be low in functional operation. The SRAMs are
+not in the chains, and their enables are not held off in shift, so their
+contents after a scan test are arbitrary. ``rst_n`` must be applied after
+scan before the block is used.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, with ten pins each. Every
+pin is a strap on M9, 1.6 um wide, that runs from y 2.151 to 176.319:
+
+======  =====================================
+net     strap centres (um)
+======  =====================================
+VSS     x = 7.56 + 21.6 k, for k = 0 to 9
+VDD     x = 10.76 + 21.6 k, for k = 0 to 9
+======  =====================================
+
+The chip grid must land on every one of these straps, either with
+horizontal straps on Pad and V9 vias, or with its own M9 straps at the same
+positions and width. The LEF abstract obstructs M9 over the rest of the
+block. Inside, ``flow/pdn.tcl`` builds M1 and M2 rails, M5 and M6 straps at
+a 5.4 um pitch, M7 straps at 10.8 um and M8 straps at 21.6 um, and joins the
+M5 straps to every SRAM's M4 supply pins.
+
+The static IR drop inside the block was 0.89% on VDD (6.22 mV) and 1.05% on
+VSS (7.34 mV) in make_signoff_5, with ideal supplies at the 20 M9 pins and
+each SRAM taken at 3 mW as the limit prescribes, so the figure is an
+estimate. The limit for the block alone is 3% per rail. Because drops at the
+chip and block levels add, a chip that holds 3% per rail at the block's
+cells leaves its own grid at most 2.11% on VDD and 1.95% on VSS up to these
+pins.
+
+Unused sample bits
+------------------
+
+With LANES = 2 the block builds two of the four lanes that the sample port
+is sized for. ``smp_data[639:320]`` keeps its 320 pins, spread along the
+north edge, but nothing is connected behind them. They have no flops, no
+port buffers and no arcs in the Liberty views, while the SDC views still
+give them the 500 ps input budget. The fetch engine may drive them to any
+value or tie them, and the block ignores them (Interface specification,
+*Sample port*).
 
 Fetch engine
 ------------
 
-The fetch engine must send each CTU's beats in the evaluation order of the
-Interface specification, and must not send a frame's samples before the block
-has accepted that frame's start packet.
+The fetch engine must send each CTU's 1,152 beats in the evaluation order of
+the Interface specification, and must not send a frame's samples before the
+block has accepted that frame's start packet.
+
+Views
+-----
+
+``make views`` writes the views into ``build/backend/views`` from the ECO's
+final database. The table gives what each view leaves out, read from the
+views of make_signoff_5.
+
+==========  =====================  ===========================================
+view        file                   what it leaves out
+==========  =====================  ===========================================
+GDS         ``lps.gds``            the SRAM layout, because the
+                                   fakeram_256x128 cells are empty and must be
+                                   replaced with the SRAM's own GDS, and metal
+                                   density fill, which the flow does not add
+LEF         ``lps.lef``            every inner shape: M1 to M9 and the Vt
+abstract                           layers are one obstruction over the block
+                                   (all but a 2.14 um strip along the south
+                                   edge, which holds no wires), and only the
+                                   pin shapes are given. It has no antenna
+                                   data, since the kit has no antenna rules.
+Liberty,    ``lps_ss.lib``,        the scan shift mode (written with
+SS and FF   ``lps_ff.lib``         ``scan_en`` held low, so ``scan_en`` has no
+                                   arc), any power or leakage data, arcs on
+                                   ``smp_data[639:320]``, supply pin groups
+                                   (``VDD`` and ``VSS`` are plain inputs) and
+                                   the footprint (its area of 20,443 um2 is
+                                   not the 38,048 um2 outline). There is no TT
+                                   view.
+netlist     ``lps.v``              taps, endcaps, fill and decap cells, and
+                                   the supply connections
+SPEF        ``lps_ss.spef``,       any difference between corners: ASAP7 has
+            ``lps_ff.spef``        one set of extraction rules, so both files
+                                   hold the same parasitics. There is no TT
+                                   file.
+SDC         ``lps_func.sdc``,      a form that suits the Liberty model. Every
+            ``lps_shift.sdc``      port delay names an inner register clock
+                                   pin as its reference (``-reference_pin``),
+                                   so the files apply only to the netlist
+                                   with its SPEF.
+==========  =====================  ===========================================
