@@ -28,6 +28,7 @@ set skew_limit 80.0
 set latest ""
 set earliest ""
 set count 0
+set sum 0.0
 foreach pin [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {![is_flop $inst]} {
@@ -40,6 +41,7 @@ foreach pin [all_registers -clock_pins] {
   if {$earliest eq "" || $value < [lindex $earliest 0]} {
     set earliest [list $value [get_full_name $pin]]
   }
+  set sum [expr {$sum + $value}]
   incr count
 }
 if {$count == 0} {
@@ -51,6 +53,7 @@ puts [format "clock_tree: %s: %d register clock pins, insertion %.1f ps at %s (l
   $corner $count $insertion [lindex $latest 1] $insertion_limit]
 puts [format "clock_tree: %s: skew %.1f ps, earliest %.1f ps at %s (limit %.0f)" \
   $corner $skew [lindex $earliest 0] [lindex $earliest 1] $skew_limit]
+puts [format "clock_tree: %s: mean %.1f ps over the register clock pins" $corner [expr {$sum / $count}]]
 set failed 0
 if {$insertion > $insertion_limit} {
   puts "clock_tree: $corner: insertion delay over the limit"
