@@ -80,6 +80,15 @@ views:
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/lps.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/lps.v
 	ls -l $(VIEWS)
+	$(MAKE) --no-print-directory read-views
+
+# READING THE VIEWS
+# Each view is read back as the chip integrator reads it, and a reading that
+# is off or cannot be made fails the target.
+read-views:
+	mkdir -p $(VIEWS)/reading
+	taskset -c $(BACKEND_CPUS) python3 scripts/read_views.py --views $(VIEWS) --design $(ECO_RESULTS)/6_final.odb \
+	  --work $(VIEWS)/reading
 
 # LAYOUT PICTURE
 # The README shows the final report's placement view of the ECO result; the
@@ -104,8 +113,9 @@ own-tests:
 	python3 scripts/own_checks.py --work $(BACKEND_WORK)/tests --tests
 
 # SIGN-OFF
-# From a clean checkout to GDS, then every check. It takes hours. The own
-# checks run even when sign-off fails, and either failure fails the target.
+# From a clean checkout to GDS, then every check. It takes hours. The views,
+# sign-off and the own checks each run even when the one before fails, and
+# any failure fails the target.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -113,10 +123,11 @@ signoff:
 	$(MAKE) backend
 	$(MAKE) extract
 	$(MAKE) eco
-	$(MAKE) views
 	status=0; \
+	$(MAKE) views || status=1; \
 	signoff run signoff/lps.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-.PHONY: backend-start cts grt route final backend extract eco views picture own-checks own-tests signoff
+.PHONY: backend-start cts grt route final backend extract eco views read-views picture own-checks \
+	own-tests signoff
