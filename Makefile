@@ -57,7 +57,7 @@ test-floorplan:
 
 # CONTINUOUS INTEGRATION
 # Each step counts once, and a failed step does not stop the later ones.
-CI_STEPS = ci-model ci-signoff ci-flow ci-early ci-floorplan ci-floorplan-test
+CI_STEPS = ci-model ci-signoff ci-flow ci-early ci-floorplan ci-floorplan-test ci-views-test
 
 ci:
 	@passed=0; failed=0; \
@@ -85,6 +85,8 @@ ci-floorplan:
 	$(MAKE) check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb
 
 ci-floorplan-test: test-floorplan
+
+ci-views-test: test-views
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects

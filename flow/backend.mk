@@ -90,6 +90,9 @@ read-views:
 	taskset -c $(BACKEND_CPUS) python3 scripts/read_views.py --views $(VIEWS) --design $(ECO_RESULTS)/6_final.odb \
 	  --work $(VIEWS)/reading
 
+test-views:
+	python3 tests/test_read_views.py
+
 # LAYOUT PICTURE
 # The README shows the final report's placement view of the ECO result; the
 # routing picture from the GDS goes beside it.
@@ -129,5 +132,5 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-.PHONY: backend-start cts grt route final backend extract eco views read-views picture own-checks \
+.PHONY: backend-start cts grt route final backend extract eco views read-views test-views picture own-checks \
 	own-tests signoff
