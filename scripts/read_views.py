@@ -547,30 +547,24 @@ def read_liberty(readings, corner, path, top, design, clock):
             readings.add(view, f"{label}: arcs not read: {error}", False)
             continue
         if input_budget is not None:
-            allowed = PERIOD - SETUP_UNCERTAINTY - input_budget - mean
-            if setups:
-                worst, pin = max(setups)
-                readings.add(view, f"{label} setup {worst:.1f} ps at {pin}, at most {allowed:.1f} "
-                                   f"({PERIOD:.0f} - {SETUP_UNCERTAINTY:.0f} - {input_budget:.0f} budget - "
-                                   f"{mean:.1f} mean latency)", worst <= allowed)
-            else:
-                readings.add(view, f"{label} has no setup arc", False)
-            allowed = mean - HOLD_UNCERTAINTY
-            if holds:
-                worst, pin = max(holds)
-                readings.add(view, f"{label} hold {worst:.1f} ps at {pin}, at most {allowed:.1f} "
-                                   f"({mean:.1f} mean latency - {HOLD_UNCERTAINTY:.0f})", worst <= allowed)
-            else:
-                readings.add(view, f"{label} has no hold arc", False)
+            worst_against(readings, view, label, "setup", setups, PERIOD - SETUP_UNCERTAINTY - input_budget - mean,
+                          f"{PERIOD:.0f} - {SETUP_UNCERTAINTY:.0f} - {input_budget:.0f} budget - "
+                          f"{mean:.1f} mean latency")
+            worst_against(readings, view, label, "hold", holds, mean - HOLD_UNCERTAINTY,
+                          f"{mean:.1f} mean latency - {HOLD_UNCERTAINTY:.0f}")
         if output_budget is not None:
-            allowed = PERIOD + mean - SETUP_UNCERTAINTY - output_budget
-            if outputs:
-                worst, pin = max(outputs)
-                readings.add(view, f"{label} clock to output {worst:.1f} ps at {pin} into {OUTPUT_LOAD:.0f} fF, "
-                                   f"at most {allowed:.1f} ({PERIOD:.0f} + {mean:.1f} mean latency - "
-                                   f"{SETUP_UNCERTAINTY:.0f} - {output_budget:.0f} budget)", worst <= allowed)
-            else:
-                readings.add(view, f"{label} has no clock-to-output arc", False)
+            worst_against(readings, view, label, "clock to output", outputs,
+                          PERIOD + mean - SETUP_UNCERTAINTY - output_budget,
+                          f"into {OUTPUT_LOAD:.0f} fF, {PERIOD:.0f} + {mean:.1f} mean latency - "
+                          f"{SETUP_UNCERTAINTY:.0f} - {output_budget:.0f} budget")
+
+
+def worst_against(readings, view, label, arc, found, allowed, reason):
+    if not found:
+        readings.add(view, f"{label} has no {arc} arc", False)
+        return
+    worst, pin = max(found)
+    readings.add(view, f"{label} {arc} {worst:.1f} ps at {pin}, at most {allowed:.1f} ({reason})", worst <= allowed)
 
 
 # SDC, NETLIST AND SPEF
