@@ -102,10 +102,10 @@ specification's limits in `signoff/lps.limits.toml`.
 
 | command | what it does | time |
 | --- | --- | --- |
-| `make ci` | the test command: model tests, `signoff` lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off check on the placed database, and the floorplan check with its failure test | about 15 min |
+| `make ci` | the test command: model tests, `signoff` lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off check on the placed database, the floorplan check with its failure test, and the failure test of the view reading | about 15 min |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitch, placement (`build/flow`) | about 10 min |
 | `make backend` | clock tree, global and detailed route, fill, GDS (`build/backend`) | about 1 h at 8 threads |
-| `make extract eco views` | sign-off's extraction of the routed layout, the ECO round on it and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode) | about 45 min |
+| `make extract eco views` | sign-off's extraction of the routed layout, the ECO round on it and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode), each read back (`make read-views`, integration notes, "Reading the views") | about 45 min |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/lps.toml` and the project's own checks | about 1 h 45 min at 14 threads |
 
 `.ci/run` installs what is missing and calls `make ci`. `build/` may be a link
