@@ -81,12 +81,12 @@ puts "read_views: sdc: $warnings warnings"
 
 # CHECKS
 set unconstrained 0
-set issues 0
+set setup_warnings 0
 foreach line [split [capture {check_setup -verbose}] "\n"] {
   if {[string match Warning* $line]} {
     puts "read_views: check_setup: $line"
-    incr issues
+    incr setup_warnings
   }
   regexp {There (?:are|is) (\d+) unconstrained endpoint} $line -> unconstrained
 }
-puts "read_views: check_setup: $unconstrained unconstrained endpoints, $issues warnings"
+puts "read_views: check_setup: $unconstrained unconstrained endpoints, $setup_warnings warnings"
