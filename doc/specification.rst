@@ -205,7 +205,8 @@ in ``runs/``.
   west edge under the decision pins.
 * The evaluator and sequencer sit in the middle, between the lanes and the
   SRAM row.
-* Signals route on M1 to M7. M8 and M9 carry power.
+* Signals route on M2 to M7 (M1 carries only the cell rails and pins). M8 and
+  M9 carry power.
 
 Clock, reset and scan
 ---------------------
@@ -215,13 +216,50 @@ The tree is the stock builder's from the pin, with the clock wire model on M5,
 SLVT buffers, clusters of 30 sinks within 50 um and double spacing on its
 upper levels. The root and the levels above the clusters are BUFx24, the
 cluster leaves BUFx8, and the delay buffers that balance the clock gates
-against the free flops BUFx4f. The tree above the clock gates runs in every
+against the free flops BUFx4f. Timing repair puts one BUFx16f between the pin
+and the root, since the pin's wire to the root is long. The tree above the clock gates runs in every
 cycle, so its size sets most of the idle power. The targets
 are at most 350 ps of insertion delay and 80 ps of skew over register clock
 pins, at SS and FF, so the block balances with the adjoining encoder stages.
-The SRAM clock pins are hung about 60 ps ahead of the flops that drive them,
-so the SRAMs' 50 ps input hold needs no delay chains. That advance is measured
-on its own and not counted as skew.
+The SRAM clock pins are hung ahead of the flops that drive them, so the
+SRAMs' 50 ps input hold needs no delay chains. That advance is measured on its
+own and not counted as skew.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+The advance *A* of an SRAM is the mean clock latency of the registers that
+drive its inputs less the latency at its clock pin. It serves three checks,
+and its band at each corner is where all three are met:
+
+* Input hold, counted with no logic between the launching register and the
+  SRAM pin, so that it rests on the clock alone. The SRAM holds 50 ps from its
+  typical-only view, hold uncertainty is 8 ps, and the fastest register's
+  clock-to-Q, early-derated, is 49 ps at SS and 26 ps at FF. The register
+  clocked earliest sits below the mean, and the 5% derates act on the clock
+  paths below the point where the SRAM's branch leaves the register tree. So
+  *A* must be at least 50 + 8 - t_cq + (mean - earliest) + 0.05 x (both
+  uncommon clock paths).
+* Input setup with the logic as built. *A* takes time from the paths into
+  the SRAM, so *A* may grow by at most the setup slack at the SRAM pins.
+* Read-data hold at the mouth registers, again with no logic. The SRAM's
+  218 ps clock-to-output is derated to 196 ps early, so *A* must stay under
+  about 196 - 8 less the register hold, the spread and the derates.
+
+Neither bound is a fixed number, because each rests on the spread and the
+uncommon clock path of the bank. The band is therefore computed for each
+SRAM on the routed layout from exactly these margins, one corner at a time,
+and the advance passes when all three are met. On the routed layout of
+``make_signoff_5`` the lower bound came to 29 to 55 ps at SS and 47 to 65 ps
+at FF, and the upper bound to 99 to 161 ps at SS and 153 to 170 ps at FF.
+FF sets the lower bound, because clock-to-Q shrinks there while the SRAM's
+hold does not, and SS sets the upper bound through the input setup.
+
+Each SRAM's clock buffer is fed from the ungated register tree at the tap
+whose least margin of the six (three checks at two corners) is largest. The
+tap is chosen after the tree on placement parasitics, and chosen again in
+the ECO on the routed margins, each tap moved by the difference that it makes
+on placement parasitics.
 
 The lane clock gates open in the cycle a beat is accepted. The accept is
 ``smp_valid``, which arrives 500 ps after the clock edge, and the registered

@@ -38,3 +38,45 @@ nothing reads. The run takes about 4 minutes on one thread.
 Not covered by the stand-in: the mapping from the coarse result to the cell
 netlist (covered by ``equiv`` of the final against the synthesized netlist
 and by gatesim), and gated registers beyond two cycles of history.
+
+Synthesis that keeps register names
+-----------------------------------
+
+The check's own notes say that proofs are quicker and failures clearer when
+flip-flops keep their names, and the collisions above come from our synthesis
+settings, so we changed those before keeping the row. Each try below was
+judged with ``signoff run signoff/lps.toml --only rtl`` on a database of the
+new netlist, in a scratch build of its own.
+
+=============================================  ===========  ====================================
+synthesis                                      database     rtl check
+=============================================  ===========  ====================================
+as in make_signoff_5                           placed       7,036 of 11,577 registers differ
+as in make_signoff_5                           floorplan    11,084 of 11,363 differ
+``--no-implicit-memories``, ``-nofsm``         floorplan    10,836 of 11,135 differ, 984 RTL
+                                                            and 960 netlist registers unpaired
+arrays mapped to flops first, ``-nofsm``       floorplan    11,796 of 12,035 differ
+arrays mapped to flops first, ``-nofsm``       placed       PASS, 7 of 7 items, 147 s
+=============================================  ===========  ====================================
+
+Notes on the tries:
+
+* A floorplan database does not serve the check. The scan flops are swapped
+  in there but not yet stitched, and even the old netlist fails almost every
+  register on it. Only placed databases (after the scan stitch) count.
+* With ``--no-implicit-memories`` the front end flattens each unpacked array
+  into one vector, so the netlist names ``column[73]`` where the RTL, as the
+  check reads it, has ``column[5][3]``. The check left those unpaired.
+* The setting we kept is ``flow/synth_names.tcl``, run as the flow's
+  canonicalization hook. It maps the arrays to flops before synthesis proper,
+  so that the memory passes never see them and each flop keeps the RTL's
+  element and bit. ``-nofsm`` keeps the state registers in the RTL's encoding.
+  The netlist has 11,796 flops in place of 11,813, since the binary state
+  registers are narrower than the one-hot ones.
+
+On the placed database the check passed with the note that 9 of 36,898
+compare points rest on 20,000 random cycles (``u_scaler.row_address[0]``,
+``u_scaler.token_column[7]``, ``u_scaler.token_row_address[0]`` and six
+more). It also noted that nothing failed under the 'tool:' row, which we
+therefore removed. ``scripts/rtl_equiv.sh`` is kept as it is. It is no longer
+named as a stand-in for sign-off.
