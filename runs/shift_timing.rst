@@ -33,7 +33,7 @@ routed database then gave, in shift mode with sign-off's SPEF:
 figure                   SS             FF
 =======================  =============  ==============
 unconstrained endpoints  19,768, now 0  19,768, now 0
-worst hold slack                        +8.21 ps
+worst hold slack         +20.08 ps      +8.21 ps
 hold violations          0              0
 =======================  =============  ==============
 
