@@ -97,17 +97,28 @@ global_route -start_incremental
 
 # SRAM CLOCK TAPS
 # The taps chosen at the clock tree lost 3 to 29 ps of advance in routing
-# (runs/make_signoff.rst). Each SRAM chooses again here: a tap's margins are
-# the routed ones of the current tap, moved by the difference that the tap
-# makes on placement parasitics.
-set srams [sram_clock_inputs]
+# (runs/make_signoff.rst). An SRAM whose least routed margin is under 10 ps
+# chooses again here: a tap's margins are the routed ones of the current tap,
+# moved by the difference that the tap makes on placement parasitics. That
+# estimate missed the routed result by up to 33 ps, while the margins of a
+# kept tap moved by at most 8 ps through the ECO's routing, so a tap with
+# enough margin is kept.
+set tap_guard 10.0
 set routed [dict create]
-foreach sram $srams {
-  dict set routed [dict get $sram name] [scene_margins [dict get $sram name] $::env(CORNERS)]
+set weak {}
+foreach sram [sram_clock_inputs] {
+  set name [dict get $sram name]
+  dict set routed $name [scene_margins $name $::env(CORNERS)]
+  puts "ECO: $name clocked from [[dict get $sram current] getName], margins [format_margins [dict get $routed $name]] ps routed"
+  if {[least [dict get $routed $name]] < $tap_guard} {
+    lappend weak $sram
+  }
 }
-set trials [sram_tap_trials $srams $::env(CORNERS)]
 set retapped {}
-foreach sram $srams {
+if {[llength $weak]} {
+  set trials [sram_tap_trials $weak $::env(CORNERS)]
+}
+foreach sram $weak {
   set name [dict get $sram name]
   set current [[dict get $sram current] getName]
   set base [dict get $trials $name $current]
@@ -120,7 +131,7 @@ foreach sram $srams {
   if {$net ne $current} {
     lappend retapped [dict get $sram current] [$block findNet $net]
   }
-  puts "ECO: $name clocked from $net (was $current), margins [format_margins [dict get $routed $name]] ps routed, [format_margins $margins] ps expected"
+  puts "ECO: $name clocked from $net (was $current), margins [format_margins $margins] ps expected"
 }
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 20
