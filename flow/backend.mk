@@ -42,23 +42,38 @@ backend: backend-start cts grt route final
 # The ECO repairs on sign-off's own extraction of the routed layout. The
 # check itself may fail there (64 partly routed nets on the first layout),
 # so only the files count.
+EXTRACT_FROM ?= $(BACKEND_RESULTS)
+
 extract:
-	signoff run signoff/lps.toml --only parasitics -D final=$(BACKEND_RESULTS) --out $(EXTRACTION) || true
+	signoff run signoff/lps.toml --only parasitics -D final=$(EXTRACT_FROM) --out $(EXTRACTION) || true
 	test -f $(EXTRACTION)/parasitics/SS.spef -a -f $(EXTRACTION)/parasitics/FF.spef
 
 # ECO
 # A round of repair on the routed database. It writes 6_1_fill of the
-# variant eco, from which the stock final report and GDS steps run.
+# variant eco, from which the stock final report and GDS steps run. The
+# first round may move SRAM clock taps, which changes clock nets after their
+# parasitics were read, so a second round repairs on a fresh extraction of
+# the first and keeps the taps. In make_signoff_6, with one round, three
+# retapped SRAMs left 24 hold misses at FF behind the clock nets they joined.
+ECO_BASE ?= $(BACKEND_RESULTS)
+ECO_ROUND ?= 1
+ECO_TAPS ?= 1
+
 eco:
 	test -f $(ECO_PARASITICS)/SS.spef -a -f $(ECO_PARASITICS)/FF.spef
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	LPS_ECO_BASE=$(BACKEND_RESULTS)/6_final.odb LPS_ECO_SPEF=$(BACKEND_RESULTS)/6_final.spef \
-	  LPS_SIGNOFF_PARASITICS=$(ECO_PARASITICS) \
-	  $(BACKEND_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	LPS_ECO_BASE=$(ECO_BASE)/6_final.odb LPS_ECO_SPEF=$(ECO_BASE)/6_final.spef \
+	  LPS_SIGNOFF_PARASITICS=$(ECO_PARASITICS) LPS_ECO_TAPS=$(ECO_TAPS) \
+	  $(BACKEND_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$(ECO_ROUND)
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+eco-again:
+	$(MAKE) extract EXTRACT_FROM=$(ECO_RESULTS) EXTRACTION=$(BACKEND_WORK)/extraction_eco
+	$(MAKE) eco ECO_BASE=$(ECO_RESULTS) ECO_PARASITICS=$(BACKEND_WORK)/extraction_eco/parasitics \
+	  ECO_ROUND=2 ECO_TAPS=0
 
 # HAND-OFF VIEWS
 # Liberty is written in one session a corner, from an SDC without
@@ -129,11 +144,12 @@ signoff:
 	$(MAKE) backend
 	$(MAKE) extract
 	$(MAKE) eco
+	$(MAKE) eco-again
 	status=0; \
 	$(MAKE) views || status=1; \
 	signoff run signoff/lps.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-.PHONY: backend-start cts grt route final backend extract eco views read-views test-views picture own-checks \
+.PHONY: backend-start cts grt route final backend extract eco eco-again views read-views test-views picture own-checks \
 	own-tests signoff

@@ -110,7 +110,7 @@ foreach sram [sram_clock_inputs] {
   set name [dict get $sram name]
   dict set routed $name [scene_margins $name $::env(CORNERS)]
   puts "ECO: $name clocked from [[dict get $sram current] getName], margins [format_margins [dict get $routed $name]] ps routed"
-  if {[least [dict get $routed $name]] < $tap_guard} {
+  if {$::env(LPS_ECO_TAPS) && [least [dict get $routed $name]] < $tap_guard} {
     lappend weak $sram
   }
 }
@@ -134,14 +134,15 @@ foreach sram $weak {
   puts "ECO: $name clocked from $net (was $current), margins [format_margins $margins] ps expected"
 }
 estimate_parasitics -placement
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 
 # With sign-off's extraction read back, repair_design sees the scan enable's
 # real slews, which the placement estimate put about 100 ps low. At a 10%
 # margin 40 SE pins were still over the limit after routing, at 30% none
-# were (runs/make_signoff.rst).
+# were in make_signoff_5 and 10 were, by up to 7 ps, in make_signoff_6
+# (runs/make_signoff.rst).
 read_parasitics $corner_files
-repair_design -slew_margin 30 -cap_margin 10
+repair_design -slew_margin 40 -cap_margin 10
 repair_timing_helper
 
 # Cells that repair left alone are locked while the new and resized ones are
