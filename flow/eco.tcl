@@ -95,6 +95,41 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# CLOCK LEAF SLEW
+# Sign-off holds clock pins to 60 ps of slew at TT, a corner that this
+# session does not time. On the leaves of make_signoff_6 the SS slew ran 1.15
+# to 1.2 times the TT one, and four BUFx8 leaves of 30 flops ended at 58 to
+# 64 ps at TT, so a BUFx8 leaf whose pins see more than 60 ps at SS becomes
+# BUFx12f. The second round keeps the tree as the first left it.
+set leaf_limit 60.0
+set upsized 0
+if {$::env(LPS_ECO_TAPS)} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx8_} $master]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst 0.0
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        set slew [get_property [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$worst > $leaf_limit} {
+      regsub {^BUFx8_} $master BUFx12f_ bigger
+      puts [format "ECO: %s to %s, %.1f ps at its clock pins" [$inst getName] $bigger $worst]
+      replace_cell [$inst getName] $bigger
+      incr upsized
+    }
+  }
+}
+puts "ECO: $upsized clock leaves upsized"
+
 # SRAM CLOCK TAPS
 # The taps chosen at the clock tree lost 3 to 29 ps of advance in routing
 # (runs/make_signoff.rst). An SRAM whose least routed margin is under 10 ps
