@@ -306,3 +306,63 @@ same layout::
   power: 25% occupancy is 35.7% of full load (limit 40%)
   clock_tree: FAIL, pending: clock_tree_slow (...), clock_tree_fast (...)
   own checks: 7 passed, 0 failed
+
+Sixth run (commit 0c0cbfb)
+--------------------------
+
+``make_signoff_6`` ran ``make signoff SIGNOFF_ARGS=--record`` in a fresh
+clone of commit ``0c0cbfb`` with an empty ``build/``, at 12 threads on cores
+0 to 11. It was the first run with synthesis that keeps register names
+(``runs/rtl_check.rst``) and with the SRAM clock taps chosen by their margins
+at the tree and again in one ECO round (``runs/sram_advance.rst``). It ended
+SIGNOFF FAIL with 25 checks passed::
+
+  PASS  rtl          7 of 7 items passed, 645 s
+  FAIL  slack        32 of 36 items passed, 111 s
+        fail hold/func/FF: -0.012811 ns (at least 0), u_scaler.rounded_tail[5]$_DFF_P_/QN to u_scaler.word_low[37]$_DFF_P_/D; 24 of 24869 endpoints miss, by 0.1456 ns in all
+  FAIL  clocks       8 of 10 items passed, 680 s
+        fail slew/func/TT: 64.223 ps (at most 60), u_dec_in.next_x[3]$_SDFFE_PP0P_/CLK; 10 of 11796 pins over
+  FAIL  electrical   7 of 13 items passed, 104 s
+        fail slew/func/SS: 10 pins over; worst g_lane[1].u_lane.row_one[3][1]$_DFF_P_/SE 0.3267 ns (at most 0.32), ...
+
+The own checks gave 6 passed and 1 failed (``clock_tree`` at FF, one SRAM
+0.3 ps outside its band). Causes and fixes:
+
+* Hold. The ECO moved the clock taps of three SRAMs, for balance, and the
+  new branches joined clock nets (``clknet_2_2__leaf_clk_core``,
+  ``delaynet_13_clk_core``) whose sign-off parasitics had been read before
+  the change, so the ECO's hold repair did not see the extra load. The
+  capture leaf ``clkbuf_leaf_35_clk_core`` behind one of them came out at
+  49.9 ps. The ECO now moves a tap only where its least routed margin is
+  under 10 ps, and a second round repairs on a fresh extraction of the first
+  with the taps kept.
+* Clock-pin slew. Four BUFx8 leaves of the ungated register tree, each with
+  about 30 flops, reached 64.2, 58.6, 52.6 and 50.4 ps at TT (73.7, 69.9,
+  63.4 and 62.1 ps at SS). The first ECO round now makes a BUFx8 leaf whose
+  pins see more than 60 ps at SS a BUFx12f.
+* SE slew. New buffers on the scan enable are estimated from placement,
+  which runs about 100 ps under the extraction. At a 30% margin 10 pins ended
+  up to 7 ps over the 320 ps limit. The margin is now 40%.
+
+The shift-mode SDC, read back with the new view reader on make_signoff_5's
+views, also turned out to leave every flop behind a clock gate untimed in
+shift (``runs/shift_timing.rst``). It is fixed in the seventh run.
+
+=============================  ==================  ==================
+item                           make_signoff_5      make_signoff_6
+=============================  ==================  ==================
+registers in synthesis         11,813              11,796
+cells in synthesis             50,498              49,794
+setup, worst (SS)              +22.0 ps            +17.7 ps
+hold, worst                    +8.2 ps             -12.8 ps (FF)
+insertion delay, SS / FF       307.6 / 219.5 ps    313.4 / 228.4 ps
+skew, SS / FF                  61.9 / 46.8 ps      56.9 / 44.5 ps
+clock-pin slew at TT           54.7 ps             64.2 ps
+placed cells                   55,560              54,240
+SLVT share                     11.9%               10.8%
+flops behind clock gates       97.1%               97.3%
+power at full load             16.94 mW            16.54 mW
+idle, 25% occupancy            13.9%, 35.7%        14.3%, 35.9%
+SRAMs outside band, SS / FF     2 / 8               0 / 1
+rtl check                      tool row            PASS
+=============================  ==================  ==================

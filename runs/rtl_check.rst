@@ -78,5 +78,7 @@ On the placed database the check passed with the note that 9 of 36,898
 compare points rest on 20,000 random cycles (``u_scaler.row_address[0]``,
 ``u_scaler.token_column[7]``, ``u_scaler.token_row_address[0]`` and six
 more). It also noted that nothing failed under the 'tool:' row, which we
-therefore removed. ``scripts/rtl_equiv.sh`` is kept as it is. It is no longer
-named as a stand-in for sign-off.
+therefore removed. In ``make_signoff_6`` (commit ``0c0cbfb``) the check passed
+on the final layout as well, 7 of 7 items in 645 s, with the same note. The
+stand-in, ``scripts/rtl_equiv.sh``, was removed with the row, since sign-off
+now makes the check itself.

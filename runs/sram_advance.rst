@@ -1,0 +1,66 @@
+SRAM clock advance at each corner
+=================================
+
+Up to ``make_signoff_5`` the SRAM clock advance was held to one band of
+60 +- 15 ps at SS and FF, and the taps were chosen after the tree for 60 ps
+on placement parasitics. Two banks missed that band at SS and all eight at
+FF, although SRAM hold was met in sign-off.
+
+Derivation. The band at each corner now follows from the three checks the
+advance serves (Block specification, SRAM clock advance): the SRAM's input
+hold with no logic on the path, its input setup as built, and the read
+data's hold at the mouth registers with no logic. The own clock check
+computes, for each SRAM and corner on the routed layout, the advance at which
+each of those margins is zero, and the band lies between them. It is never
+wider than those margins, since it is made of them. FF sets the lower end,
+because the registers' clock-to-Q shrinks there (26 ps early-derated, 49 ps
+at SS) while the SRAM's typical-only 50 ps hold does not. SS sets the upper
+end through the input setup.
+
+Taps. The tree and the ECO both choose, for each SRAM, the ungated clock net
+whose least margin of the six (three checks at two corners) is largest. At
+the tree this is judged on placement parasitics. In the first ECO round an
+SRAM whose least routed margin is under 10 ps chooses again, from its
+routed margins moved by the difference each tap makes on placement
+parasitics. The second ECO round keeps the taps.
+
+Check on a bad input. Run on the routed layout of ``make_signoff_5`` (ORFS
+extraction), the new check failed, as it should, on 2 banks at SS and 8 at
+FF::
+
+  clock_tree: fast: u_tree_store.g_bank\[1\].u_sram.u_ram clocked 32.5 ps ahead of its 126 input registers, band 60.3 to 156.3 (input hold -27.8, input setup 483.1, read hold 123.8)
+  clock_tree: fast: u_tree_store.g_bank\[1\].u_sram.u_ram advance outside its band
+
+Advance and band per bank, in ps, from the own check on each run's final
+layout (tree banks t0 and t1, vector banks v0 to v5):
+
+====  ====  ======================  ======================
+bank  run   SS: advance, band       FF: advance, band
+====  ====  ======================  ======================
+t0    5     59.6, 43.4 to 110.9     41.1, 59.9 to 170.1
+t1    5     42.7, 43.9 to 149.2     32.5, 60.3 to 156.3
+v0    5     51.8, 35.3 to 134.0     38.0, 51.2 to 166.7
+v1    5     43.6, 29.5 to 152.0     35.2, 47.4 to 158.4
+v2    5     52.3, 31.9 to 161.1     36.8, 48.4 to 166.7
+v3    5     51.7, 54.9 to 151.0     43.3, 64.7 to 152.9
+v4    5     55.2, 37.5 to 98.7      40.6, 52.8 to 159.1
+v5    5     54.3, 37.8 to 155.0     39.7, 53.1 to 160.9
+t0    6     107.3, 33.1 to 165.1    77.4, 49.9 to 160.6
+t1    6     108.1, 33.1 to 160.7    78.2, 49.8 to 155.1
+v0    6     113.1, 23.9 to 156.6    84.2, 44.7 to 178.8
+v1    6     108.6, 40.7 to 166.2    84.2, 57.6 to 170.0
+v2    6     122.2, 26.6 to 152.1    96.2, 52.6 to 158.9
+v3    6     98.9, 34.4 to 145.0     81.8, 58.6 to 150.3
+v4    6     81.0, 21.9 to 158.1     61.3, 49.8 to 162.2
+v5    6     61.8, 22.2 to 164.7     49.0, 49.3 to 170.7
+====  ====  ======================  ======================
+
+In ``make_signoff_6`` every bank was inside its band at SS and seven of
+eight at FF. Bank v5 was moved in the ECO from ``clknet_0_clk_core`` to
+``delaynet_13_clk_core`` for an expected least margin of 21.6 ps and came
+out 0.3 ps under its lower end. The placement estimate of a new tap missed
+the routed margins by up to 33 ps there, in either direction, while the
+taps that were kept moved by at most 8 ps through the ECO's routing. Those
+moves also changed clock nets after their parasitics were read, which left
+hold misses (``runs/make_signoff.rst``). Hence the 10 ps threshold and the
+second round.
