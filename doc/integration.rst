@@ -151,15 +151,16 @@ current frame.
 Scan
 ----
 
-Scan is full. The 11,813 flops are ASAP7 SDFH cells, stitched after global
+Scan is full. The 11,796 flops are ASAP7 SDFH cells, stitched after global
 placement into 16 chains from ``scan_in[k]`` to ``scan_out[k]``, with a
-buffer beside each of those pins.
+buffer beside each of those pins. The lengths below are those of
+make_signoff_6 (commit ``0c0cbfb``).
 
 ==========  ======  =========
 chains      flops   inverting
 ==========  ======  =========
-0 to 4      739     yes
-5 to 15     738     no
+0 to 3      738     no
+4 to 15     737     yes
 ==========  ======  =========
 
 A chain inverts when its length is odd, because the SDFH flop has an

@@ -119,46 +119,52 @@ Size
 
 The requirements estimate about 50,000 placed cells. The frozen design has
 two lanes, the fewest that the requirements accept, and its final layout in
-``make_signoff_5`` (commit ``ec804e2``) holds 55,560 placed cells, so that is
+``make_signoff_6`` (commit ``0c0cbfb``) holds 54,240 placed cells, so that is
 the planned size. Placed cells are standard cells without taps, endcaps,
 fill, decaps and the eight SRAMs, as the utilization check counts them.
 
 The function is whole at that size. Every unit in the table under *Units* is
 built, and nothing was left out or simplified to come nearer the estimate.
 With two lanes the workload run still meets the throughput goal. In
-make_signoff_5 the final netlist was proved equivalent to the synthesized one
+make_signoff_6 the final netlist was proved equivalent to the synthesized one
 (with ``scan_en`` low) and passed all twelve bench runs at gate level.
 
 The table follows the count from synthesis to the final layout of
-make_signoff_5. Each row is the difference between the databases before and
+make_signoff_6. Each row is the difference between the databases before and
 after the step, split by the instance names that the tools give
 (``input``, ``output``, ``place``, ``wire``, ``load_slew``, ``rebuffer``,
 ``hold``, ``clkbuf``, ``clkload``, ``delaybuf``). The steps' logs give the
 same counts for the tie cells, the removed buffers, the port, hold and ECO
 buffers and the dummy loads. Synthesis is counted from ``synth_stat.txt``
-less the eight SRAMs.
+less the eight SRAMs. A cell that a step only resizes or reconnects, such as
+an SRAM clock tap that the ECO moves, does not change the count.
 
 ======================================================  =========  ========
-step (make_signoff_5)                                   cells      total
+step (make_signoff_6)                                   cells      total
 ======================================================  =========  ========
-synthesis                                               50,490     50,490
-floorplan, the one tie cell split into one per load     +17        50,507
-scan swap, 11,813 DFFHQN to SDFH one for one            0          50,507
-synthesis buffers removed before global placement       -2,880     47,627
-port buffers, 459 on inputs and 133 on outputs          +592       48,219
-scan stitch, 32 port buffers less 16 ``scan_out`` ties  +16        48,235
-placement repair of slew, capacitance and long wires    +1,947     50,182
-clock tree                                              +2,304     52,486
-hold buffers at the clock tree and global route         +2,761     55,247
-setup and slew repair at the same two steps             +28        55,275
-ECO, 92 hold and 193 slew buffers                       +285       55,560
+synthesis                                               49,786     49,786
+floorplan, the one tie cell split into one per load     +17        49,803
+scan swap, 11,796 DFFHQN to SDFH one for one            0          49,803
+synthesis buffers removed before global placement       -2,919     46,884
+port buffers, 459 on inputs and 133 on outputs          +592       47,476
+scan stitch, 32 port buffers less 16 ``scan_out`` ties  +16        47,492
+placement repair of slew, capacitance and long wires    +1,985     49,477
+clock tree                                              +2,324     51,801
+hold buffers at the clock tree and global route         +2,005     53,806
+setup and slew repair at the same two steps             +29        53,835
+ECO, 221 hold and 184 slew buffers                      +405       54,240
 ======================================================  =========  ========
 
-The clock tree row holds 1,348 clock buffers, 34 delay buffers, 914 dummy
+The clock tree row holds 1,347 clock buffers, 46 delay buffers, 923 dummy
 loads that the builder adds to balance its branches and the eight SRAM clock
-buffers. Of the final 55,560 cells, 47,609 come from synthesis (logic, flops
-and clock gates) and 7,951 were added by the flow, the largest part being
-the 2,853 hold buffers.
+buffers. Of the final 54,240 cells, 46,866 come from synthesis (logic, flops
+and clock gates) and 7,374 were added by the flow, the largest part being
+the 2,226 hold buffers.
+
+The RTL is the same as in make_signoff_5 (commit ``ec804e2``), whose layout
+held 55,560 placed cells. Synthesis now maps arrays to flops before its
+memory passes and keeps the encoding of the state machines, which gives 704
+fewer cells and 17 fewer flops (50,490 and 11,813 before).
 
 Floorplan
 ---------
@@ -170,7 +176,10 @@ counted at their scan size and the eight SRAMs (16.72 x 84 um each).
 The RTL is frozen at commit ``cede295`` (LANES = 2). Its synthesis at the
 freeze had 50,490 cells of 8,400 um2, with 11,813 flops counted at SDFH size,
 and the eight SRAMs take 11,236 um2. At 54% that gives the outline below
-(``flow/outline.mk``, written by ``flow/outline.py``).
+(``flow/outline.mk``, written by ``flow/outline.py``). The outline was kept
+when the synthesis changed. The synthesis of make_signoff_6 has 49,786 cells
+of 8,303 um2 with 11,796 flops at SDFH size, and its floorplan starts at
+54.0%.
 
 ==========  =====================  ===========
 outline     width x height         area
