@@ -154,7 +154,7 @@ Scan
 Scan is full. The 11,796 flops are ASAP7 SDFH cells, stitched after global
 placement into 16 chains from ``scan_in[k]`` to ``scan_out[k]``, with a
 buffer beside each of those pins. The lengths below are those of
-make_signoff_6 (commit ``0c0cbfb``).
+make_signoff_7 (commit ``a1092db``).
 
 ==========  ======  =========
 chains      flops   inverting

@@ -119,28 +119,34 @@ Size
 
 The requirements estimate about 50,000 placed cells. The frozen design has
 two lanes, the fewest that the requirements accept, and its final layout in
-``make_signoff_6`` (commit ``0c0cbfb``) holds 54,240 placed cells, so that is
+``make_signoff_7`` (commit ``a1092db``) holds 54,526 placed cells, so that is
 the planned size. Placed cells are standard cells without taps, endcaps,
 fill, decaps and the eight SRAMs, as the utilization check counts them.
 
 The function is whole at that size. Every unit in the table under *Units* is
 built, and nothing was left out or simplified to come nearer the estimate.
 With two lanes the workload run still meets the throughput goal. In
-make_signoff_6 the final netlist was proved equivalent to the synthesized one
+make_signoff_7 the final netlist was proved equivalent to the synthesized one
 (with ``scan_en`` low) and passed all twelve bench runs at gate level.
 
 The table follows the count from synthesis to the final layout of
-make_signoff_6. Each row is the difference between the databases before and
-after the step, split by the instance names that the tools give
-(``input``, ``output``, ``place``, ``wire``, ``load_slew``, ``rebuffer``,
-``hold``, ``clkbuf``, ``clkload``, ``delaybuf``). The steps' logs give the
-same counts for the tie cells, the removed buffers, the port, hold and ECO
-buffers and the dummy loads. Synthesis is counted from ``synth_stat.txt``
-less the eight SRAMs. A cell that a step only resizes or reconnects, such as
-an SRAM clock tap that the ECO moves, does not change the count.
+make_signoff_7. Each row is the difference between the databases before and
+after the step, split by the instance names that the tools give (``input``,
+``output``, ``place``, ``wire``, ``load_slew``, ``rebuffer``, ``hold``,
+``clkbuf``, ``clkload``, ``delaybuf``). The steps' logs give the same counts
+for the tie cells, the removed buffers, the port, hold and ECO buffers and the
+dummy loads. Synthesis is counted from ``synth_stat.txt`` less the eight
+SRAMs. Up to global route the cells, their names and their masters are the
+same as in make_signoff_6 (commit ``0c0cbfb``). The second ECO round writes
+over the first one's database, so the first round is counted on the copy that
+the extraction before the second round exports
+(``extraction_eco/layout/final.odb``). A cell that a step only resizes or
+reconnects does not change the count. This holds for the four clock leaves
+that the first round made BUFx12f and for the one SRAM clock tap that it
+moved.
 
 ======================================================  =========  ========
-step (make_signoff_6)                                   cells      total
+step (make_signoff_7)                                   cells      total
 ======================================================  =========  ========
 synthesis                                               49,786     49,786
 floorplan, the one tie cell split into one per load     +17        49,803
@@ -152,19 +158,23 @@ placement repair of slew, capacitance and long wires    +1,985     49,477
 clock tree                                              +2,324     51,801
 hold buffers at the clock tree and global route         +2,005     53,806
 setup and slew repair at the same two steps             +29        53,835
-ECO, 221 hold and 184 slew buffers                      +405       54,240
+ECO round one, 224 hold, 396 slew and 1 setup buffer    +621       54,456
+ECO round two, 22 hold and 48 slew buffers              +70        54,526
 ======================================================  =========  ========
 
 The clock tree row holds 1,347 clock buffers, 46 delay buffers, 923 dummy
 loads that the builder adds to balance its branches and the eight SRAM clock
-buffers. Of the final 54,240 cells, 46,866 come from synthesis (logic, flops
-and clock gates) and 7,374 were added by the flow, the largest part being
-the 2,226 hold buffers.
+buffers. Of the final 54,526 cells, 46,866 come from synthesis (logic, flops
+and clock gates) and 7,660 were added by the flow, the largest part being
+the 2,251 hold buffers.
 
 The RTL is the same as in make_signoff_5 (commit ``ec804e2``), whose layout
 held 55,560 placed cells. Synthesis now maps arrays to flops before its
 memory passes and keeps the encoding of the state machines, which gives 704
-fewer cells and 17 fewer flops (50,490 and 11,813 before).
+fewer cells and 17 fewer flops (50,490 and 11,813 before). The first ECO
+round adds 396 slew buffers where make_signoff_6's single round added 184.
+Its slew margin is 40% in place of 30%, and its two slew repairs found 82
+and 263 violations where make_signoff_6 found 26 and 143.
 
 Floorplan
 ---------
@@ -177,7 +187,7 @@ The RTL is frozen at commit ``cede295`` (LANES = 2). Its synthesis at the
 freeze had 50,490 cells of 8,400 um2, with 11,813 flops counted at SDFH size,
 and the eight SRAMs take 11,236 um2. At 54% that gives the outline below
 (``flow/outline.mk``, written by ``flow/outline.py``). The outline was kept
-when the synthesis changed. The synthesis of make_signoff_6 has 49,786 cells
+when the synthesis changed. The synthesis of make_signoff_7 has 49,786 cells
 of 8,303 um2 with 11,796 flops at SDFH size, and its floorplan starts at
 54.0%.
 
