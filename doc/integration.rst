@@ -5,7 +5,7 @@ Integration notes
 clock (``clk_core``, 1.0 GHz), one synchronous reset and 16 scan chains. Every
 signal port is registered inside the block. ``make views`` builds the hand-off
 views from the routed and ECO'd database (see the README). The figures on this
-page come from ``make_signoff_5`` (commit ``ec804e2``) unless another run is
+page come from ``make_signoff_7`` (commit ``a1092db``) unless another run is
 named. The function seen at the ports is given in the Interface
 specification.
 
@@ -48,34 +48,36 @@ Clock
 -----
 
 ``clk_core`` enters on M4 at the east edge, 3.18 um above the south-east
-corner, where the chip's clock spine passes. The pin drives one BUFx16f
-buffer ahead of the tree's BUFx24 root, a load of 14.5 fF at SS and 15.0 fF
-at FF in the Liberty views. The block's timing assumes a BUFx4_ASAP7_75t_L
-driving the pin.
+corner, where the chip's clock spine passes. The pin drives a BUFx12f and
+then a BUFx16f ahead of the tree's BUFx24 root, a load of 3.0 fF at SS and
+3.5 fF at FF in the Liberty views. The block's timing assumes a
+BUFx4_ASAP7_75t_L driving the pin.
 
 The latency from the pin to the register clock pins, read by the clock
 script at each corner with the routed parasitics, is:
 
 =====================================  ===========  ===========
-figure (make_signoff_5)                SS           FF
+figure (make_signoff_7)                SS           FF
 =====================================  ===========  ===========
-insertion delay, latest register       307.6 ps     219.5 ps
-earliest register                      245.7 ps     172.7 ps
-skew                                   61.9 ps      46.8 ps
-mean arrival (sign-off)                286.1 ps     201.7 ps
+insertion delay, latest register       309.5 ps     228.1 ps
+earliest register                      256.9 ps     184.4 ps
+skew                                   52.5 ps      43.6 ps
+mean arrival (sign-off)                289.5 ps     208.3 ps
 =====================================  ===========  ===========
 
 The limits are 350 ps of insertion and 80 ps of skew at both corners. The
-mean arrival at TT is 230.2 ps. The port budgets below count from the mean
+mean arrival at TT is 236.0 ps. The port budgets below count from the mean
 arrival, so that is the latency the chip must balance against. The chip
 clock should reach ``clk_core`` earlier by that latency than it reaches the
 neighbours' registers that exchange data with the block. The Liberty views
-carry the tree as clock-tree arcs (203.4 to 319.3 ps at SS, 144.7 to
-230.7 ps at FF).
+carry the tree as clock-tree arcs (163.1 to 333.9 ps at SS, 113.4 to
+247.4 ps at FF).
 
-The SRAMs are clocked 32.5 to 59.6 ps ahead of the registers that drive them,
-on purpose, for the SRAMs' input hold. That offset stays inside the block and
-needs nothing from the chip.
+The SRAMs are clocked 73.4 to 107.6 ps ahead of the registers that drive them
+at SS and 59.6 to 83.6 ps at FF, on purpose, for the SRAMs' input hold. Each
+advance lies inside the band of its SRAM and corner (Block specification,
+*SRAM clock advance*). That offset stays inside the block and needs nothing
+from the chip.
 
 Port budgets
 ------------
@@ -84,7 +86,7 @@ Each budget is the part of the 1,000 ps cycle that the logic outside the
 block may use. An input budget is the latest arrival at the pin after the
 clock edge, and an output budget is the time that the path outside needs
 before the next edge. Both count from the mean clock arrival at the block's
-registers (286.1 ps after the pin at SS in make_signoff_5), at every corner,
+registers (289.5 ps after the pin at SS in make_signoff_7), at every corner,
 as ``constraints/func.sdc`` sets them through the sign-off's
 ``at_mean_arrival``. Every input is taken as driven by a
 BUFx4_ASAP7_75t_L and every output as loaded with 10 fF.
@@ -110,8 +112,8 @@ The minimum delay is 0 at every port, so an input may change right at the
 mean arrival, and hold is met there at SS, TT and FF with 8 ps of hold
 uncertainty. In the scan shift mode (``constraints/shift.sdc``, 10 ns) every
 port has 4,000 ps as input and as output delay and 0 as its minimum. In
-make_signoff_5 every budget was met in both modes at every corner, and the
-registers on port paths lay within 35.3 ps of the mean arrival.
+make_signoff_7 every budget was met in both modes at every corner, and the
+registers on port paths lay within 30.6 ps of the mean arrival.
 
 Reset
 -----
@@ -153,8 +155,7 @@ Scan
 
 Scan is full. The 11,796 flops are ASAP7 SDFH cells, stitched after global
 placement into 16 chains from ``scan_in[k]`` to ``scan_out[k]``, with a
-buffer beside each of those pins. The lengths below are those of
-make_signoff_7 (commit ``a1092db``).
+buffer beside each of those pins.
 
 ==========  ======  =========
 chains      flops   inverting
@@ -196,12 +197,12 @@ block. Inside, ``flow/pdn.tcl`` builds M1 and M2 rails, M5 and M6 straps at
 a 5.4 um pitch, M7 straps at 10.8 um and M8 straps at 21.6 um, and joins the
 M5 straps to every SRAM's M4 supply pins.
 
-The static IR drop inside the block was 0.89% on VDD (6.22 mV) and 1.05% on
-VSS (7.34 mV) in make_signoff_5, with ideal supplies at the 20 M9 pins and
+The static IR drop inside the block was 0.86% on VDD (6.01 mV) and 0.95% on
+VSS (6.62 mV) in make_signoff_7, with ideal supplies at the 20 M9 pins and
 each SRAM taken at 3 mW as the limit prescribes, so the figure is an
 estimate. The limit for the block alone is 3% per rail. Because drops at the
 chip and block levels add, a chip that holds 3% per rail at the block's
-cells leaves its own grid at most 2.11% on VDD and 1.95% on VSS up to these
+cells leaves its own grid at most 2.14% on VDD and 2.05% on VSS up to these
 pins.
 
 Unused sample bits
@@ -227,7 +228,7 @@ Views
 
 ``make views`` writes the views into ``build/backend/views`` from the ECO's
 final database. The table gives what each view leaves out, read from the
-views of make_signoff_5.
+views of make_signoff_7.
 
 ==========  =====================  ===========================================
 view        file                   what it leaves out
@@ -247,7 +248,7 @@ SS and FF   ``lps_ff.lib``         ``scan_en`` held low, so ``scan_en`` has no
                                    arc), any power or leakage data, arcs on
                                    ``smp_data[639:320]``, supply pin groups
                                    (``VDD`` and ``VSS`` are plain inputs) and
-                                   the footprint (its area of 20,443 um2 is
+                                   the footprint (its area of 20,349 um2 is
                                    not the 38,048 um2 outline). There is no TT
                                    view.
 netlist     ``lps.v``              taps, endcaps, fill and decap cells, and
@@ -275,10 +276,9 @@ SDC readings fail on a bad input (a pin moved to the south edge, a setup over
 its budget, an SDC name that matches nothing, a Liberty cut short).
 
 The figures below come from the views that ``make views`` built from the
-routed database of make_signoff_5 (commit ``ec804e2``). The target took 173 s
-on three cores, 51 s of it for the reading. 60 readings passed and 2 failed,
-both on the shift-mode SDC (see below), so ``make views`` fails on that
-database.
+database of make_signoff_7 after its second ECO round. The target took
+150 s on twelve cores, 31 s of it for the reading, and all 62 readings
+passed.
 
 GDS
 ~~~
@@ -342,22 +342,22 @@ on the clock port. A port passes when
 
 The latest setup, hold and clock to output of each interface are below in
 ps, with the limit of each reading in parentheses. The mean latency is
-266.2 ps at SS and 193.7 ps at FF.
+281.4 ps at SS and 204.4 ps at FF.
 
 =================  ======  =============  =============  =============
 interface          corner  setup          hold           clock to
                                                          output
 =================  ======  =============  =============  =============
-decision stream    SS      12.6 (303.8)   172.0 (258.2)  517.2 (786.2)
-``rst_n``          SS      25.9 (303.8)   115.3 (258.2)
-seed output        SS      67.4 (303.8)   144.6 (258.2)  537.8 (786.2)
-sample port        SS      61.4 (203.8)   171.8 (258.2)  506.1 (786.2)
-scan               SS      -54.2 (303.8)  203.0 (258.2)  596.6 (786.2)
-decision stream    FF      -26.8 (376.3)  147.8 (185.7)  320.8 (713.7)
-``rst_n``          FF      -41.1 (376.3)  119.4 (185.7)
-seed output        FF      -26.8 (376.3)  133.9 (185.7)  332.8 (713.7)
-sample port        FF      2.8 (276.3)    147.4 (185.7)  312.8 (713.7)
-scan               FF      -57.8 (376.3)  150.0 (185.7)  381.4 (713.7)
+decision stream    SS      4.4 (288.6)    197.4 (273.4)  530.1 (801.4)
+``rst_n``          SS      -14.7 (288.6)  198.4 (273.4)
+seed output        SS      84.3 (288.6)   177.9 (273.4)  553.2 (801.4)
+sample port        SS      76.0 (188.6)   210.0 (273.4)  531.5 (801.4)
+scan               SS      -98.3 (288.6)  206.1 (273.4)  606.6 (801.4)
+decision stream    FF      -41.6 (365.6)  164.8 (196.4)  329.5 (724.4)
+``rst_n``          FF      -74.1 (365.6)  159.3 (196.4)
+seed output        FF      -22.8 (365.6)  152.8 (196.4)  335.0 (724.4)
+sample port        FF      28.8 (265.6)   166.2 (196.4)  332.5 (724.4)
+scan               FF      -80.7 (365.6)  160.5 (196.4)  387.0 (724.4)
 =================  ======  =============  =============  =============
 
 The decision stream's outputs are ``dec_ready`` and ``dec_error``, the seed
@@ -365,13 +365,13 @@ output's input is ``seed_ready`` and the sample port's output is
 ``smp_ready``. Output hold is not read, because the model carries one clock
 to output arc for each output.
 
-The clock latency that the Liberty carries (``max_clock_tree_path``, 293.1 ps
-at SS and 216.8 ps at FF) is within 5% of the insertion that
-``scripts/clock_tree.tcl`` measures on the layout under the same SDC (287.6 ps
-and 211.5 ps). The own checks quote 307.6 ps at SS because
+The clock latency that the Liberty carries (``max_clock_tree_path``, 308.0 ps
+at SS and 230.4 ps at FF) is within 5% of the insertion that
+``scripts/clock_tree.tcl`` measures on the layout under the same SDC (301.4 ps
+and 224.1 ps). The own checks quote 309.5 ps at SS and 228.1 ps at FF because
 ``constraints/func.sdc`` puts a BUFx4 driver on the clock port. At SS the
-``min_clock_tree_path`` (203.4 ps) is set by an SRAM clock pin, and the SRAMs
-are clocked about 60 ps ahead of their registers on purpose, so it is no
+``min_clock_tree_path`` (163.1 ps) is set by an SRAM clock pin, and the SRAMs
+are clocked 73 to 108 ps ahead of their registers on purpose, so it is no
 measure of the skew among the registers.
 
 SPEF and netlist
@@ -381,10 +381,10 @@ ASAP7 has one set of extraction rules, a single model that serves every
 corner, so ``lps_ss.spef`` and ``lps_ff.spef`` carry the same RC and differ
 only in their date line. The corners differ only in their cell libraries.
 ``flow/view_timing.tcl`` stops if the rules ever hold more than one model.
-Each SPEF names ``lps`` and annotates every driver that has a load. The 1,234
-drivers without parasitics are the 914 dummy loads of the clock tree and the
+Each SPEF names ``lps`` and annotates every driver that has a load. The 1,243
+drivers without parasitics are the 923 dummy loads of the clock tree and the
 320 unused sample inputs, none of which has a load. ``lps.v`` links as ``lps``
-with 55,568 instances.
+with 54,534 instances.
 
 SDC
 ~~~
@@ -397,16 +397,17 @@ mode   corner  warnings  unconstrained endpoints
 =====  ======  ========  ======================
 func   SS      0         0
 func   FF      0         0
-shift  SS      0         19,768
-shift  FF      0         19,768
+shift  SS      0         0
+shift  FF      0         0
 =====  ======  ========  ======================
 
-Both SDCs load with every name matched. In shift mode 19,768 endpoints have
-no constraint: the scan inputs of 11,458 flops, the data inputs of 8,167, the
-128 ``seed_data`` ports and 15 of the 16 ``scan_out`` ports. The cause is
-``set_case_analysis 1`` on ``scan_en``, which reaches the test enable of
-every clock gate. With that enable constant, OpenSTA passes only the falling
-clock edge through the ICG's state table, so the flops behind a clock gate
-see no rising edge. ``constraints/shift.sdc`` read with the routed database
-leaves the same 19,768 endpoints, and the written SDC without the case
-analysis leaves none. This stays open until the shift constraint is changed.
+Both SDCs load with every name matched, and no endpoint is left without a
+constraint in either mode.
+
+In make_signoff_5 the shift-mode SDC still held ``scan_en`` at 1 with
+``set_case_analysis``, and 19,768 endpoints were unconstrained at SS and FF.
+The constant reached the test enable of every clock gate, where OpenSTA
+passes only the falling clock edge, so the flops behind a gate saw no rising
+edge. ``constraints/shift.sdc`` now puts the constant on the SE pins of the
+scan flops and leaves ``scan_en`` free at the gates
+(``runs/shift_timing.rst``).
