@@ -366,3 +366,68 @@ idle, 25% occupancy            13.9%, 35.7%        14.3%, 35.9%
 SRAMs outside band, SS / FF     2 / 8               0 / 1
 rtl check                      tool row            PASS
 =============================  ==================  ==================
+
+Seventh run (commit a1092db)
+----------------------------
+
+``make_signoff_7`` ran ``make signoff SIGNOFF_ARGS=--record
+RUN_NAME=make_signoff_7`` in a fresh clone of commit ``a1092db`` with an
+empty ``build/``, at 12 threads on cores 0 to 11, and ended SIGNOFF PASS.
+Up to global route its cells, names and masters equal those of the sixth
+run. The ECO then ran in two rounds.
+
+==========================  ==========  =========================================
+stage                       ends at     result
+==========================  ==========  =========================================
+place                       00:09       floorplan check passed
+clock tree                  00:18       SRAM taps by margin, least 8.7 ps
+global route                00:23       arrivals 327.4 to 400.3 ps (SS)
+detailed route to GDS       00:45
+extraction for round one    00:49       parasitics check passed
+ECO round one               01:20       4 leaves upsized, 1 SRAM tap moved
+ECO round two               01:44       taps kept, 0 router violations
+views and their reading     01:50       62 readings passed, 0 failed
+``signoff run``             02:01       SIGNOFF PASS, 28 checks
+own checks                  02:12       7 passed, 0 failed
+==========================  ==========  =========================================
+
+::
+
+  ECO: clkbuf_leaf_2_clk_core_regs to BUFx12f_ASAP7_75t_SL, 71.8 ps at its clock pins
+  ECO: u_vector_store.g_bank\[0\].u_sram.u_ram clocked from delaynet_44_clk_core (was clknet_2_0__leaf_clk_core), margins 53.9 32.2 63.7 23.1 444.3 84.0 ps expected
+  [INFO RSZ-0032] Inserted 224 hold buffers.
+  ECO: before                      (round two, on the fresh extraction)
+  worst slack min 4.46
+  [INFO RSZ-0032] Inserted 22 hold buffers.
+  PASS  slack        36 of 36 items passed, 97 s
+  PASS  clocks       10 of 10 items passed, 647 s
+  PASS  rtl          7 of 7 items passed, 567 s
+  SIGNOFF PASS lps: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Round two started with every SRAM inside its band (least margin 11.9 ps)
+and a worst hold slack of +4.5 ps on the fresh extraction, and it repaired
+22 hold and 38 slew endpoints. The retapped bank v0 came out at 12.1 ps of
+margin at FF, where the estimate had given 23.1.
+
+=============================  ==================  ==================
+item                           make_signoff_5      make_signoff_7
+=============================  ==================  ==================
+sign-off verdict               OPEN (rtl row)      PASS, 28 checks
+setup, worst (SS)              +22.0 ps            +16.6 ps
+hold, worst                    +8.2 ps (FF)        +6.1 ps (FF)
+insertion delay, SS / FF       307.6 / 219.5 ps    309.5 / 228.1 ps
+skew, SS / FF                  61.9 / 46.8 ps      52.5 / 43.6 ps
+clock-pin slew at TT           54.7 ps             49.4 ps
+placed cells                   55,560              54,526
+SLVT share                     11.9%               10.9%
+flops behind clock gates       97.1%               97.3%
+power at full load             16.94 mW            16.55 mW
+idle, 25% occupancy            13.9%, 35.7%        14.3%, 36.0%
+IR drop, VDD / VSS             0.89% / 1.05%       0.86% / 0.95%
+SRAMs outside band, SS / FF    2 / 8               0 / 0
+=============================  ==================  ==================
+
+Idle rose from 13.9% to 14.3% of full load, against a limit of 15%. Full
+load fell by 0.39 mW with the smaller netlist, while idle stayed at
+2.37 mW, of which the always-running clock tree is 1.83 mW. The four
+upsized leaves and the earlier SRAM taps are part of that tree.

@@ -82,3 +82,22 @@ therefore removed. In ``make_signoff_6`` (commit ``0c0cbfb``) the check passed
 on the final layout as well, 7 of 7 items in 645 s, with the same note. The
 stand-in, ``scripts/rtl_equiv.sh``, was removed with the row, since sign-off
 now makes the check itself.
+
+Timing and size with the new netlist. Before is ``make_signoff_5`` (the old
+synthesis), after is ``make_signoff_7`` (commit ``a1092db``), each from a
+clean checkout:
+
+===========================  ===============  ===============
+figure                       before           after
+===========================  ===============  ===============
+registers in synthesis       11,813           11,796
+cells in synthesis           50,498           49,786
+setup, worst                 +22.0 ps (SS)    +16.6 ps (SS)
+hold, worst                  +8.2 ps (FF)     +6.1 ps (FF)
+placed cells                 55,560           54,526
+flops behind clock gates     97.1%            97.3%
+idle, of full load           13.9%            14.3%
+25% occupancy, of full load  35.7%            36.0%
+rtl check                    'tool:' row      PASS, 567 s
+===========================  ===============  ===============
+

@@ -19,3 +19,4 @@ make_signoff_3,build/backend eco (clean checkout d7bb30e),6_final,33.9,0.0,5.4,0
 make_signoff_4,build/backend base (clean checkout 7124582),5_1_grt stopped (latest arrival 433 ps),10.9,0.0,9.8,0,,,cts_power.rst
 make_signoff_5,build/backend eco (clean checkout ec804e2),6_final,22.0,0.0,8.2,0,0,20760,make_signoff.rst
 make_signoff_6,build/backend eco (clean checkout 0c0cbfb),6_final,17.7,0.0,-12.8,0,0,,make_signoff.rst
+make_signoff_7,build/backend eco (clean checkout a1092db),6_final,16.6,0.0,6.1,0,0,20582,make_signoff.rst

@@ -53,6 +53,14 @@ v2    6     122.2, 26.6 to 152.1    96.2, 52.6 to 158.9
 v3    6     98.9, 34.4 to 145.0     81.8, 58.6 to 150.3
 v4    6     81.0, 21.9 to 158.1     61.3, 49.8 to 162.2
 v5    6     61.8, 22.2 to 164.7     49.0, 49.3 to 170.7
+t0    7     105.8, 33.4 to 161.1    76.2, 50.1 to 156.7
+t1    7     106.7, 33.3 to 158.8    77.0, 50.0 to 153.6
+v0    7     73.4, 33.0 to 124.7     59.6, 47.5 to 167.3
+v1    7     101.8, 33.6 to 158.8    78.5, 51.7 to 163.6
+v2    7     107.6, 28.9 to 158.9    83.6, 47.7 to 165.1
+v3    7     84.5, 40.8 to 138.2     70.4, 57.5 to 143.7
+v4    7     98.7, 29.0 to 144.3     70.7, 46.5 to 162.7
+v5    7     104.1, 39.1 to 138.0    73.7, 54.9 to 157.8
 ====  ====  ======================  ======================
 
 In ``make_signoff_6`` every bank was inside its band at SS and seven of
@@ -64,3 +72,12 @@ taps that were kept moved by at most 8 ps through the ECO's routing. Those
 moves also changed clock nets after their parasitics were read, which left
 hold misses (``runs/make_signoff.rst``). Hence the 10 ps threshold and the
 second round.
+
+In ``make_signoff_7`` the ECO moved only bank v0, whose least routed margin
+was 6.2 ps, and a second round repaired on a fresh extraction with the taps
+kept. Every bank was inside its band at both corners, the least margin being
+12.1 ps (v0, input hold at FF)::
+
+  clock_tree: fast: u_vector_store.g_bank\[0\].u_sram.u_ram clocked 59.6 ps ahead of its 326 input registers, band 47.5 to 167.3 (input hold 12.1, input setup 463.0, read hold 107.6)
+  clock_tree: slow: PASS
+  clock_tree: fast: PASS

@@ -18,75 +18,77 @@ edge with routing channels between the pair members, the sample pins along
 the north edge, the decision and seed pins on the west edge and the clock at
 the south-east corner. `runs/lps_routing.png` shows M2 to M4.
 
-The figures below come from `make_signoff_5`, one `make signoff` from a
-clean checkout of commit `ec804e2`, from synthesis through GDS, the ECO round,
-the hand-off views, `signoff run signoff/lps.toml` and the own checks
-(`runs/make_signoff.rst`, `runs/cts_power.rst`, `runs/signoff.csv`). **The
-block is not signed off.** The `signoff` run ended SIGNOFF OPEN: 27 checks
-passed, and `rtl` stood open under its 'tool:' row. The own checks of that
-run failed only on the power row, which they found stale, since both power
-ratios are met. With the row removed, `make own-checks` on the same layout
-gave the result in the last line of the table.
+## Release 1.0
 
-| target | limit | measured | source |
+Release 1.0 rests on `make_signoff_7`: one `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit `a1092db` with an
+empty `build/`, from synthesis through GDS, the two ECO rounds, the hand-off
+views and their reading, `signoff run signoff/lps.toml` and the own checks
+(`runs/make_signoff.rst`, `runs/signoff.csv`). **`signoff` ended SIGNOFF
+PASS** (28 checks passed, none open, `signoff/pending` empty), and the own
+checks passed 7 of 7. The commits after `a1092db` hold the records of that
+run and documents, and remove a stand-in script that the flow never ran.
+
+| target | limit | measured in make_signoff_7 | source |
 | --- | --- | --- | --- |
-| clk_core at SS, 0.63 V, 100 C, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +22.0 ps at SS; met in both modes at SS, TT and FF | signoff |
-| hold at SS, TT and FF | 8 ps uncertainty | +8.2 ps at FF; met everywhere | signoff |
-| scan shift mode | 100 MHz | setup and hold met | signoff |
-| insertion delay from the corner pin | at most 350 ps | 307.6 ps SS, 219.5 ps FF | own check |
-| clock skew over register clock pins | at most 80 ps | 61.9 ps SS, 46.8 ps FF | own check |
-| SRAM clock advance (design figure) | 60 +- 15 ps | 42.7 to 59.6 ps SS (two banks below), 32.5 to 43.3 ps FF (all eight below) (open) | own check |
-| clock-pin slew | 60 ps at TT | 54.7 ps | signoff |
-| port budgets (400, 500, 450 ps) | held at the mean clock arrival | met in every mode and corner; port registers within 35.3 ps of the mean | signoff |
-| slew and capacitance on data pins | 320 ps | no pin over, worst 289 ps (FF) | signoff |
-| starting utilization | 54% | 54.2% (57.1% after routing) | own check |
-| placed cells | about 50,000 | 55,560 | own check |
-| SLVT share of cells | at most 32% | 11.9% | own check |
-| flops behind clock gates | at least 90% | 97.1% | own check |
-| static IR drop, SRAMs at 3 mW | at most 3% per rail | 0.89% VDD, 1.05% VSS (SRAMs at 3 mW, estimate) | signoff |
-| standard-cell power at idle | at most 15% of full load | 13.9% (2.36 of 16.94 mW) | own check |
-| standard-cell power at 25% sample occupancy | at most 40% of full load | 35.7% (6.04 of 16.94 mW) | own check |
+| clk_core at SS, 0.63 V, 100 C, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +16.6 ps at SS; met in both modes at SS, TT and FF | signoff |
+| hold at SS, TT and FF | 8 ps uncertainty | +6.1 ps at FF; met everywhere | signoff |
+| scan shift mode | 100 MHz | setup +4.23 ns, hold +6.1 ps; every flop timed | signoff |
+| insertion delay from the corner pin | at most 350 ps | 309.5 ps SS, 228.1 ps FF | own check |
+| clock skew over register clock pins | at most 80 ps | 52.5 ps SS, 43.6 ps FF | own check |
+| SRAM clock advance (design band, derived per corner) | inside the band of its three margins | all eight inside at SS and FF; 73.4 to 107.6 ps SS, 59.6 to 83.6 ps FF, least margin 12.1 ps | own check |
+| clock-pin slew | 60 ps at TT | 49.4 ps | signoff |
+| port budgets (400, 500, 450 ps) | held at the mean clock arrival | met in every mode and corner; port registers within 30.6 ps of the mean | signoff |
+| slew and capacitance on data pins | 320 ps | no pin over, worst 227 ps (FF) | signoff |
+| starting utilization | 54% | 54.0% (56.8% after routing) | own check |
+| placed cells | about 50,000 | 54,526 (49,786 at synthesis, see the specification's Size section) | own check |
+| SLVT share of cells | at most 32% | 10.9% | own check |
+| flops behind clock gates | at least 90% | 97.3% | own check |
+| static IR drop, SRAMs at 3 mW | at most 3% per rail | 0.86% VDD, 0.95% VSS | signoff |
+| standard-cell power at full load | (reference) | 16.55 mW: clock tree 6.46, registers 5.20, logic 4.89; TT, workload window | own check |
+| standard-cell power at idle | at most 15% of full load | 14.3% (2.37 mW: clock tree 1.83, registers 0.47, logic 0.08) | own check |
+| standard-cell power at 25% sample occupancy | at most 40% of full load | 36.0% (5.96 mW: clock tree 2.96, registers 1.69, logic 1.31) | own check |
 | throughput `ctu_cycles * lanes / 2304` | at most 1.05 | 1.016 (1,171 cycles, 2 lanes) | bench workload |
 | `ctu_cycles` | at most 2,141 | 1,171 | bench workload |
 | DRC, LVS, routing, antennas | clean | DRC clean (stock-block markers aside), LVS and routing clean; ASAP7 has no antenna rules | signoff |
-| bench, gatesim, coverage, mutants, equiv | pass | pass; 100% lines, 99.6% branches; 29/30 and 19/20 mutants (30/30 with the case added after the run, see below) | signoff |
+| RTL against the final netlist (`rtl`), `equiv` | pass | pass; 9 of 36,898 points rest on 20,000 random cycles | signoff |
+| bench, gatesim, coverage, mutants | pass | pass; 100% lines, 99.6% branches; 30/30 and 19/20 mutants | signoff |
+| hand-off views read back | every reading | 62 of 62 | `make views` |
 | four-state reset check, scan shift through 16 chains | pass | pass | own checks |
-| own checks with the current rows | every miss listed | 7 passed, 0 failed; `clock_tree` stands under its row for the SRAM advance | own checks |
 
-What is closed: the function (bench, gate-level simulation from random
-starts, coverage, mutants), equivalence of the final and synthesized
-netlists, LVS, DRC, routing, the power grid and IR drop, setup and hold in
-both modes at every corner, port budgets, the slew on data and clock pins,
-the clock insertion delay and skew, the placed-cell count, the Vt mix, the
-gated share, both power ratios, the starting utilization and the throughput
-goals. The power ratios were closed in the clock tree: the builder's leaf
-buffers are now BUFx8 in place of BUFx24, and its delay buffers in front of
-clock gates BUFx4f, which took the always-on top of the tree from 2.44 to
-1.41 mW at idle, the second figure with the eight SRAM clock buffers counted
-(`runs/cts_power.rst`). The power check also now measures
-whole CTU periods inside a frame; its earlier window fell on the gap between
-two frames, where full load read 9.5 mW in place of 18.1
-(`runs/power_window.rst`).
+Power figures. The three standard-cell figures and both ratios are our own
+power check's (`doc/power.rst`). They are at the kit's TT corner (0.7 V,
+25 C) and count the standard cells of the routed netlist with their
+extracted parasitics, split into clock tree, registers and logic. The
+activity is that of the bench's `workload`, `quarter` and `idle` cases in
+their windows (two whole CTU periods inside a frame for full load and 25%
+occupancy, 2,000 cycles for idle). The eight SRAMs draw 22.55 mW beside them
+in every window, from their typical-only Liberty, as an estimate. Sign-off's
+own figure, `power_mw` 62.05 in `runs/signoff.csv`, answers another question.
+It is at the same corner with the same parasitics, but it counts every cell
+with the SRAMs, averages the whole workload run with its configuration,
+frame gap and drain (about 92% sample occupancy), and adds the 3.0 mW a SRAM
+that the limits set for the IR-drop budget: 15.49 + 22.56 + 24.00 mW.
 
-What is open, with causes in `runs/` and rows in `signoff/pending`:
+What is closed: every sign-off check, with nothing pending, and every own
+check. Since make_signoff_5 the following were closed at their causes:
 
-- the SRAM clock advance, a design figure of our own (60 +- 15 ps at both
-  corners) for the SRAMs' 50 ps input hold. Hold at the SRAM inputs is met
-  at every corner in `signoff`, but the routed advance sits below the band
-  at two banks at SS and at all eight at FF.
-- the `rtl` check, which is a fault of the check: it pairs registers by
-  name, and synthesis re-encodes merged array words and one-hot state
-  machines under colliding names. It was tried again on this run with the
-  same result. `scripts/rtl_equiv.sh` stands in for it and proves 36,747 of
-  36,767 points.
+- `rtl`, which had stood under a 'tool:' row. Synthesis merged array words
+  and recoded state machines under names of other meaning. Arrays are now
+  mapped to flops before the memory passes, and state machines keep their
+  encoding, so every register keeps its RTL name (`runs/rtl_check.rst`).
+- the SRAM clock advance. Its band is now derived at each corner from the
+  checks it serves (Block specification, SRAM clock advance), the taps are
+  chosen by margin at the tree and again in the ECO on the routed layout,
+  and a second ECO round repairs on a fresh extraction (`runs/sram_advance.rst`).
+- shift-mode timing. Held at 1 on the port, `scan_en` left every flop behind
+  a clock gate untimed in shift. The constant now sits on the scan flops' SE
+  pins (`runs/shift_timing.rst`).
 
-After the run, a fourth frame in the `reconfig` bench case caught the last
-surviving mutant of the all-modules draw (the test pin of the scaler's
-middle-stage clock gate stuck at 1). `signoff run signoff/lps.toml --only
-lock,design,bench,coverage,mutants` on commit `0b4e579` passed with 30 of 30
-and 19 of 20 mutants, 100% lines and 99.6% branches. The remaining survivor
-is described in `doc/verification.rst`. The block is flat, so there is no
-flat timing across a hierarchy to check.
+What is open: nothing in sign-off or the own checks. One control mutant
+(lps_order.sv:328, the reset of `row_valid`) survives, and
+`doc/verification.rst` explains why no legal stimulus reaches it. The idle
+ratio has 0.7 points left to its limit.
 
 The RTL is frozen at `cede295` with LANES = 2 (the trial placement of four
 lanes held 64,044 cells). The outline at 54% and 1.2:1 is a core of
@@ -105,8 +107,8 @@ specification's limits in `signoff/lps.limits.toml`.
 | `make ci` | the test command: model tests, `signoff` lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off check on the placed database, the floorplan check with its failure test, and the failure test of the view reading | about 15 min |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitch, placement (`build/flow`) | about 10 min |
 | `make backend` | clock tree, global and detailed route, fill, GDS (`build/backend`) | about 1 h at 8 threads |
-| `make extract eco views` | sign-off's extraction of the routed layout, the ECO round on it and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode), each read back (`make read-views`, integration notes, "Reading the views") | about 45 min |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/lps.toml` and the project's own checks | about 1 h 45 min at 14 threads |
+| `make extract eco eco-again views` | sign-off's extraction of the routed layout, two ECO rounds on it (the second on a fresh extraction of the first) and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode), each read back (`make read-views`, integration notes, "Reading the views") | about 65 min at 12 threads |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/lps.toml` and the project's own checks | about 2 h 15 min at 12 threads |
 
 `.ci/run` installs what is missing and calls `make ci`. `build/` may be a link
 to a cache folder; every result rebuilds from the committed files.
