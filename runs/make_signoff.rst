@@ -431,3 +431,11 @@ Idle rose from 13.9% to 14.3% of full load, against a limit of 15%. Full
 load fell by 0.39 mW with the smaller netlist, while idle stayed at
 2.37 mW, of which the always-running clock tree is 1.83 mW. The four
 upsized leaves and the earlier SRAM taps are part of that tree.
+
+The release bars. ``signoff run signoff/lps.toml --release`` on the same
+layout, in a clone of ``a1092db`` holding the recorded ``runs/signoff.csv``,
+ran on three cores from 02:04 to 02:47::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS lps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+

@@ -20,14 +20,17 @@ the south-east corner. `runs/lps_routing.png` shows M2 to M4.
 
 ## Release 1.0
 
-Release 1.0 rests on `make_signoff_7`: one `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit `a1092db` with an
-empty `build/`, from synthesis through GDS, the two ECO rounds, the hand-off
-views and their reading, `signoff run signoff/lps.toml` and the own checks
-(`runs/make_signoff.rst`, `runs/signoff.csv`). **`signoff` ended SIGNOFF
-PASS** (28 checks passed, none open, `signoff/pending` empty), and the own
-checks passed 7 of 7. The commits after `a1092db` hold the records of that
-run and documents, and remove a stand-in script that the flow never ran.
+Release 1.0 is commit `a1092db` (tag `release-1.0`). It rests on
+`make_signoff_7`: one `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit `a1092db` with an empty `build/`, from synthesis through
+GDS, the two ECO rounds, the hand-off views and their reading, `signoff run
+signoff/lps.toml` and the own checks (`runs/make_signoff.rst`,
+`runs/signoff.csv`). **`signoff` ended SIGNOFF PASS** (28 checks passed, none
+open, `signoff/pending` empty), and the own checks passed 7 of 7. `signoff run
+signoff/lps.toml --release` on the same layout, with the recorded figures,
+ended SIGNOFF PASS with 29 checks passed, `record` among them. The commits
+after `a1092db` hold the records of that run and documents, and remove a
+stand-in script that the flow never ran.
 
 | target | limit | measured in make_signoff_7 | source |
 | --- | --- | --- | --- |
