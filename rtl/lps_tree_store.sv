@@ -62,6 +62,7 @@ module lps_tree_store
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic         eval_here;
+    logic         request;
     logic         seed_here;
     logic         sample_here;
     logic         scaler_here;
@@ -79,6 +80,10 @@ module lps_tree_store
     assign sample_here = sample_read_grant & (sample_bank == 1'(b));
     assign scaler_here = scaler_write_grant & (scaler_bank == 1'(b));
     assign enable = eval_here | seed_here | sample_here | scaler_here;
+    assign request = (eval_write_req & (eval_bank == 1'(b)))
+                   | (seed_read_req & (seed_bank == 1'(b)))
+                   | (sample_read_req & (sample_bank == 1'(b)))
+                   | (scaler_write_req & (scaler_bank == 1'(b)));
     assign write = eval_here | scaler_here;
     assign address = eval_here ? eval_write_addr[7:0]
                    : seed_here ? seed_read_addr[7:0]
@@ -88,6 +93,8 @@ module lps_tree_store
 
     lps_sram u_sram (
       .clk        (clk),
+      .scan_en    (scan_en),
+      .request    (request),
       .enable     (enable),
       .write      (write),
       .address    (address),
@@ -119,6 +126,7 @@ module lps_tree_store
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert (2'(eval_here) + 2'(seed_here) + 2'(sample_here) + 2'(scaler_here) <= 2'd1);
+        assert (request || !enable);
       end
     end
   end

@@ -81,6 +81,7 @@ module lps_vector_store
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic         rmw_here;
+    logic         request;
     logic         seed_here;
     logic         write_here;
     logic         enable;
@@ -96,6 +97,9 @@ module lps_vector_store
     assign seed_here = seed_read_grant & (seed_bank == 3'(b));
     assign write_here = vector_write_grant & (write_bank == 3'(b));
     assign enable = rmw_here | seed_here | write_here;
+    assign request = rmw_here
+                   | (seed_read_req & (seed_bank == 3'(b)))
+                   | (vector_write_req & (write_bank == 3'(b)));
     assign write = rmw_here | (write_here & (vector_write_mask == 2'b11));
     assign address = rmw_here ? rmw_addr[7:0]
                    : seed_here ? seed_read_addr[7:0]
@@ -106,6 +110,8 @@ module lps_vector_store
 
     lps_sram u_sram (
       .clk        (clk),
+      .scan_en    (scan_en),
+      .request    (request),
       .enable     (enable),
       .write      (write),
       .address    (address),
@@ -137,6 +143,7 @@ module lps_vector_store
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert (2'(rmw_here) + 2'(seed_here) + 2'(write_here) <= 2'd1);
+        assert (request || !enable);
         assert (!(rmw_wait && (rmw_bank == 3'(b)) && enable));
       end
     end
