@@ -41,12 +41,15 @@ backend: backend-start cts grt route final
 # EXTRACTION
 # The ECO repairs on sign-off's own extraction of the routed layout. The
 # check itself may fail there (64 partly routed nets on the first layout),
-# so only the files count.
+# so only the files count. source.txt names the design and the digest of the
+# database extracted, and the ECO stops on parasitics of any other.
 EXTRACT_FROM ?= $(BACKEND_RESULTS)
 
 extract:
 	signoff run signoff/lps.toml --only parasitics -D final=$(EXTRACT_FROM) --out $(EXTRACTION) || true
 	test -f $(EXTRACTION)/parasitics/SS.spef -a -f $(EXTRACTION)/parasitics/FF.spef
+	echo "design lps database $$(sha256sum $(EXTRACT_FROM)/6_final.odb | cut -d' ' -f1)" \
+	  > $(EXTRACTION)/parasitics/source.txt
 
 # ECO
 # A round of repair on the routed database. It writes 6_1_fill of the
@@ -63,8 +66,7 @@ eco:
 	test -f $(ECO_PARASITICS)/SS.spef -a -f $(ECO_PARASITICS)/FF.spef
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	LPS_ECO_BASE=$(ECO_BASE)/6_final.odb LPS_ECO_SPEF=$(ECO_BASE)/6_final.spef \
-	  LPS_SIGNOFF_PARASITICS=$(ECO_PARASITICS) LPS_ECO_TAPS=$(ECO_TAPS) \
+	LPS_ECO_BASE=$(ECO_BASE)/6_final.odb LPS_SIGNOFF_PARASITICS=$(ECO_PARASITICS) LPS_ECO_TAPS=$(ECO_TAPS) \
 	  $(BACKEND_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$(ECO_ROUND)
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc

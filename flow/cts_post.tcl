@@ -65,20 +65,26 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM CLOCK PINS
-# Each SRAM gets a buffer beside its clock pin, fed from the ungated register
-# tree at the level that leaves the largest least margin of the three that
-# bound its advance (sram_taps.tcl), at both corners on placement
-# parasitics. The ECO chooses again on the routed layout.
+# Each SRAM's gate and a buffer are placed beside its clock pin, because a
+# clock gate cannot drive the pin within the SRAM's slew range. The gate is
+# fed from the ungated register tree at the level that leaves the largest
+# least margin of the three that bound the SRAM's advance (sram_taps.tcl), at
+# both corners on placement parasitics. The ECO chooses again on the routed
+# layout.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(LPS_SRAM_CLOCK_BUFFER)]
 foreach entry $::lps_sram_clocks {
-  set name [lindex $entry 0]
+  lassign $entry name gated_name gate_name
   set pin [[$block findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found x y
   regsub -all {[./]} $name _ stem
   set buffer [odb::dbInst_create $block $buffer_master ${stem}_clock_buffer]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  set gate [$block findInst $gate_name]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$block findNet $gated_name]
   set output [odb::dbNet_create $block ${stem}_clock]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output

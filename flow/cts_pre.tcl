@@ -61,8 +61,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
-# far ahead of the registers. Their clock pins are taken off the net here and
-# hung back on the register tree in cts_post.tcl.
+# far ahead of the registers. Each SRAM's clock pin and the clock pin of the
+# gate in front of it are taken off their nets here, and cts_post.tcl hangs
+# the gate back on the register tree with a buffer between it and the SRAM.
+source [file join [file dirname [info script]] clock_tools.tcl]
 set ::lps_sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -73,7 +75,13 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} {
     error "SRAM [$inst getName] has no clock net"
   }
-  lappend ::lps_sram_clocks [list [$inst getName] [$net getName]]
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "SRAM [$inst getName] has no clock gate in front of it"
+  }
+  set gate [$driver getInst]
+  lappend ::lps_sram_clocks [list [$inst getName] [$net getName] [$gate getName]]
   $pin disconnect
+  [$gate findITerm CLK] disconnect
 }
-puts "lps: [llength $::lps_sram_clocks] SRAM clock pins taken off the tree"
+puts "lps: [llength $::lps_sram_clocks] SRAM clock pins and their gates taken off the tree"

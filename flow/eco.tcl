@@ -15,30 +15,33 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
-# Sign-off's own extraction is read when it is newer than the database, one
-# file a corner. Otherwise the final report's SPEF of the same database
-# serves both corners. Nothing is extracted here, because extraction drops
-# the router's patches and leaves the nets open for the detailed router.
-set signoff_files {}
-if {[info exists ::env(LPS_SIGNOFF_PARASITICS)]} {
-  set signoff_files [glob -nocomplain $::env(LPS_SIGNOFF_PARASITICS)/*.spef]
+# The repair reads sign-off's own extraction, one file a corner. The
+# extract target notes the design and a digest of the database that it
+# extracted, and the files serve only that database. Nothing is extracted
+# here, because extraction drops the router's patches and leaves the nets
+# open for the detailed router.
+set parasitics $::env(LPS_SIGNOFF_PARASITICS)
+set source_file $parasitics/source.txt
+if {![file exists $source_file]} {
+  error "ECO: no $source_file, so the parasitics in $parasitics cannot be matched to a database"
 }
-set corner_files {}
-foreach file $signoff_files {
-  if {[file mtime $file] < [file mtime $::env(LPS_ECO_BASE)]} {
-    continue
-  }
-  set name [file rootname [file tail $file]]
-  if {[string match -nocase *SS* $name]} {
-    dict set corner_files slow $file
-  } elseif {[string match -nocase *FF* $name]} {
-    dict set corner_files fast $file
-  }
+set source [open $source_file]
+set noted [dict create {*}[read $source]]
+close $source
+set digest [lindex [exec sha256sum $::env(LPS_ECO_BASE)] 0]
+if {[dict get $noted design] ne [[ord::get_db_block] getName] || [dict get $noted database] ne $digest} {
+  error "ECO: the parasitics in $parasitics were extracted from [dict get $noted design] [dict get $noted database], not from [[ord::get_db_block] getName] $digest ($::env(LPS_ECO_BASE))"
 }
-if {[dict size $corner_files] != 2} {
-  set corner_files {}
-  foreach corner $::env(CORNERS) {
-    dict set corner_files $corner $::env(LPS_ECO_SPEF)
+set corner_files [dict create slow $parasitics/SS.spef fast $parasitics/FF.spef]
+dict for {corner file} $corner_files {
+  if {![file exists $file]} {
+    error "ECO: no parasitics for the $corner corner at $file"
+  }
+  set spef [open $file]
+  set header [read $spef 200]
+  close $spef
+  if {![regexp {\*DESIGN "([^"]+)"} $header -> design] || $design ne [[ord::get_db_block] getName]} {
+    error "ECO: $file is not an extraction of [[ord::get_db_block] getName]"
   }
 }
 proc read_parasitics {corner_files} {
@@ -229,11 +232,21 @@ global_route -end_incremental
 # nets near the changes and stopped on their pins, which had no access
 # point (DRT-1231), twice, also with the neighbours' nets torn up
 # (runs/make_signoff.rst).
+proc wire_digest {wire} {
+  set data {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend data [$wire getOpcode $i] [$wire getData $i]
+  }
+  return [zlib crc32 [join $data ,]]
+}
+
 set cleared 0
+set routes [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || ![llength [$net getGuides]]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
+    dict set routes [$net getName] [wire_digest $wire]
     ::odb::dbWire_destroy $wire
     incr cleared
   }
@@ -244,6 +257,21 @@ puts "ECO: [dict size $touched] nets with new global routes, $cleared nets route
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -verbose 1
+# Every net is routed again, so a round is a new detailed routing. The
+# nets whose wires came out different are counted against the old ones.
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $routes $name]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [wire_digest $wire] ne [dict get $routes $name]} {
+    incr changed
+  }
+}
+puts "ECO: $changed of [dict size $routes] nets routed again came out with other wires"
+
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect

@@ -4,7 +4,9 @@ source [file join [file dirname [info script]] clock_tools.tcl]
 # The SRAM clock pin is hung ahead of its input registers. Three checks bound
 # that advance: the SRAM's input hold and the read data's hold at the mouth
 # registers, both counted with no logic on the path so that they rest on the
-# clock alone, and the SRAM's input setup with the logic as built.
+# clock alone, and the input setup with the logic as built, at the SRAM's
+# pins and at the enable of the clock gate in front of it, whose clock pin
+# is earlier still.
 # Slack less the data delay after the launching pin.
 proc bare_slack {paths} {
   set worst ""
@@ -44,7 +46,9 @@ proc sram_margins {name {scene ""}} {
   set clock [get_pins $name/clk]
   set hold [bare_slack [find_timing_paths -to $inputs -path_delay min {*}$scenes \
     -group_path_count 4000 -endpoint_path_count 2]]
-  set setup [worst_slack [find_timing_paths -to $inputs -path_delay max {*}$scenes \
+  set gate [sram_gate [[ord::get_db_block] findInst $name]]
+  set enable [get_pins [$gate getName]/ENA]
+  set setup [worst_slack [find_timing_paths -to [concat $inputs $enable] -path_delay max {*}$scenes \
     -group_path_count 1000 -endpoint_path_count 1]]
   set read [bare_slack [find_timing_paths -from $clock -path_delay min {*}$scenes \
     -group_path_count 4000 -endpoint_path_count 1]]
@@ -64,19 +68,28 @@ proc least {values} {
 }
 
 # SRAM CLOCK TAPS
-# Each SRAM's clock buffer input, its current tap and the ungated clock nets
-# above its input registers.
+# The clock gate in front of an SRAM, behind its clock buffer.
+proc sram_gate {inst} {
+  set driver [net_driver [[$inst findITerm clk] getNet]]
+  if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} {
+    error "[$inst getName] has no clock buffer of its own"
+  }
+  set gate [net_driver [[[$driver getInst] findITerm A] getNet]]
+  if {$gate eq "" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    error "[$inst getName] has no clock gate behind its clock buffer"
+  }
+  return [$gate getInst]
+}
+
+# Each SRAM gate's clock pin, its current tap and the ungated clock nets
+# above the SRAM's input registers.
 proc sram_clock_inputs {} {
   set srams {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set driver [net_driver [[$inst findITerm clk] getNet]]
-    if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} {
-      error "[$inst getName] has no clock buffer of its own"
-    }
-    set input [[$driver getInst] findITerm A]
+    set input [[sram_gate $inst] findITerm CLK]
     set taps [tree_taps [sram_drivers $inst]]
     set current [$input getNet]
     if {$current ne "NULL" && [lsearch -exact $taps $current] < 0} {
