@@ -5,7 +5,8 @@ The plan was read against the requirements before the design work, by
 reviewers who had no part in it. Each row below is a fault that was shown with
 a worked case, the fix now in the specification, and the test or run that
 covers it. Rows R1 to R13 come from the first reading, rows S1 to S6 from a
-second reading of the plan. Bench runs are named by their ``+test=`` argument.
+second reading of the plan, and rows P1 to P3 from the reading of the power
+recovery of release 1.1. Bench runs are named by their ``+test=`` argument.
 
 The first reading worked its cases on the plan as it stood, with four lanes
 (576 sample beats a CTU), so the lane figures in R1 and R8 are those of four
@@ -201,3 +202,60 @@ limit the full ladder, the lane clock-gate enable from ``smp_valid`` keeps
 about 150 ps of slack on the planned floorplan, the SRAM read path and input
 hold with the planned clock advance, the window sizes for the full ladder and
 the area at 54%. IR drop and the power ratios rest on the first full run.
+
+Release 1.1 reading
+-------------------
+
+The power recovery of release 1.1 (specification, *Release 1.1*) was read
+against the requirements and the released design in one more pass, across
+ordinary operation, limits and mode changes, and the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The SRAM gate's clock pin leads the SRAM pin by the gate and the
+       buffer that must follow it, so an enable taken from the arbitrated
+       ``ce_in`` has 35 to 55 ps less slack than the 33.9 ps of the worst
+       SRAM input setup at SS in make_signoff_7. The band also narrows to
+       windows of 6 to 30 ps, below the 33 ps by which a placement estimate
+       missed, and the tap search traced only to SRAM pins.
+     - high
+     - The gate's enable is the bank's requests before arbitration or a
+       pending read-modify-write write, a superset of ``ce_in``. The band's
+       setup check covers the gate's enable pin, the tap step moves the
+       gate's clock pin, and the band is judged on routed margins.
+     - the clock tree check (advance and band by bank at SS and FF, setup
+       at the gate enables) in ``runs/sram_advance.rst``; the bench; the
+       fault ``sram_gate_without_write`` in the sign-off configuration
+   * - P2
+     - An upper gate that opens only on the accept stops ``input_row`` and
+       ``row_one_valid`` after a frame's last beat, so the last block never
+       leaves the lane and the workload run hangs. A free flop moved behind
+       an enable without ``rst_n`` leaves ``smp_ready`` high in reset.
+     - high (if adopted)
+     - No gate is placed above other gates. The free control flops go
+       behind gates whose enable is the reset term or any change of their
+       next state, so they load in exactly the cycles in which they would
+       change. The flops behind ``dec_ready``, ``smp_ready`` and
+       ``seed_valid`` stay on the free clock.
+     - ``make port-trace`` (ports of every bench case equal to release
+       1.0's, seen to fail on a seed stream one cycle late); ``reset``; the
+       four-state reset check
+   * - P3
+     - The 12% idle target needs at least 0.44 mW off idle, since what
+       leaves the free tree also leaves full load. The SRAM branches alone
+       give 0.1 to 0.2 mW. An SRAM limit of 4 mW at full load would not
+       catch a store-wide enable (about 1.5 mW).
+     - medium
+     - The idle clock power was measured by part first
+       (``runs/idle_clock.rst``) and the free flops and their subtree cut.
+       The SRAM limits are 1.1 mW at idle and 1.5 mW at full load.
+     - the own power check with the idle clock split and the SRAM estimate
+       in each window
