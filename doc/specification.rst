@@ -311,3 +311,88 @@ Flops are LVT and clock buffers SLVT. Logic is LVT and RVT, with SLVT only
 where timing needs it, at most 32% of cells. At least 90% of the flops sit behind
 clock gates. Standard-cell power at idle (configured, no valid input) must be
 at most 15% of full load, and at 25% sample-port occupancy at most 40%.
+
+Release 1.1
+-----------
+
+Release 1.0 (commit ``a1092db``, tag ``release-1.0``) met every target, and
+it still builds from its tag. Its power note (make_signoff_7, TT) showed two
+weak points, and the RTL was reopened after the freeze for them alone:
+
+* The eight SRAM clocks ran in every cycle. The SRAM's Liberty charges
+  1.345 pJ at each clock edge whether ``ce_in`` is high or not, so the SRAMs
+  drew 22.55 mW in every window, about 90% of the block at idle, while at full
+  load the banks are accessed in about 3% of the cycles, summed over the
+  banks.
+* Standard-cell power at idle was 14.3% of full load against 15%, and 1.83 of
+  its 2.37 mW was the clock tree. ``runs/idle_clock.rst`` splits that power
+  by part of the tree.
+
+The cycle behaviour at every port is that of release 1.0, so ``ctu_cycles``
+stays 1,171 and the bench runs unchanged. The targets of release 1.1, on the
+routed layout at TT with the same windows and bench cases, are:
+
+================================================  ==============
+figure                                            limit
+================================================  ==============
+SRAM estimate at idle                             1.1 mW
+SRAM estimate at full load                        1.5 mW
+standard cells at idle, share of full load        12%
+standard cells at 25% occupancy, share            40%
+standard cells at full load                       16.55 mW
+================================================  ==============
+
+Every other target of release 1.0 still holds. SRAM leakage alone is
+1.03 mW.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each ``lps_sram`` clocks its SRAM through its own ``lps_clock_gate``, with
+``scan_en`` as test enable. The enable is the OR of the bank's requests
+before arbitration and, in the vector store, a pending read-modify-write
+write. It is a superset of ``ce_in``, so a bank is clocked only in cycles in
+which release 1.0 also clocked it with a request present, and in every cycle
+in which ``ce_in`` is high. Read data is taken only in the cycle after a read,
+so an SRAM output held by a closed gate changes nothing. The stores assert
+that the request covers every enabled cycle.
+
+The gate and the SRAM's clock buffer stand beside the SRAM's clock pin, since
+an ICG cannot drive that pin within the SRAM's slew range. The gate's clock
+pin is therefore ahead of the SRAM's by the gate and the buffer. The gate's
+enable setup at SS is 36 to 50 ps (ICGx4, SLVT, from the Liberty at 5 to 80 ps
+of slew) against the SRAM's 50 ps, but its clock is earlier, which is why the
+enable is taken before arbitration: the arbitrated ``ce_in`` would have had
+35 to 55 ps less slack at the gate than at the SRAM pin.
+
+The band of *SRAM clock advance* keeps its three checks, and its setup check
+also covers the gate's enable pin. The tap step moves the gate's clock pin,
+and the band is judged on routed margins.
+
+Control clock gates
+~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 about 320 flops had no clock gate above them. They are the
+units' control registers (states, counters, valid bits and pending flags),
+and they hung on a subtree of their own behind a chain of delay buffers, so
+at idle their clock pins and that subtree drew about 0.8 mW
+(``runs/idle_clock.rst``). In release 1.1 each unit's control registers load
+through one more gate, ``u_control_gate``. Its enable is the unit's reset term
+or any difference between a register's next state and its value, so the gate
+opens in reset and in exactly the cycles in which one of the registers would
+change. In every other cycle each register would have loaded its own value,
+and the behaviour is unchanged by construction.
+
+Three kinds of register stay on the free clock:
+
+* the flops behind ``dec_ready``, ``smp_ready`` and ``seed_valid``, which are
+  cleared straight from the ``rst_n`` pin and must stay clocked in reset,
+* registers with no reset value, whose next state can be unknown after reset
+  in four-state simulation,
+* registers whose D-pin setup slack at SS in make_signoff_7 was under 150 ps,
+  because the gate's clock pin is ahead of the flops' and the compare adds
+  two or three gate levels to the enable.
+
+No gate is placed above other gates. An upper gate would have to open
+whenever anything below it clocks, and the enables of the lower gates have
+too little slack at SS to feed a gate whose clock is earlier still.
