@@ -108,6 +108,30 @@ read-views:
 test-views:
 	python3 tests/test_read_views.py
 
+# WORST PATHS
+# The worst setup path at SS and hold path at FF of each mode, on the final
+# database with sign-off's extraction of it, one corner a session. A
+# parasitics file of another database reads with warnings only, so any
+# warning on the SPEF fails the target.
+FINAL_PARASITICS ?= $(CURDIR)/build/signoff/lps/parasitics
+WORST_PATHS = $(BACKEND_WORK)/worst_paths
+
+worst-paths:
+	mkdir -p $(WORST_PATHS)
+	for mode in func shift; do \
+	  for corner in slow:SS fast:FF; do \
+	    name=$${mode}_$${corner#*:}; \
+	    LPS_MODE=$$mode LPS_CORNER=$${corner%:*} LPS_DESIGN=$(ECO_RESULTS)/6_final.odb \
+	      LPS_SPEF=$(FINAL_PARASITICS)/$${corner#*:}.spef LPS_CONSTRAINTS=$(CURDIR)/constraints \
+	      LPS_OUT=$(WORST_PATHS)/$$name.txt $(BACKEND_OPENROAD) scripts/worst_paths.tcl > $(WORST_PATHS)/$$name.log 2>&1 \
+	      || { tail -5 $(WORST_PATHS)/$$name.log; exit 1; }; \
+	    if grep -q '\.spef line' $(WORST_PATHS)/$$name.log; then \
+	      grep -m3 '\.spef line' $(WORST_PATHS)/$$name.log; echo "worst_paths: $$name: the SPEF does not match the design"; exit 1; \
+	    fi; \
+	    grep '^worst_paths:' $(WORST_PATHS)/$$name.log; \
+	  done; \
+	done
+
 # LAYOUT PICTURE
 # The README shows the final report's placement view of the ECO result; the
 # routing picture from the GDS goes beside it.
@@ -151,5 +175,5 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-.PHONY: backend-start cts grt route final backend extract eco eco-again views read-views test-views picture own-checks \
-	own-tests signoff
+.PHONY: backend-start cts grt route final backend extract eco eco-again views read-views test-views worst-paths \
+	picture own-checks own-tests signoff
