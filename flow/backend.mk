@@ -108,6 +108,19 @@ read-views:
 test-views:
 	python3 tests/test_read_views.py
 
+# COMMITTED VIEWS
+# The release's LEF and Liberty are copied into views/ with a note of the
+# run that made them. RUN_NAME must name that run.
+COMMITTED_VIEWS ?= $(CURDIR)/views
+
+commit-views:
+	test -f $(VIEWS)/lps.lef -a -f $(VIEWS)/lps_ss.lib -a -f $(VIEWS)/lps_ff.lib \
+	  || { echo "commit-views: no LEF or Liberty in $(VIEWS)"; exit 1; }
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(VIEWS)/lps.lef $(VIEWS)/lps_ss.lib $(VIEWS)/lps_ff.lib $(COMMITTED_VIEWS)/
+	sed 's|@RUN_NAME@|$(RUN_NAME)|' flow/views_readme.rst > $(COMMITTED_VIEWS)/README.rst
+	ls -l $(COMMITTED_VIEWS)
+
 # WORST PATHS
 # The worst setup path at SS and hold path at FF of each mode, on the final
 # database with sign-off's extraction of it, one corner a session. A
@@ -175,5 +188,5 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-.PHONY: backend-start cts grt route final backend extract eco eco-again views read-views test-views worst-paths \
+.PHONY: backend-start cts grt route final backend extract eco eco-again views read-views test-views commit-views worst-paths \
 	picture own-checks own-tests signoff
