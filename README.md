@@ -111,7 +111,20 @@ specification's limits in `signoff/lps.limits.toml`.
 | `make place` | synthesis, floorplan, power grid, scan swap and stitch, placement (`build/flow`) | about 10 min |
 | `make backend` | clock tree, global and detailed route, fill, GDS (`build/backend`) | about 1 h at 8 threads |
 | `make extract eco eco-again views` | sign-off's extraction of the routed layout, two ECO rounds on it (the second on a fresh extraction of the first) and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode), each read back (`make read-views`, integration notes, "Reading the views") | about 65 min at 12 threads |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/lps.toml` and the project's own checks | about 2 h 15 min at 12 threads |
+| `make signoff SIGNOFF_ARGS=--record FLOW_CPUS=0-11 BACKEND_CPUS=0-11 BACKEND_THREADS=12 RUN_NAME=<name>` | everything above from a clean checkout, then `signoff run signoff/lps.toml`, which records `runs/signoff.csv`, and the project's own checks, which name the run `<name>` in `doc/power_table.rst` | about 2 h 15 min |
+| `make worst-paths` | after `make signoff`: the worst setup path at SS and hold path at FF of each mode, on the final database with sign-off's extraction (`build/backend/worst_paths`) | about 3 min |
+| `make commit-views RUN_NAME=<name>` | copies the LEF and the SS and FF Liberty of the last `make views` into `views/`, with a README naming the run | seconds |
+
+The release's figures come from the `make signoff` command of the table, and
+a repeat must use the same threads and cores. Synthesis to placement runs at
+8 threads on the cores in `FLOW_CPUS`, since the Makefile passes
+`NUM_CORES=8` to ORFS whatever the other settings are. The clock tree,
+routing, both ECO rounds, the views and their reading run on the cores in
+`BACKEND_CPUS`, with `BACKEND_THREADS` threads for each OpenROAD step.
+Sign-off, which also makes the extraction for the ECO rounds, and the own
+checks are not pinned to cores and set their own thread counts. Without the
+three variables the flow runs at 8 threads on cores 0 to 7. make_signoff_7
+took 2 h 12 min with the command above.
 
 `.ci/run` installs what is missing and calls `make ci`. `build/` may be a link
 to a cache folder; every result rebuilds from the committed files.
