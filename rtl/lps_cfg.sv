@@ -43,6 +43,7 @@ module lps_cfg
 );
 
   logic busy;                                    // frame start taken, check running
+  logic busy_next;
   logic config_take;
   logic start_take;
 
@@ -54,6 +55,7 @@ module lps_cfg
   // RUNG ENTRIES
 
   logic [RUNGS-1:0] configured;
+  logic [RUNGS-1:0] configured_next;
   logic [2:0]       config_rung;
   logic [6:0]       config_cols;
   logic [6:0]       config_rows;
@@ -103,11 +105,12 @@ module lps_cfg
     assign rung_cols[r] = cols;
     assign rung_rows[r] = rows;
 
-    always_ff @(posedge clk) begin
+    always_comb begin
+      configured_next[r] = configured[r];
       if (!rst_n) begin
-        configured[r] <= 1'b0;
+        configured_next[r] = 1'b0;
       end else if (entry_write) begin
-        configured[r] <= 1'b1;
+        configured_next[r] = 1'b1;
       end
     end
   end
@@ -142,33 +145,38 @@ module lps_cfg
   logic [4:0]  step;
   logic        dividing;
   logic        ordering;
+  logic        ordering_next;
   logic        step_load;
   logic        step_finish;
   logic        division_done;
   logic        order_done;
   logic        order_pass;
   logic        checking;                         // final check cycle
+  logic        checking_next;
 
   assign dividing = busy & !ordering & !checking;
   assign step_load = dividing & (step == 5'd0);
   assign step_finish = dividing & (step == 5'd23);
   assign division_done = step_finish & kind & (rung == 3'(RUNGS - 1));
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    busy_next = busy;
+    ordering_next = ordering;
+    checking_next = checking;
     if (!rst_n) begin
-      busy <= 1'b0;
-      ordering <= 1'b0;
-      checking <= 1'b0;
+      busy_next = 1'b0;
+      ordering_next = 1'b0;
+      checking_next = 1'b0;
     end else if (start_take) begin
-      busy <= 1'b1;
+      busy_next = 1'b1;
     end else if (checking) begin
-      busy <= 1'b0;
-      checking <= 1'b0;
+      busy_next = 1'b0;
+      checking_next = 1'b0;
     end else if (ordering) begin
-      ordering <= !order_done;
-      checking <= order_done;
+      ordering_next = !order_done;
+      checking_next = order_done;
     end else begin
-      ordering <= division_done;
+      ordering_next = division_done;
     end
   end
 
@@ -200,6 +208,30 @@ module lps_cfg
     .done        (order_done),
     .pass        (order_pass)
   );
+
+  // CONTROL GATE
+  // Opens in reset and in every cycle in which one of these registers
+  // changes, so a closed cycle is one in which each would reload its value.
+
+  logic control_clk;
+  logic control_enable;
+
+  assign control_enable = !rst_n | ({configured_next, busy_next, ordering_next, checking_next}
+                                    != {configured, busy, ordering, checking});
+
+  lps_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_enable),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    configured <= configured_next;
+    busy <= busy_next;
+    ordering <= ordering_next;
+    checking <= checking_next;
+  end
 
   // SERIAL DIVIDER
 
