@@ -38,6 +38,14 @@ module lps_order_check
   logic [3:0]            cycle;
   logic [RUNGS-1:0][6:0] issued;
   logic [6:0]            step;
+  state_t                state_next;
+  logic                  done_next;
+  logic                  pass_next;
+  logic                  initial_pass_next;
+  logic [2:0]            rung_next;
+  logic [1:0]            kind_next;
+  logic [3:0]            cycle_next;
+  logic [6:0]            step_next;
 
   // OPERAND
 
@@ -201,66 +209,105 @@ module lps_order_check
 
   // SEQUENCE
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    state_next = state;
+    done_next = done;
+    pass_next = pass;
+    initial_pass_next = initial_pass;
+    rung_next = rung;
+    kind_next = kind;
+    cycle_next = cycle;
+    step_next = step;
     if (!rst_n) begin
-      state <= IDLE;
-      done <= 1'b0;
-      pass <= 1'b0;
+      state_next = IDLE;
+      done_next = 1'b0;
+      pass_next = 1'b0;
     end else begin
-      done <= 1'b0;
+      done_next = 1'b0;
       case (state)
         IDLE: begin
           if (start) begin
-            state <= VALUE;
-            initial_pass <= 1'b1;
-            rung <= '0;
-            kind <= NEED_TOP;
-            cycle <= '0;
-            step <= '0;
+            state_next = VALUE;
+            initial_pass_next = 1'b1;
+            rung_next = '0;
+            kind_next = NEED_TOP;
+            cycle_next = '0;
+            step_next = '0;
           end
         end
         VALUE: begin
-          cycle <= value_store ? 4'd0 : cycle + 4'd1;
+          cycle_next = value_store ? 4'd0 : cycle + 4'd1;
           if (value_store) begin
-            kind <= kind + 2'd1;
+            kind_next = kind + 2'd1;
             if (kind == FIRST_UP) begin
               if (initial_pass && rung != 3'(RUNGS - 1)) begin
-                rung <= rung + 3'd1;
+                rung_next = rung + 3'd1;
               end else begin
-                state <= initial_pass ? STEP : PICK;
-                initial_pass <= 1'b0;
+                state_next = initial_pass ? STEP : PICK;
+                initial_pass_next = 1'b0;
               end
             end
           end
         end
         STEP: begin
           if (tree_room && (&vector_room)) begin
-            state <= PICK;
+            state_next = PICK;
           end else begin
-            state <= IDLE;
-            done <= 1'b1;
-            pass <= 1'b0;
+            state_next = IDLE;
+            done_next = 1'b1;
+            pass_next = 1'b0;
           end
         end
         PICK: begin
           if (issue) begin
-            state <= VALUE;
-            rung <= pick;
-            kind <= NEED_TOP;
+            state_next = VALUE;
+            rung_next = pick;
+            kind_next = NEED_TOP;
           end else if (step + 7'd1 == top_rows) begin
-            state <= FINAL;
+            state_next = FINAL;
           end else begin
-            state <= STEP;
-            step <= step + 7'd1;
+            state_next = STEP;
+            step_next = step + 7'd1;
           end
         end
         default: begin
-          state <= IDLE;
-          done <= 1'b1;
-          pass <= issued == rung_rows;
+          state_next = IDLE;
+          done_next = 1'b1;
+          pass_next = issued == rung_rows;
         end
       endcase
     end
+  end
+
+  // CONTROL GATE
+  // Opens in reset and in every cycle in which one of these registers
+  // changes, so a closed cycle is one in which each would reload its value.
+
+  logic control_clk;
+  logic control_enable;
+
+  assign control_enable = !rst_n | ({state_next, done_next, pass_next} != {state, done, pass});
+
+  lps_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_enable),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    state <= state_next;
+    done <= done_next;
+    pass <= pass_next;
+  end
+
+  // The sequence registers without a reset value stay on clk.
+  always_ff @(posedge clk) begin
+    initial_pass <= initial_pass_next;
+    rung <= rung_next;
+    kind <= kind_next;
+    cycle <= cycle_next;
+    step <= step_next;
   end
 
 endmodule
