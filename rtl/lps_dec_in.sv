@@ -44,6 +44,8 @@ module lps_dec_in
   logic [127:0] skid_data;
   logic         head_load;
   logic         skid_load;
+  logic         skid_filled;                   // skid entry full in the next cycle
+  logic         head_valid_next;
   logic         skid_valid_next;
   logic         head_clk;
   logic         skid_clk;
@@ -54,23 +56,30 @@ module lps_dec_in
   // reloads from the skid entry first and from the port otherwise.
   assign head_load = (pop | !head_valid) & (skid_valid | push);
   assign skid_load = push & head_valid & !pop;
-  assign skid_valid_next = (skid_valid & !pop) | skid_load;
+  assign skid_filled = (skid_valid & !pop) | skid_load;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    head_valid_next = head_valid;
+    skid_valid_next = skid_valid;
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      head_valid_next = 1'b0;
+      skid_valid_next = 1'b0;
     end else begin
-      head_valid <= (head_valid & !pop) | skid_valid | push;
-      skid_valid <= skid_valid_next;
+      head_valid_next = (head_valid & !pop) | skid_valid | push;
+      skid_valid_next = skid_filled;
     end
+  end
+
+  // head_valid has too little setup slack for the control gate's enable.
+  always_ff @(posedge clk) begin
+    head_valid <= head_valid_next;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_pin_n) begin
       dec_ready <= 1'b0;
     end else begin
-      dec_ready <= rst_n & !skid_valid_next;
+      dec_ready <= rst_n & !skid_filled;
     end
   end
 
@@ -115,17 +124,23 @@ module lps_dec_in
   logic       rung_known;
   logic       start_ok;
   logic       discard;                           // dropping beats until a packet start
+  logic       discard_next;
   logic       discarding;
   logic       in_ctu;                            // CTU beats 1 to 8 expected
+  logic       in_ctu_next;
   logic [2:0] body_count;
+  logic [2:0] body_count_next;
   logic       expect_start;
   logic       order_ok;
   logic       frame_done;                        // last CTU packet of the frame taken
+  logic       frame_done_next;
   logic       header_valid;
   logic       body_valid;
   logic       cut_short;
   logic       inside_frame;
   logic       error_now;
+  logic       error_event_next;
+  logic       abort_event_next;
   logic       drop;
   logic       start_taken;
   logic       examine;
@@ -189,39 +204,44 @@ module lps_dec_in
 
   // FRAMING STATE
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    discard_next = discard;
     if (!rst_n) begin
-      discard <= 1'b1;
+      discard_next = 1'b1;
     end else if (start_taken) begin
-      discard <= 1'b0;
+      discard_next = 1'b0;
     end else if (error_now || clear || frame_reject) begin
-      discard <= 1'b1;
+      discard_next = 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    in_ctu_next = in_ctu;
     if (!rst_n || error_now || clear || frame_reject) begin
-      in_ctu <= 1'b0;
+      in_ctu_next = 1'b0;
     end else if (header_valid && ctu_ready) begin
-      in_ctu <= 1'b1;
+      in_ctu_next = 1'b1;
     end else if (body_valid && ctu_ready && body_count == 3'd7) begin
-      in_ctu <= 1'b0;
+      in_ctu_next = 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    body_count_next = body_count;
     if (!rst_n || (header_valid && ctu_ready)) begin
-      body_count <= '0;
+      body_count_next = '0;
     end else if (body_valid && ctu_ready) begin
-      body_count <= body_count + 3'd1;
+      body_count_next = body_count + 3'd1;
     end
   end
 
   // An error after the frame's last CTU packet sets dec_error but lets the
   // frame drain, so only earlier errors abort it.
-  always_ff @(posedge clk) begin
-    error_event <= rst_n & error_now;
-    abort_event <= rst_n & error_now & frame_active & !frame_done;
+  always_comb begin
+    error_event_next = error_event;
+    abort_event_next = abort_event;
+    error_event_next = rst_n & error_now;
+    abort_event_next = rst_n & error_now & frame_active & !frame_done;
   end
 
   // RASTER ORDER
@@ -229,6 +249,9 @@ module lps_dec_in
   logic [5:0] next_x;
   logic [5:0] next_y;
   logic       last_header;                       // body of the last CTU packet follows
+  logic [5:0] next_x_next;
+  logic [5:0] next_y_next;
+  logic       last_header_next;
   logic       last_x;
   logic       last_y;
 
@@ -239,19 +262,61 @@ module lps_dec_in
                   & (head_data[117:112] == next_y)
                   & (head_data[111] == (last_x & last_y));
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    next_x_next = next_x;
+    next_y_next = next_y;
+    last_header_next = last_header;
+    frame_done_next = frame_done;
     if (!rst_n || !frame_active) begin
-      next_x <= '0;
-      next_y <= '0;
-      last_header <= 1'b0;
-      frame_done <= 1'b0;
+      next_x_next = '0;
+      next_y_next = '0;
+      last_header_next = 1'b0;
+      frame_done_next = 1'b0;
     end else if (header_valid && ctu_ready) begin
-      next_x <= last_x ? 6'd0 : next_x + 6'd1;
-      next_y <= last_x ? next_y + 6'd1 : next_y;
-      last_header <= last_x & last_y;
+      next_x_next = last_x ? 6'd0 : next_x + 6'd1;
+      next_y_next = last_x ? next_y + 6'd1 : next_y;
+      last_header_next = last_x & last_y;
     end else if (body_valid && ctu_ready && body_count == 3'd7) begin
-      frame_done <= last_header;
+      frame_done_next = last_header;
     end
+  end
+
+  // next_y has too little setup slack for the control gate's enable.
+  always_ff @(posedge clk) begin
+    next_y <= next_y_next;
+  end
+
+  // CONTROL GATE
+  // Opens in reset and in every cycle in which one of these registers
+  // changes, so a closed cycle is one in which each would reload its value.
+
+  logic control_clk;
+  logic control_enable;
+
+  assign control_enable = !rst_n | clear
+                        | ({skid_valid_next, discard_next, in_ctu_next, body_count_next,
+                            error_event_next, abort_event_next, next_x_next, last_header_next,
+                            frame_done_next}
+                           != {skid_valid, discard, in_ctu, body_count, error_event, abort_event,
+                               next_x, last_header, frame_done});
+
+  lps_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_enable),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    skid_valid <= skid_valid_next;
+    discard <= discard_next;
+    in_ctu <= in_ctu_next;
+    body_count <= body_count_next;
+    error_event <= error_event_next;
+    abort_event <= abort_event_next;
+    next_x <= next_x_next;
+    last_header <= last_header_next;
+    frame_done <= frame_done_next;
   end
 
 endmodule
