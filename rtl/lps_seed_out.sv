@@ -64,8 +64,14 @@ module lps_seed_out
   logic [1:0]           send_index;
   logic [2:0]           entry_count;
   logic [2:0]           evaluated_count;
+  logic [1:0]           push_index_next;
+  logic [1:0]           result_index_next;
+  logic [1:0]           send_index_next;
+  logic [2:0]           entry_count_next;
+  logic [2:0]           evaluated_count_next;
   logic                 last_beat;
   logic                 pop;                       // last beat sent in the previous cycle
+  logic                 pop_next;
   logic [DESC_BITS-1:0] desc_word;
   logic [3:0]           desc_clk;
   logic [3:0]           result_clk;
@@ -77,25 +83,30 @@ module lps_seed_out
   assign desc_word = {desc_rung, desc_x, desc_y, desc_first, desc_last, desc_row_end,
                       desc_tree_addr, desc_vector_addr, desc_column_mask, desc_row_mask};
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    push_index_next = push_index;
+    result_index_next = result_index;
+    send_index_next = send_index;
+    entry_count_next = entry_count;
+    evaluated_count_next = evaluated_count;
     if (!rst_n || clear) begin
-      push_index <= '0;
-      result_index <= '0;
-      send_index <= '0;
-      entry_count <= '0;
-      evaluated_count <= '0;
+      push_index_next = '0;
+      result_index_next = '0;
+      send_index_next = '0;
+      entry_count_next = '0;
+      evaluated_count_next = '0;
     end else begin
       if (desc_valid) begin
-        push_index <= push_index + 2'd1;
+        push_index_next = push_index + 2'd1;
       end
       if (result_valid) begin
-        result_index <= result_index + 2'd1;
+        result_index_next = result_index + 2'd1;
       end
       if (pop) begin
-        send_index <= send_index + 2'd1;
+        send_index_next = send_index + 2'd1;
       end
-      entry_count <= entry_count + 3'(desc_valid) - 3'(pop);
-      evaluated_count <= evaluated_count + 3'(result_valid) - 3'(pop);
+      entry_count_next = entry_count + 3'(desc_valid) - 3'(pop);
+      evaluated_count_next = evaluated_count + 3'(result_valid) - 3'(pop);
     end
   end
 
@@ -159,6 +170,8 @@ module lps_seed_out
 
   send_state_t send_state;
   logic [3:0]  beat;
+  send_state_t send_state_next;
+  logic [3:0]  beat_next;
   logic [2:0]  word;
   logic [10:0] vector_address;
   logic        start_packet;
@@ -166,6 +179,7 @@ module lps_seed_out
   logic        read_grant;
   logic        read_valid;
   logic        seed_valid_next;
+  logic        seed_first_next;
 
   assign start_packet = send_state == SEND_IDLE && !pop && evaluated_count != 3'd0 && !hold;
   assign handshake = send_state == SEND_BEAT && seed_ready;
@@ -173,49 +187,57 @@ module lps_seed_out
 
   // seed_ready only ends the beat here. The queue moves one cycle later, and
   // no packet starts in that cycle, so the input pin sees a short path.
-  always_ff @(posedge clk) begin
+  always_comb begin
+    pop_next = pop;
     if (!rst_n) begin
-      pop <= 1'b0;
+      pop_next = 1'b0;
     end else begin
-      pop <= last_beat;
+      pop_next = last_beat;
     end
   end
   assign word = 3'(beat - 4'd2);
   assign read_grant = beat == 4'd1 ? tree_read_grant : vector_read_grant;
   assign read_valid = beat == 4'd1 ? tree_read_valid : vector_read_valid;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    send_state_next = send_state;
+    beat_next = beat;
     if (!rst_n) begin
-      send_state <= SEND_IDLE;
-      beat <= '0;
+      send_state_next = SEND_IDLE;
+      beat_next = '0;
     end else begin
       case (send_state)
         SEND_IDLE: begin
           if (start_packet) begin
-            send_state <= SEND_BEAT;
-            beat <= '0;
+            send_state_next = SEND_BEAT;
+            beat_next = '0;
           end
         end
         SEND_BEAT: begin
           if (last_beat) begin
-            send_state <= SEND_IDLE;
+            send_state_next = SEND_IDLE;
           end else if (seed_ready) begin
-            send_state <= SEND_READ;
-            beat <= beat + 4'd1;
+            send_state_next = SEND_READ;
+            beat_next = beat + 4'd1;
           end
         end
         SEND_READ: begin
           if (read_grant) begin
-            send_state <= SEND_DATA;
+            send_state_next = SEND_DATA;
           end
         end
         default: begin
           if (read_valid) begin
-            send_state <= SEND_BEAT;
+            send_state_next = SEND_BEAT;
           end
         end
       endcase
     end
+  end
+
+  // beat has too little setup slack for the control gate's enable.
+  always_ff @(posedge clk) begin
+    beat <= beat_next;
   end
 
   assign packet_in_progress = send_state != SEND_IDLE || pop;
@@ -285,17 +307,19 @@ module lps_seed_out
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    seed_first_next = seed_first;
     if (!rst_n) begin
-      seed_first <= 1'b0;
+      seed_first_next = 1'b0;
     end else if (start_packet || load_data) begin
-      seed_first <= start_packet;
+      seed_first_next = start_packet;
     end
   end
 
   // ROW AND FRAME PROGRESS
 
   logic sent_clk;
+  logic frame_drained_next;
   logic sent_reset;
 
   assign sent_reset = !rst_n || clear || (pop && head_last);
@@ -315,12 +339,46 @@ module lps_seed_out
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    frame_drained_next = frame_drained;
     if (!rst_n) begin
-      frame_drained <= 1'b0;
+      frame_drained_next = 1'b0;
     end else begin
-      frame_drained <= pop & head_last;
+      frame_drained_next = pop & head_last;
     end
+  end
+
+  // CONTROL GATE
+  // Opens in reset and in every cycle in which one of these registers
+  // changes, so a closed cycle is one in which each would reload its value.
+
+  logic control_clk;
+  logic control_enable;
+
+  assign control_enable = !rst_n | clear
+                        | ({push_index_next, result_index_next, send_index_next, entry_count_next,
+                            evaluated_count_next, pop_next, send_state_next, seed_first_next,
+                            frame_drained_next}
+                           != {push_index, result_index, send_index, entry_count, evaluated_count,
+                               pop, send_state, seed_first, frame_drained});
+
+  lps_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_enable),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    push_index <= push_index_next;
+    result_index <= result_index_next;
+    send_index <= send_index_next;
+    entry_count <= entry_count_next;
+    evaluated_count <= evaluated_count_next;
+    pop <= pop_next;
+    send_state <= send_state_next;
+    seed_first <= seed_first_next;
+    frame_drained <= frame_drained_next;
   end
 
   // RULES
