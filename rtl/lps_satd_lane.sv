@@ -15,8 +15,13 @@ module lps_satd_lane
 
   logic [2:0] row_count;                         // accepted beats modulo 8
   logic [2:0] input_row;                         // row held in the input register
+  logic [2:0] input_row_next;
   logic       input_valid;
+  logic       control_clk;
+  logic       control_enable;
 
+  // The counter stays on clk because accept comes too late for the control
+  // gate's compare.
   always_ff @(posedge clk) begin
     if (clear) begin
       row_count <= '0;
@@ -25,11 +30,12 @@ module lps_satd_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    input_row_next = input_row;
     if (clear) begin
-      input_row <= '0;
+      input_row_next = '0;
     end else begin
-      input_row <= row_count;
+      input_row_next = row_count;
     end
   end
 
@@ -62,6 +68,7 @@ module lps_satd_lane
   logic signed [11:0] row_one [8];
   logic [2:0]         row_one_index;
   logic               row_one_valid;
+  logic               row_one_valid_next;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -87,11 +94,12 @@ module lps_satd_lane
     row_one_index <= input_row;
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    row_one_valid_next = row_one_valid;
     if (clear) begin
-      row_one_valid <= 1'b0;
+      row_one_valid_next = 1'b0;
     end else begin
-      row_one_valid <= input_valid;
+      row_one_valid_next = input_valid;
     end
   end
 
@@ -122,16 +130,18 @@ module lps_satd_lane
   // Two buffers of eight rows. Rows of the next block enter one buffer while
   // the columns of the last block are read from the other.
   logic            write_buffer;
+  logic            write_buffer_next;
   logic            block_done;
   wire [8*14-1:0]  stored_row [2][8];
 
   assign block_done = row_one_valid & (row_one_index == 3'd7);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    write_buffer_next = write_buffer;
     if (clear) begin
-      write_buffer <= 1'b0;
+      write_buffer_next = 1'b0;
     end else if (block_done) begin
-      write_buffer <= ~write_buffer;
+      write_buffer_next = ~write_buffer;
     end
   end
 
@@ -162,6 +172,7 @@ module lps_satd_lane
   // moves one column a cycle. The select is kept one-hot, without a decoder,
   // because it fans out to every stored bit.
   logic [15:0]        read_select;
+  logic [15:0]        read_select_next;
   logic               read_active;
   logic signed [13:0] column_read [8];
   logic               column_clk;
@@ -169,14 +180,16 @@ module lps_satd_lane
   logic               column_start;
   logic               column_end;
   logic               column_valid;
+  logic               column_valid_next;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    read_select_next = read_select;
     if (clear) begin
-      read_select <= '0;
+      read_select_next = '0;
     end else if (block_done) begin
-      read_select <= write_buffer ? 16'h0100 : 16'h0001;
+      read_select_next = write_buffer ? 16'h0100 : 16'h0001;
     end else begin
-      read_select <= {read_select[14:8], 1'b0, read_select[6:0], 1'b0};
+      read_select_next = {read_select[14:8], 1'b0, read_select[6:0], 1'b0};
     end
   end
 
@@ -208,11 +221,12 @@ module lps_satd_lane
     column_end <= read_select[7] | read_select[15];
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    column_valid_next = column_valid;
     if (clear) begin
-      column_valid <= 1'b0;
+      column_valid_next = 1'b0;
     end else begin
-      column_valid <= read_active;
+      column_valid_next = read_active;
     end
   end
 
@@ -224,6 +238,7 @@ module lps_satd_lane
   logic               column_one_start;
   logic               column_one_end;
   logic               column_one_valid;
+  logic               column_one_valid_next;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -247,11 +262,12 @@ module lps_satd_lane
     column_one_end <= column_end;
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    column_one_valid_next = column_one_valid;
     if (clear) begin
-      column_one_valid <= 1'b0;
+      column_one_valid_next = 1'b0;
     end else begin
-      column_one_valid <= column_valid;
+      column_one_valid_next = column_valid;
     end
   end
 
@@ -264,6 +280,7 @@ module lps_satd_lane
   logic               column_two_start;
   logic               column_two_end;
   logic               column_two_valid;
+  logic               column_two_valid_next;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -293,11 +310,12 @@ module lps_satd_lane
     column_two_end <= column_one_end;
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    column_two_valid_next = column_two_valid;
     if (clear) begin
-      column_two_valid <= 1'b0;
+      column_two_valid_next = 1'b0;
     end else begin
-      column_two_valid <= column_one_valid;
+      column_two_valid_next = column_one_valid;
     end
   end
 
@@ -319,6 +337,7 @@ module lps_satd_lane
   logic        partial_start;
   logic        partial_end;
   logic        partial_valid;
+  logic        partial_valid_next;
 
   function automatic logic [37:0] compress(input logic [18:0] a, input logic [18:0] b, input logic [18:0] c);
     logic [18:0] sum_bits;
@@ -358,11 +377,12 @@ module lps_satd_lane
     partial_end <= column_two_end;
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    partial_valid_next = partial_valid;
     if (clear) begin
-      partial_valid <= 1'b0;
+      partial_valid_next = 1'b0;
     end else begin
-      partial_valid <= column_two_valid;
+      partial_valid_next = column_two_valid;
     end
   end
 
@@ -376,6 +396,7 @@ module lps_satd_lane
   logic [18:0] sum;
   logic        result_clk;
   logic [16:0] result;
+  logic        satd_valid_next;
 
   assign sum_base = partial_start ? 19'd2 : sum;
   assign sum_next = sum_base + partial_sum + partial_carry;
@@ -402,14 +423,47 @@ module lps_satd_lane
     result <= sum_next[18:2];
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    satd_valid_next = satd_valid;
     if (clear) begin
-      satd_valid <= 1'b0;
+      satd_valid_next = 1'b0;
     end else begin
-      satd_valid <= partial_valid & partial_end;
+      satd_valid_next = partial_valid & partial_end;
     end
   end
 
   assign satd = 21'(result);
+
+  // CONTROL CLOCK GATE
+
+  // The gate opens in clear and in every cycle in which one of these flops
+  // changes. A closed cycle is one in which each of them would reload its
+  // own value.
+  assign control_enable = clear
+                        | ({input_row_next, row_one_valid_next, write_buffer_next, read_select_next,
+                            column_valid_next, column_one_valid_next, column_two_valid_next,
+                            partial_valid_next, satd_valid_next}
+                           != {input_row, row_one_valid, write_buffer, read_select,
+                               column_valid, column_one_valid, column_two_valid,
+                               partial_valid, satd_valid});
+
+  lps_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_enable),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    input_row <= input_row_next;
+    row_one_valid <= row_one_valid_next;
+    write_buffer <= write_buffer_next;
+    read_select <= read_select_next;
+    column_valid <= column_valid_next;
+    column_one_valid <= column_one_valid_next;
+    column_two_valid <= column_two_valid_next;
+    partial_valid <= partial_valid_next;
+    satd_valid <= satd_valid_next;
+  end
 
 endmodule
