@@ -76,46 +76,57 @@ module lps_evaluator
 
   logic       start_accept;
   logic [3:0] build_count;                       // 0 idle, 1 to 11 build steps
+  logic [3:0] build_count_next;
   logic       fill_slot;
+  logic       fill_slot_next;
   logic       write_slot;
+  logic       write_slot_next;
   logic       accumulate_slot;
+  logic       accumulate_slot_next;
   logic [1:0] slot_count;
+  logic [1:0] slot_count_next;
+  logic       control_clk;
+  logic       control_enable;
 
   assign ctu_start_ready = (slot_count != 2'd2) & (build_count == 4'd0);
   assign start_accept = ctu_start & ctu_start_ready;
   assign result_valid = tree_write_req & tree_write_grant;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    build_count_next = build_count;
     if (!rst_n || clear) begin
-      build_count <= '0;
+      build_count_next = '0;
     end else if (start_accept || build_count == 4'd11) begin
-      build_count <= {3'd0, start_accept};
+      build_count_next = {3'd0, start_accept};
     end else if (build_count != 4'd0) begin
-      build_count <= build_count + 4'd1;
+      build_count_next = build_count + 4'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    slot_count_next = slot_count;
     if (!rst_n || clear) begin
-      slot_count <= '0;
+      slot_count_next = '0;
     end else begin
-      slot_count <= slot_count + 2'(start_accept) - 2'(result_valid);
+      slot_count_next = slot_count + 2'(start_accept) - 2'(result_valid);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    fill_slot_next = fill_slot;
     if (!rst_n || clear) begin
-      fill_slot <= 1'b0;
+      fill_slot_next = 1'b0;
     end else if (build_count == 4'd11) begin
-      fill_slot <= ~fill_slot;
+      fill_slot_next = ~fill_slot;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    write_slot_next = write_slot;
     if (!rst_n || clear) begin
-      write_slot <= 1'b0;
+      write_slot_next = 1'b0;
     end else if (result_valid) begin
-      write_slot <= ~write_slot;
+      write_slot_next = ~write_slot;
     end
   end
 
@@ -359,7 +370,9 @@ module lps_evaluator
 
   logic                        group_arrival;
   logic [GROUP_COUNT_BITS-1:0] group_count;     // group within the candidate
+  logic [GROUP_COUNT_BITS-1:0] group_count_next;
   logic [1:0]                  candidate_count;
+  logic [1:0]                  candidate_count_next;
   logic                        candidate_last;
   logic [LOWER_BITS-1:0]       group_lower;
   logic [UPPER_BITS-1:0]       group_upper;
@@ -367,27 +380,30 @@ module lps_evaluator
   assign group_arrival = satd_valid[0];
   assign candidate_last = group_count == GROUP_COUNT_BITS'(GROUPS_PER_CANDIDATE - 1);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    group_count_next = group_count;
     if (!rst_n || clear) begin
-      group_count <= '0;
+      group_count_next = '0;
     end else if (group_arrival) begin
-      group_count <= candidate_last ? '0 : group_count + 1'b1;
+      group_count_next = candidate_last ? '0 : group_count + 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    candidate_count_next = candidate_count;
     if (!rst_n || clear) begin
-      candidate_count <= '0;
+      candidate_count_next = '0;
     end else if (group_arrival && candidate_last) begin
-      candidate_count <= (candidate_count == 2'd2) ? 2'd0 : candidate_count + 2'd1;
+      candidate_count_next = (candidate_count == 2'd2) ? 2'd0 : candidate_count + 2'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    accumulate_slot_next = accumulate_slot;
     if (!rst_n || clear) begin
-      accumulate_slot <= 1'b0;
+      accumulate_slot_next = 1'b0;
     end else if (group_arrival && candidate_last && candidate_count == 2'd2) begin
-      accumulate_slot <= ~accumulate_slot;
+      accumulate_slot_next = ~accumulate_slot;
     end
   end
 
@@ -416,9 +432,11 @@ module lps_evaluator
   logic [1:0]            group_candidate;
   logic                  group_slot;
   logic                  group_valid;
+  logic                  group_valid_next;
   logic                  sum_clk;
   logic [GROUP_BITS-1:0] group_sum;
   logic                  sum_valid;
+  logic                  sum_valid_next;
 
   lps_clock_gate u_group_gate (
     .clk       (clk),
@@ -448,13 +466,15 @@ module lps_evaluator
     group_sum <= {group_upper_sum, 9'd0} + GROUP_BITS'(group_lower_sum);
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    group_valid_next = group_valid;
+    sum_valid_next = sum_valid;
     if (!rst_n || clear) begin
-      group_valid <= 1'b0;
-      sum_valid <= 1'b0;
+      group_valid_next = 1'b0;
+      sum_valid_next = 1'b0;
     end else begin
-      group_valid <= group_arrival;
-      sum_valid <= group_valid;
+      group_valid_next = group_arrival;
+      sum_valid_next = group_valid;
     end
   end
 
@@ -468,10 +488,12 @@ module lps_evaluator
   logic [11:0] cost_lower;
   logic        cost_carry;
   logic        carry_valid;
+  logic        carry_valid_next;
   logic [11:0] upper_base;
   logic        upper_clk;
   logic [11:0] cost_upper;
   logic        cost_done;
+  logic        cost_done_next;
   logic [COST_BITS-1:0] cost;
 
   assign lower_base = group_first ? group_term[11:0] : cost_lower;
@@ -499,13 +521,15 @@ module lps_evaluator
     cost_upper <= upper_base + 12'(group_sum[GROUP_BITS-1:12]) + 12'(cost_carry);
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    carry_valid_next = carry_valid;
+    cost_done_next = cost_done;
     if (!rst_n || clear) begin
-      carry_valid <= 1'b0;
-      cost_done <= 1'b0;
+      carry_valid_next = 1'b0;
+      cost_done_next = 1'b0;
     end else begin
-      carry_valid <= sum_valid;
-      cost_done <= carry_valid & group_last;
+      carry_valid_next = sum_valid;
+      cost_done_next = carry_valid & group_last;
     end
   end
 
@@ -541,18 +565,58 @@ module lps_evaluator
 
   // TREE WRITE
 
-  always_ff @(posedge clk) begin
+  logic tree_write_req_next;
+
+  always_comb begin
+    tree_write_req_next = tree_write_req;
     if (!rst_n || clear) begin
-      tree_write_req <= 1'b0;
+      tree_write_req_next = 1'b0;
     end else if (cost_done && group_candidate == 2'd2) begin
-      tree_write_req <= 1'b1;
+      tree_write_req_next = 1'b1;
     end else if (tree_write_grant) begin
-      tree_write_req <= 1'b0;
+      tree_write_req_next = 1'b0;
     end
   end
 
   assign tree_write_addr = slot_addr[write_slot];
   assign tree_write_data = tree_word(best_tree);
+
+  // CONTROL CLOCK GATE
+
+  // The gate opens in reset and clear and in every cycle in which one of
+  // these flops changes. A closed cycle is one in which each of them would
+  // reload its own value.
+  assign control_enable = !rst_n | clear
+                        | ({build_count_next, slot_count_next, fill_slot_next, write_slot_next,
+                            group_count_next, candidate_count_next, accumulate_slot_next,
+                            group_valid_next, sum_valid_next, carry_valid_next, cost_done_next,
+                            tree_write_req_next}
+                           != {build_count, slot_count, fill_slot, write_slot,
+                               group_count, candidate_count, accumulate_slot,
+                               group_valid, sum_valid, carry_valid, cost_done,
+                               tree_write_req});
+
+  lps_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_enable),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    build_count <= build_count_next;
+    slot_count <= slot_count_next;
+    fill_slot <= fill_slot_next;
+    write_slot <= write_slot_next;
+    group_count <= group_count_next;
+    candidate_count <= candidate_count_next;
+    accumulate_slot <= accumulate_slot_next;
+    group_valid <= group_valid_next;
+    sum_valid <= sum_valid_next;
+    carry_valid <= carry_valid_next;
+    cost_done <= cost_done_next;
+    tree_write_req <= tree_write_req_next;
+  end
 
   // ASSERTIONS
 
