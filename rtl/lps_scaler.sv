@@ -58,12 +58,15 @@ module lps_scaler
 
   state_t state;
   logic   advance;                               // vector pipeline moves this cycle
+  logic   control_clk;
+  logic   control_enable;
 
   assign advance = !(vector_write_req & !vector_write_grant);
 
   // CTU BUFFER
 
   logic [3:0]        beat;                       // beats of the current CTU taken
+  logic [3:0]        beat_next;
   logic              take;
   logic              ctu_complete;
   logic [20:0]       split;
@@ -74,11 +77,12 @@ module lps_scaler
   assign take = ctu_valid & ctu_ready;
   assign ctu_complete = take & !ctu_first & (beat == 4'd8);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    beat_next = beat;
     if (!rst_n || clear) begin
-      beat <= '0;
+      beat_next = '0;
     end else if (take) begin
-      beat <= ctu_first ? 4'd1 : beat + 4'd1;
+      beat_next = ctu_first ? 4'd1 : beat + 4'd1;
     end
   end
 
@@ -137,7 +141,10 @@ module lps_scaler
   // TOP POSITION
 
   logic [5:0] ctu_x;
+  logic [5:0] ctu_x_next;
   logic [5:0] ctu_y;
+  logic [5:0] ctu_y_next;
+  logic [6:0] top_rows_scaled_next;
   logic       last_col;
   logic       last_row;
   logic       ctu_done;
@@ -147,15 +154,18 @@ module lps_scaler
   assign last_col = {1'b0, ctu_x} == top_cols - 7'd1;
   assign last_row = {1'b0, ctu_y} == top_rows - 7'd1;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    ctu_x_next = ctu_x;
+    ctu_y_next = ctu_y;
+    top_rows_scaled_next = top_rows_scaled;
     if (!rst_n || frame_accept) begin
-      ctu_x <= '0;
-      ctu_y <= '0;
-      top_rows_scaled <= '0;
+      ctu_x_next = '0;
+      ctu_y_next = '0;
+      top_rows_scaled_next = '0;
     end else if (ctu_done) begin
-      ctu_x <= last_col ? 6'd0 : ctu_x + 6'd1;
-      ctu_y <= last_col ? ctu_y + 6'd1 : ctu_y;
-      top_rows_scaled <= top_rows_scaled + 7'(last_col);
+      ctu_x_next = last_col ? 6'd0 : ctu_x + 6'd1;
+      ctu_y_next = last_col ? ctu_y + 6'd1 : ctu_y;
+      top_rows_scaled_next = top_rows_scaled + 7'(last_col);
     end
   end
 
@@ -179,10 +189,12 @@ module lps_scaler
   // evaluated starts below it: first_up(1, n) > t - 4, with q1 equal to inv1.
 
   logic [6:0]  evaluated_count;
+  logic [6:0]  evaluated_count_next;
   logic [15:0] first_up_low;                     // (64 n + 4) * q1, split at bit 16
   logic [12:0] first_up_high;
   logic        first_up_carry;
   logic        first_up_pending;                 // upper half one step behind
+  logic        first_up_pending_next;
   logic        evaluated_behind;
   logic        first_up_clk;
   logic        first_up_high_clk;
@@ -190,11 +202,12 @@ module lps_scaler
 
   assign evaluated_behind = evaluated_count < rows_evaluated_1;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    evaluated_count_next = evaluated_count;
     if (!rst_n || frame_accept) begin
-      evaluated_count <= '0;
+      evaluated_count_next = '0;
     end else if (evaluated_behind) begin
-      evaluated_count <= evaluated_count + 7'd1;
+      evaluated_count_next = evaluated_count + 7'd1;
     end
   end
 
@@ -205,11 +218,12 @@ module lps_scaler
     .gated_clk (first_up_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    first_up_pending_next = first_up_pending;
     if (!rst_n || frame_accept) begin
-      first_up_pending <= 1'b0;
+      first_up_pending_next = 1'b0;
     end else begin
-      first_up_pending <= evaluated_behind;
+      first_up_pending_next = evaluated_behind;
     end
   end
 
@@ -245,14 +259,16 @@ module lps_scaler
   // TOP TREE WRITE
 
   logic tree_addr_clk;
+  logic scaler_write_req_next;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    scaler_write_req_next = scaler_write_req;
     if (!rst_n || clear) begin
-      scaler_write_req <= 1'b0;
+      scaler_write_req_next = 1'b0;
     end else if (scaler_write_req) begin
-      scaler_write_req <= !scaler_write_grant;
+      scaler_write_req_next = !scaler_write_grant;
     end else begin
-      scaler_write_req <= (state == TREE) & tree_slot_free;
+      scaler_write_req_next = (state == TREE) & tree_slot_free;
     end
   end
 
@@ -342,6 +358,8 @@ module lps_scaler
   assign source_col = (position_x >= {1'b0, top_width}) ? 2'((top_width - 12'd1) >> 4)
                                                         : position_x[5:4];
 
+  // state and rung stay on clk, since their setup slack leaves no room for
+  // the control gate's compare.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       state <= LOAD;
@@ -552,6 +570,7 @@ module lps_scaler
   // outside the picture (that half is written as zero).
 
   logic        token_valid;
+  logic        token_valid_next;
   logic        token_clk;
   logic [2:0]  token_rung;
   logic [3:0]  token_source;
@@ -561,11 +580,12 @@ module lps_scaler
   logic        token_end;
   logic [1:0]  token_mask;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    token_valid_next = token_valid;
     if (!rst_n || clear) begin
-      token_valid <= 1'b0;
+      token_valid_next = 1'b0;
     end else if (advance) begin
-      token_valid <= emit;
+      token_valid_next = emit;
     end
   end
 
@@ -593,6 +613,7 @@ module lps_scaler
   // SOURCE RECORD
 
   logic        select_valid;
+  logic        select_valid_next;
   logic        select_clk;
   logic [37:0] select_record;
   logic [2:0]  select_rung;
@@ -601,11 +622,12 @@ module lps_scaler
   logic        select_end;
   logic [1:0]  select_mask;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    select_valid_next = select_valid;
     if (!rst_n || clear) begin
-      select_valid <= 1'b0;
+      select_valid_next = 1'b0;
     end else if (advance) begin
-      select_valid <= token_valid;
+      select_valid_next = token_valid;
     end
   end
 
@@ -628,6 +650,7 @@ module lps_scaler
   // OPERANDS
 
   logic        operand_valid;
+  logic        operand_valid_next;
   logic        operand_clk;
   logic [15:0] magnitude_x;
   logic [15:0] magnitude_y;
@@ -640,11 +663,12 @@ module lps_scaler
   logic        operand_end;
   logic [1:0]  operand_mask;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    operand_valid_next = operand_valid;
     if (!rst_n || clear) begin
-      operand_valid <= 1'b0;
+      operand_valid_next = 1'b0;
     end else if (advance) begin
-      operand_valid <= select_valid;
+      operand_valid_next = select_valid;
     end
   end
 
@@ -673,6 +697,7 @@ module lps_scaler
   // upper byte of the low quarter can carry into the rounded result.
 
   logic        product_valid;
+  logic        product_valid_next;
   logic        product_clk;
   logic [7:0]  product_x_low;
   logic [15:0] product_x_cross_low;
@@ -690,11 +715,12 @@ module lps_scaler
   logic        product_end;
   logic [1:0]  product_mask;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    product_valid_next = product_valid;
     if (!rst_n || clear) begin
-      product_valid <= 1'b0;
+      product_valid_next = 1'b0;
     end else if (advance) begin
-      product_valid <= operand_valid;
+      product_valid_next = operand_valid;
     end
   end
 
@@ -728,6 +754,7 @@ module lps_scaler
   // bit 16, so it is registered with the byte sum of the cross quarters.
 
   logic        middle_valid;
+  logic        middle_valid_next;
   logic        middle_clk;
   logic [1:0]  middle_carry_x;
   logic [1:0]  middle_carry_y;
@@ -743,11 +770,12 @@ module lps_scaler
   logic        middle_end;
   logic [1:0]  middle_mask;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    middle_valid_next = middle_valid;
     if (!rst_n || clear) begin
-      middle_valid <= 1'b0;
+      middle_valid_next = 1'b0;
     end else if (advance) begin
-      middle_valid <= product_valid;
+      middle_valid_next = product_valid;
     end
   end
 
@@ -780,6 +808,7 @@ module lps_scaler
   // the saturation of the result is never needed.
 
   logic        rounded_valid;
+  logic        rounded_valid_next;
   logic        rounded_clk;
   logic [15:0] rounded_x;
   logic [15:0] rounded_y;
@@ -791,11 +820,12 @@ module lps_scaler
   logic        rounded_end;
   logic [1:0]  rounded_mask;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    rounded_valid_next = rounded_valid;
     if (!rst_n || clear) begin
-      rounded_valid <= 1'b0;
+      rounded_valid_next = 1'b0;
     end else if (advance) begin
-      rounded_valid <= middle_valid;
+      rounded_valid_next = middle_valid;
     end
   end
 
@@ -826,17 +856,19 @@ module lps_scaler
   logic        word_low_clk;
   logic        word_high_clk;
   logic        word_tag_clk;
+  logic        vector_write_req_next;
 
   assign scaled_record = {26'd0,
                           rounded_tail,
                           rounded_negative_y ? 16'(-rounded_y) : rounded_y,
                           rounded_negative_x ? 16'(-rounded_x) : rounded_x};
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    vector_write_req_next = vector_write_req;
     if (!rst_n || clear) begin
-      vector_write_req <= 1'b0;
+      vector_write_req_next = 1'b0;
     end else if (advance) begin
-      vector_write_req <= rounded_valid & rounded_end;
+      vector_write_req_next = rounded_valid & rounded_end;
     end
   end
 
@@ -874,6 +906,47 @@ module lps_scaler
   always_ff @(posedge word_tag_clk) begin
     vector_write_addr <= rounded_address;
     vector_write_mask <= rounded_mask;
+  end
+
+  // CONTROL CLOCK GATE
+
+  // The gate opens in reset and clear and in every cycle in which one of
+  // these flops changes. A closed cycle is one in which each of them would
+  // reload its own value.
+  assign control_enable = !rst_n | clear
+                        | ({beat_next, ctu_x_next, ctu_y_next, top_rows_scaled_next,
+                            evaluated_count_next, first_up_pending_next, scaler_write_req_next,
+                            token_valid_next, select_valid_next, operand_valid_next,
+                            product_valid_next, middle_valid_next, rounded_valid_next,
+                            vector_write_req_next}
+                           != {beat, ctu_x, ctu_y, top_rows_scaled,
+                               evaluated_count, first_up_pending, scaler_write_req,
+                               token_valid, select_valid, operand_valid,
+                               product_valid, middle_valid, rounded_valid,
+                               vector_write_req});
+
+  lps_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_enable),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    beat <= beat_next;
+    ctu_x <= ctu_x_next;
+    ctu_y <= ctu_y_next;
+    top_rows_scaled <= top_rows_scaled_next;
+    evaluated_count <= evaluated_count_next;
+    first_up_pending <= first_up_pending_next;
+    scaler_write_req <= scaler_write_req_next;
+    token_valid <= token_valid_next;
+    select_valid <= select_valid_next;
+    operand_valid <= operand_valid_next;
+    product_valid <= product_valid_next;
+    middle_valid <= middle_valid_next;
+    rounded_valid <= rounded_valid_next;
+    vector_write_req <= vector_write_req_next;
   end
 
   // CTU COMPLETION
