@@ -59,6 +59,10 @@ module lps_tree_store
   // BANKS
 
   logic [BANKS-1:0][127:0] bank_data;            // read data at the channel mouth
+  logic [BANKS-1:0]        bank_issued;          // read_issued of each bank
+  logic [BANKS-1:0]        bank_issued_next;
+  logic                    control_clk;
+  logic                    control_enable;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic         eval_here;
@@ -72,6 +76,7 @@ module lps_tree_store
     logic [127:0] write_data;
     logic [127:0] read_data;
     logic         read_issued;
+    logic         read_issued_next;
     logic         mouth_clk;
     logic [127:0] mouth_data;
 
@@ -102,13 +107,21 @@ module lps_tree_store
       .read_data  (read_data)
     );
 
-    always_ff @(posedge clk) begin
+    always_comb begin
+      read_issued_next = read_issued;
       if (!rst_n) begin
-        read_issued <= 1'b0;
+        read_issued_next = 1'b0;
       end else begin
-        read_issued <= enable & !write;
+        read_issued_next = enable & !write;
       end
     end
+
+    always_ff @(posedge control_clk) begin
+      read_issued <= read_issued_next;
+    end
+
+    assign bank_issued[b] = read_issued;
+    assign bank_issued_next[b] = read_issued_next;
 
     lps_clock_gate u_mouth_gate (
       .clk       (clk),
@@ -134,17 +147,21 @@ module lps_tree_store
   // READ RETURN
 
   logic [1:0] seed_pending;
+  logic [1:0] seed_pending_next;
   logic [1:0] sample_pending;
+  logic [1:0] sample_pending_next;
   logic [1:0] seed_pending_bank;
   logic [1:0] sample_pending_bank;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    seed_pending_next = seed_pending;
+    sample_pending_next = sample_pending;
     if (!rst_n) begin
-      seed_pending <= '0;
-      sample_pending <= '0;
+      seed_pending_next = '0;
+      sample_pending_next = '0;
     end else begin
-      seed_pending <= {seed_pending[0], seed_read_grant};
-      sample_pending <= {sample_pending[0], sample_read_grant};
+      seed_pending_next = {seed_pending[0], seed_read_grant};
+      sample_pending_next = {sample_pending[0], sample_read_grant};
     end
   end
 
@@ -157,5 +174,26 @@ module lps_tree_store
   assign sample_read_valid = sample_pending[1];
   assign seed_read_data = bank_data[seed_pending_bank[1]];
   assign sample_read_data = bank_data[sample_pending_bank[1]];
+
+  // CONTROL CLOCK GATE
+
+  // The gate opens in reset and in every cycle in which one of these flops
+  // changes. A closed cycle is one in which each of them would reload its
+  // own value.
+  assign control_enable = !rst_n
+                        | ({seed_pending_next, sample_pending_next, bank_issued_next}
+                           != {seed_pending, sample_pending, bank_issued});
+
+  lps_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_enable),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    seed_pending <= seed_pending_next;
+    sample_pending <= sample_pending_next;
+  end
 
 endmodule

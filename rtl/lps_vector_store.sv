@@ -28,7 +28,9 @@ module lps_vector_store
   // granted until it is done.
 
   logic         rmw_wait;                        // read issued last cycle
+  logic         rmw_wait_next;
   logic         rmw_write;                       // merged word written this cycle
+  logic         rmw_write_next;
   logic [10:0]  rmw_addr;
   logic [1:0]   rmw_mask;
   logic [127:0] rmw_data;
@@ -52,13 +54,15 @@ module lps_vector_store
                             & !(seed_read_req & (seed_bank == write_bank));
   assign rmw_start = vector_write_grant & (vector_write_mask != 2'b11);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    rmw_wait_next = rmw_wait;
+    rmw_write_next = rmw_write;
     if (!rst_n) begin
-      rmw_wait <= 1'b0;
-      rmw_write <= 1'b0;
+      rmw_wait_next = 1'b0;
+      rmw_write_next = 1'b0;
     end else begin
-      rmw_wait <= rmw_start;
-      rmw_write <= rmw_wait;
+      rmw_wait_next = rmw_start;
+      rmw_write_next = rmw_wait;
     end
   end
 
@@ -78,6 +82,10 @@ module lps_vector_store
   // BANKS
 
   logic [BANKS-1:0][127:0] bank_data;            // read data at the channel mouth
+  logic [BANKS-1:0]        bank_issued;          // read_issued of each bank
+  logic [BANKS-1:0]        bank_issued_next;
+  logic                    control_clk;
+  logic                    control_enable;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic         rmw_here;
@@ -90,6 +98,7 @@ module lps_vector_store
     logic [127:0] write_data;
     logic [127:0] read_data;
     logic         read_issued;
+    logic         read_issued_next;
     logic         mouth_clk;
     logic [127:0] mouth_data;
 
@@ -119,13 +128,21 @@ module lps_vector_store
       .read_data  (read_data)
     );
 
-    always_ff @(posedge clk) begin
+    always_comb begin
+      read_issued_next = read_issued;
       if (!rst_n) begin
-        read_issued <= 1'b0;
+        read_issued_next = 1'b0;
       end else begin
-        read_issued <= enable & !write;
+        read_issued_next = enable & !write;
       end
     end
+
+    always_ff @(posedge control_clk) begin
+      read_issued <= read_issued_next;
+    end
+
+    assign bank_issued[b] = read_issued;
+    assign bank_issued_next[b] = read_issued_next;
 
     lps_clock_gate u_mouth_gate (
       .clk       (clk),
@@ -152,13 +169,15 @@ module lps_vector_store
   // READ RETURN
 
   logic [1:0] seed_pending;
+  logic [1:0] seed_pending_next;
   logic [2:0] seed_pending_bank [2];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    seed_pending_next = seed_pending;
     if (!rst_n) begin
-      seed_pending <= '0;
+      seed_pending_next = '0;
     end else begin
-      seed_pending <= {seed_pending[0], seed_read_grant};
+      seed_pending_next = {seed_pending[0], seed_read_grant};
     end
   end
 
@@ -169,5 +188,27 @@ module lps_vector_store
 
   assign seed_read_valid = seed_pending[1];
   assign seed_read_data = bank_data[seed_pending_bank[1]];
+
+  // CONTROL CLOCK GATE
+
+  // The gate opens in reset and in every cycle in which one of these flops
+  // changes. A closed cycle is one in which each of them would reload its
+  // own value.
+  assign control_enable = !rst_n
+                        | ({rmw_wait_next, rmw_write_next, seed_pending_next, bank_issued_next}
+                           != {rmw_wait, rmw_write, seed_pending, bank_issued});
+
+  lps_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_enable),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    rmw_wait <= rmw_wait_next;
+    rmw_write <= rmw_write_next;
+    seed_pending <= seed_pending_next;
+  end
 
 endmodule
