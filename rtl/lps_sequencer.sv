@@ -90,25 +90,37 @@ module lps_sequencer
   logic clear_q;
   logic lane_clear_q;
   logic drop;
+  logic frame_running_next;
+  logic aborting_next;
+  logic clear_q_next;
+  logic lane_clear_q_next;
+  logic frame_end_next;
+  logic error_event_next;
 
   assign abort_request = (dec_abort_event | smp_error) & frame_running & ~frame_drained;
   assign abort_done = aborting & ~packet_in_progress;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    frame_running_next = frame_running;
+    aborting_next = aborting;
+    clear_q_next = clear_q;
+    lane_clear_q_next = lane_clear_q;
+    frame_end_next = frame_end;
+    error_event_next = error_event;
     if (!rst_n) begin
-      frame_running <= 1'b0;
-      aborting <= 1'b0;
-      clear_q <= 1'b0;
-      lane_clear_q <= 1'b1;
-      frame_end <= 1'b0;
-      error_event <= 1'b0;
+      frame_running_next = 1'b0;
+      aborting_next = 1'b0;
+      clear_q_next = 1'b0;
+      lane_clear_q_next = 1'b1;
+      frame_end_next = 1'b0;
+      error_event_next = 1'b0;
     end else begin
-      frame_running <= frame_accept | (frame_running & ~frame_drained & ~abort_done);
-      aborting <= abort_request | (aborting & ~abort_done);
-      clear_q <= abort_done;
-      lane_clear_q <= abort_done | drop;
-      frame_end <= frame_drained | abort_done;
-      error_event <= smp_error;
+      frame_running_next = frame_accept | (frame_running & ~frame_drained & ~abort_done);
+      aborting_next = abort_request | (aborting & ~abort_done);
+      clear_q_next = abort_done;
+      lane_clear_q_next = abort_done | drop;
+      frame_end_next = frame_drained | abort_done;
+      error_event_next = smp_error;
     end
   end
 
@@ -132,6 +144,7 @@ module lps_sequencer
   logic [3:0]  sampler_mul_tag;
 
   logic [3:0]  mul_valid;
+  logic [3:0]  mul_valid_next;
   logic        mul_operand_clk;
   logic        mul_partial_clk;
   logic        mul_sum_clk;
@@ -153,11 +166,12 @@ module lps_sequencer
   assign order_mul_grant = order_mul_req;
   assign sampler_mul_grant = sampler_mul_req & ~order_mul_req;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    mul_valid_next = mul_valid;
     if (!rst_n || clear_q) begin
-      mul_valid <= '0;
+      mul_valid_next = '0;
     end else begin
-      mul_valid <= {mul_valid[2:0], order_mul_req | sampler_mul_req};
+      mul_valid_next = {mul_valid[2:0], order_mul_req | sampler_mul_req};
     end
   end
 
@@ -316,6 +330,7 @@ module lps_sequencer
   logic [10:0]           vector_row_offset;
   logic [1:0]            tree_slot;
   logic                  first_ctu;
+  logic                  first_ctu_next;
   logic                  upper_ready;
   logic                  slot_free;
   logic                  row_end;
@@ -413,11 +428,12 @@ module lps_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    first_ctu_next = first_ctu;
     if (!rst_n) begin
-      first_ctu <= 1'b0;
+      first_ctu_next = 1'b0;
     end else begin
-      first_ctu <= frame_accept | (first_ctu & ~ctu_start);
+      first_ctu_next = frame_accept | (first_ctu & ~ctu_start);
     end
   end
 
@@ -437,6 +453,8 @@ module lps_sequencer
   logic [3:0][3:0] evaluating;                     // rung index and row end
   logic [1:0]      evaluating_push;
   logic [1:0]      evaluating_pop;
+  logic [1:0]      evaluating_push_next;
+  logic [1:0]      evaluating_pop_next;
   logic [2:0]      result_rung;
   logic            result_row_end;
 
@@ -447,16 +465,18 @@ module lps_sequencer
   logic evaluated_reset;
   logic row_evaluated;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    evaluating_push_next = evaluating_push;
+    evaluating_pop_next = evaluating_pop;
     if (!rst_n || clear_q) begin
-      evaluating_push <= '0;
-      evaluating_pop <= '0;
+      evaluating_push_next = '0;
+      evaluating_pop_next = '0;
     end else begin
       if (ctu_start) begin
-        evaluating_push <= evaluating_push + 2'd1;
+        evaluating_push_next = evaluating_push + 2'd1;
       end
       if (result_valid) begin
-        evaluating_pop <= evaluating_pop + 2'd1;
+        evaluating_pop_next = evaluating_pop + 2'd1;
       end
     end
   end
@@ -513,16 +533,20 @@ module lps_sequencer
   logic                 beat_clk;
   logic                 ctu_done;
   logic                 smp_ready_next;
+  logic                 accepted_q_next;
+  logic                 discard_next;
+  logic                 expect_first_next;
 
   assign lane_accept = smp_valid & smp_ready;
   assign ctu_done = lane_accept && !discard && beat_count == BEAT_BITS'(CTU_BEATS - 1);
   assign pending_next = pending + 2'(ctu_start) - 2'(ctu_done);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    accepted_q_next = accepted_q;
     if (!rst_n) begin
-      accepted_q <= 1'b0;
+      accepted_q_next = 1'b0;
     end else begin
-      accepted_q <= lane_accept;
+      accepted_q_next = lane_accept;
     end
   end
 
@@ -537,14 +561,22 @@ module lps_sequencer
   assign drop = accepted_q & discard & ~frame_ok;
   assign smp_error = accepted_q & ~discard & (expected_first_q ? ~frame_ok : first_q);
 
+  always_comb begin
+    discard_next = discard;
+    expect_first_next = expect_first;
+    if (!rst_n || clear_q) begin
+      discard_next = 1'b1;
+      expect_first_next = 1'b0;
+    end else begin
+      discard_next = discard & ~take;
+      expect_first_next = frame_accept | (expect_first & ~lane_accept);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear_q) begin
-      discard <= 1'b1;
-      expect_first <= 1'b0;
       pending <= '0;
     end else begin
-      discard <= discard & ~take;
-      expect_first <= frame_accept | (expect_first & ~lane_accept);
       pending <= pending_next;
     end
   end
@@ -575,6 +607,48 @@ module lps_sequencer
     end else begin
       smp_ready <= rst_n & smp_ready_next;
     end
+  end
+
+  // CONTROL CLOCK GATE
+
+  // The gate opens in reset and in every cycle in which a register of the
+  // group changes, so a closed cycle is one in which each would reload itself.
+  // dispatch_state, desc_x and pending stay on clk because their setup slack
+  // leaves no room for the earlier enable, and smp_ready must clock in reset.
+  logic control_clk;
+  logic control_enable;
+
+  assign control_enable = !rst_n | clear_q
+                          | ({frame_running_next, aborting_next, clear_q_next, lane_clear_q_next,
+                              frame_end_next, error_event_next, mul_valid_next, first_ctu_next,
+                              evaluating_push_next, evaluating_pop_next, accepted_q_next,
+                              discard_next, expect_first_next}
+                             != {frame_running, aborting, clear_q, lane_clear_q,
+                                 frame_end, error_event, mul_valid, first_ctu,
+                                 evaluating_push, evaluating_pop, accepted_q,
+                                 discard, expect_first});
+
+  lps_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_enable),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    frame_running <= frame_running_next;
+    aborting <= aborting_next;
+    clear_q <= clear_q_next;
+    lane_clear_q <= lane_clear_q_next;
+    frame_end <= frame_end_next;
+    error_event <= error_event_next;
+    mul_valid <= mul_valid_next;
+    first_ctu <= first_ctu_next;
+    evaluating_push <= evaluating_push_next;
+    evaluating_pop <= evaluating_pop_next;
+    accepted_q <= accepted_q_next;
+    discard <= discard_next;
+    expect_first <= expect_first_next;
   end
 
   // RULES
