@@ -50,12 +50,18 @@ module lps_order
   } order_state_t;
 
   order_state_t          state;
+  order_state_t          state_next;
   logic [RUNGS-1:0][6:0] issued;                   // rows issued per rung
   logic [5:0]            step;
+  logic [5:0]            step_next;
   logic [2:0]            op_rung;
+  logic [2:0]            op_rung_next;
   logic [2:0]            op_last_rung;
+  logic [2:0]            op_last_rung_next;
   logic [1:0]            op_kind;
+  logic [1:0]            op_kind_next;
   logic [2:0]            outstanding;
+  logic [2:0]            outstanding_next;
   logic [RUNGS-1:0]      ready;
   logic [RUNGS-1:0]      ready_q;
   logic [RUNGS-1:0]      done_q;
@@ -156,11 +162,12 @@ module lps_order
     assign first_up[r] = first_row;
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    outstanding_next = outstanding;
     if (!rst_n || clear) begin
-      outstanding <= '0;
+      outstanding_next = '0;
     end else begin
-      outstanding <= outstanding + 3'(op_sent) - 3'(mul_result_valid);
+      outstanding_next = outstanding + 3'(op_sent) - 3'(mul_result_valid);
     end
   end
 
@@ -241,64 +248,69 @@ module lps_order
 
   // SEQUENCE
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    state_next = state;
+    step_next = step;
+    op_rung_next = op_rung;
+    op_last_rung_next = op_last_rung;
+    op_kind_next = op_kind;
     if (!rst_n || clear) begin
-      state <= ORDER_IDLE;
-      step <= '0;
-      op_rung <= '0;
-      op_last_rung <= '0;
-      op_kind <= '0;
+      state_next = ORDER_IDLE;
+      step_next = '0;
+      op_rung_next = '0;
+      op_last_rung_next = '0;
+      op_kind_next = '0;
     end else begin
       case (state)
         ORDER_IDLE: begin
           if (frame_accept) begin
-            state <= ORDER_OPERAND;
-            step <= '0;
-            op_rung <= '0;
-            op_last_rung <= 3'(RUNGS - 1);
-            op_kind <= KIND_TOP;
+            state_next = ORDER_OPERAND;
+            step_next = '0;
+            op_rung_next = '0;
+            op_last_rung_next = 3'(RUNGS - 1);
+            op_kind_next = KIND_TOP;
           end
         end
         ORDER_OPERAND: begin
-          state <= ORDER_REQUEST;
+          state_next = ORDER_REQUEST;
         end
         ORDER_REQUEST: begin
           if (op_sent) begin
             if (op_final) begin
-              state <= ORDER_RESULTS;
+              state_next = ORDER_RESULTS;
             end else begin
-              state <= ORDER_OPERAND;
+              state_next = ORDER_OPERAND;
             end
             if (op_kind == KIND_FIRST) begin
-              op_kind <= KIND_TOP;
-              op_rung <= op_rung + 3'd1;
+              op_kind_next = KIND_TOP;
+              op_rung_next = op_rung + 3'd1;
             end else begin
-              op_kind <= op_kind + 2'd1;
+              op_kind_next = op_kind + 2'd1;
             end
           end
         end
         ORDER_RESULTS: begin
           if (outstanding == 3'd0) begin
-            state <= ORDER_READY;
+            state_next = ORDER_READY;
           end
         end
         ORDER_READY: begin
           if (step_open) begin
-            state <= ORDER_PICK;
+            state_next = ORDER_PICK;
           end
         end
         default: begin
           if (issue) begin
-            state <= ORDER_OPERAND;
-            op_rung <= pick;
-            op_last_rung <= pick;
-            op_kind <= KIND_TOP;
+            state_next = ORDER_OPERAND;
+            op_rung_next = pick;
+            op_last_rung_next = pick;
+            op_kind_next = KIND_TOP;
           end else if (ready_q == '0) begin
             if (7'(step) + 7'd1 == top_rows) begin
-              state <= ORDER_IDLE;
+              state_next = ORDER_IDLE;
             end else begin
-              state <= ORDER_READY;
-              step <= step + 6'd1;
+              state_next = ORDER_READY;
+              step_next = step + 6'd1;
             end
           end
         end
@@ -309,6 +321,7 @@ module lps_order
   // ROW OUTPUT
 
   logic row_clk;
+  logic row_valid_next;
 
   lps_clock_gate u_row_gate (
     .clk       (clk),
@@ -324,14 +337,45 @@ module lps_order
     row_last <= final_row_q[pick] && (done_q | (RUNGS'(1) << pick)) == '1;
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    row_valid_next = row_valid;
     if (!rst_n || clear) begin
-      row_valid <= 1'b0;
+      row_valid_next = 1'b0;
     end else if (issue) begin
-      row_valid <= 1'b1;
+      row_valid_next = 1'b1;
     end else if (row_take) begin
-      row_valid <= 1'b0;
+      row_valid_next = 1'b0;
     end
+  end
+
+  // CONTROL CLOCK GATE
+
+  // The gate opens in reset and in every cycle in which a register of the
+  // group changes, so a closed cycle is one in which each would reload itself.
+  logic control_clk;
+  logic control_enable;
+
+  assign control_enable = !rst_n | clear
+                          | ({state_next, step_next, op_rung_next, op_last_rung_next, op_kind_next,
+                              outstanding_next, row_valid_next}
+                             != {state, step, op_rung, op_last_rung, op_kind,
+                                 outstanding, row_valid});
+
+  lps_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_enable),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    state <= state_next;
+    step <= step_next;
+    op_rung <= op_rung_next;
+    op_last_rung <= op_last_rung_next;
+    op_kind <= op_kind_next;
+    outstanding <= outstanding_next;
+    row_valid <= row_valid_next;
   end
 
   // RULES
