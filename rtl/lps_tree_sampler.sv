@@ -141,6 +141,8 @@ module lps_tree_sampler
 
   logic [5:0]   word_column;
   logic [5:0]   word_row;
+  logic [5:0]   word_column_next;
+  logic [5:0]   word_row_next;
   logic [1:0]   ring_slot;
   logic [8:0]   ring_base;
   logic [6:0]   ring_cols;
@@ -211,10 +213,12 @@ module lps_tree_sampler
   // Each block row of the word is picked in one cycle and its eight blocks
   // are written into the samples in the next.
   logic [2:0]  block_row;
+  logic [2:0]  block_row_next;
   logic [15:0] segment;
   logic [2:0]  segment_row;
   logic        segment_hit;
   logic        segment_valid;
+  logic        segment_valid_next;
   logic        segment_clk;
   logic        samples_clk;
   logic        samples_write;
@@ -232,11 +236,12 @@ module lps_tree_sampler
     segment_hit <= row_hit[block_row];
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    segment_valid_next = segment_valid;
     if (!rst_n || clear) begin
-      segment_valid <= 1'b0;
+      segment_valid_next = 1'b0;
     end else begin
-      segment_valid <= state == SAMPLE_BLOCKS;
+      segment_valid_next = state == SAMPLE_BLOCKS;
     end
   end
 
@@ -269,13 +274,12 @@ module lps_tree_sampler
 
   // SEQUENCE
 
+  // state and op_index stay on clk because their setup slack leaves no room
+  // for the control gate's enable.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       state <= SAMPLE_IDLE;
       op_index <= '0;
-      word_column <= '0;
-      word_row <= '0;
-      block_row <= '0;
     end else begin
       case (state)
         SAMPLE_IDLE: begin
@@ -295,8 +299,6 @@ module lps_tree_sampler
         SAMPLE_RESULTS: begin
           if (last_result) begin
             state <= SAMPLE_ROW;
-            word_column <= column_low;
-            word_row <= row_low;
           end
         end
         SAMPLE_ROW: begin
@@ -313,21 +315,16 @@ module lps_tree_sampler
         SAMPLE_WAIT: begin
           if (sample_read_valid) begin
             state <= SAMPLE_BLOCKS;
-            block_row <= '0;
           end
         end
         default: begin
-          block_row <= block_row + 3'd1;
           if (block_row == 3'd7) begin
             if (last_word) begin
               state <= SAMPLE_IDLE;
             end else if (word_column == column_high) begin
               state <= SAMPLE_ROW;
-              word_column <= column_low;
-              word_row <= word_row + 6'd1;
             end else begin
               state <= SAMPLE_ADDRESS;
-              word_column <= word_column + 6'd1;
             end
           end
         end
@@ -335,18 +332,91 @@ module lps_tree_sampler
     end
   end
 
+  always_comb begin
+    word_column_next = word_column;
+    word_row_next = word_row;
+    block_row_next = block_row;
+    if (!rst_n || clear) begin
+      word_column_next = '0;
+      word_row_next = '0;
+      block_row_next = '0;
+    end else begin
+      case (state)
+        SAMPLE_RESULTS: begin
+          if (last_result) begin
+            word_column_next = column_low;
+            word_row_next = row_low;
+          end
+        end
+        SAMPLE_WAIT: begin
+          if (sample_read_valid) begin
+            block_row_next = '0;
+          end
+        end
+        SAMPLE_BLOCKS: begin
+          block_row_next = block_row + 3'd1;
+          if (block_row == 3'd7 && !last_word) begin
+            if (word_column == column_high) begin
+              word_column_next = column_low;
+              word_row_next = word_row + 6'd1;
+            end else begin
+              word_column_next = word_column + 6'd1;
+            end
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
   // The samples are complete one cycle after the last block row has left
   // the segment register.
   logic finishing;
+  logic finishing_next;
 
+  always_comb begin
+    finishing_next = finishing;
+    if (!rst_n || clear) begin
+      finishing_next = 1'b0;
+    end else begin
+      finishing_next = state == SAMPLE_BLOCKS && block_row == 3'd7 && last_word;
+    end
+  end
+
+  // done stays on clk for its setup slack.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      finishing <= 1'b0;
       done <= 1'b0;
     end else begin
-      finishing <= state == SAMPLE_BLOCKS && block_row == 3'd7 && last_word;
       done <= finishing | (done & ~start);
     end
+  end
+
+  // CONTROL CLOCK GATE
+
+  // The gate opens in reset and in every cycle in which a register of the
+  // group changes, so a closed cycle is one in which each would reload itself.
+  logic control_clk;
+  logic control_enable;
+
+  assign control_enable = !rst_n | clear
+                          | ({word_column_next, word_row_next, block_row_next, segment_valid_next,
+                              finishing_next}
+                             != {word_column, word_row, block_row, segment_valid, finishing});
+
+  lps_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_enable),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    word_column <= word_column_next;
+    word_row <= word_row_next;
+    block_row <= block_row_next;
+    segment_valid <= segment_valid_next;
+    finishing <= finishing_next;
   end
 
 endmodule
