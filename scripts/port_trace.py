@@ -1,0 +1,422 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import gzip
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+import zlib
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+WORK = os.path.join(ROOT, "build", "port_trace")
+REFERENCE = os.path.join(ROOT, "tests", "reference")
+CASES = os.path.join(ROOT, "tests", "cases")
+RUN_SECONDS = 300
+DIGEST_ABOVE = 32
+
+
+class TraceError(Exception):
+    pass
+
+
+def fail(message):
+    print(f"port_trace: {message}")
+    print("port_trace: FAIL")
+    sys.exit(1)
+
+
+def run(argv, log, cwd=ROOT, timeout=None):
+    with open(log, "w") as out:
+        try:
+            result = subprocess.run(argv, stdout=out, stderr=subprocess.STDOUT, cwd=cwd, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return f"{os.path.basename(argv[0])} ran out of its {timeout} s, see {log}"
+    if result.returncode:
+        return f"{os.path.basename(argv[0])} stopped with exit code {result.returncode}, see {log}"
+    return None
+
+
+# DESIGN
+
+def read_design(source):
+    with open(os.path.join(source, "design.json")) as text:
+        design = json.load(text)
+    cases = []
+    for entry in design["bench"]["plusargs"]:
+        arguments = entry.split()
+        names = [argument[len("+test="):] for argument in arguments if argument.startswith("+test=")]
+        if len(names) != 1 or not names[0]:
+            fail(f"the bench run '{entry}' of design.json has no single +test= name")
+        cases.append((names[0], arguments))
+    if len({name for name, _ in cases}) != len(cases):
+        fail("design.json names a bench case twice")
+    return design, cases
+
+
+def read_ports(source, design):
+    """The top's ports as (name, width, direction), read from its ANSI header."""
+    top = design["top"]
+    for path in design["files"]:
+        with open(os.path.join(source, path)) as rtl:
+            text = re.sub(r"//[^\n]*|/\*.*?\*/", "", rtl.read(), flags=re.S)
+        header = re.search(rf"\bmodule\s+{top}\b[^(]*\((.*?)\)\s*;", text, re.S)
+        if header:
+            break
+    else:
+        fail(f"no file of design.json holds module {top}")
+    ports = []
+    for item in header.group(1).split(","):
+        match = re.fullmatch(r"(input|output)\s+logic\s*(?:\[(\d+):0\])?\s*(\w+)", item.strip())
+        if not match:
+            fail(f"can't read the port declaration '{item.strip()}' of {top} in {path}")
+        ports.append((match.group(3), int(match.group(2) or 0) + 1, match.group(1)))
+    return ports
+
+
+# BUILD
+
+def write_top(work, ports, clock):
+    """A top that holds the bench and writes the ports that changed at each rising edge of the clock."""
+    declarations = "".join(f"  logic [{width - 1}:0] last_{name};\n" for name, width, _ in ports)
+    samples = "".join(f"    if (cycle == 1 || tb.dut.{name} !== last_{name}) begin\n"
+                      f"      line = {{line, $sformatf(\" {name}=%0h\", tb.dut.{name})}};\n"
+                      f"      last_{name} = tb.dut.{name};\n"
+                      f"    end\n" for name, _, _ in ports)
+    path = os.path.join(work, "lps_trace_top.sv")
+    with open(path, "w") as out:
+        out.write(f"""`timescale 1ns / 1ps
+module lps_trace_top;
+  lps_tb tb ();
+  longint cycle = 0;
+  int trace;
+  string line;
+{declarations}
+  initial begin
+    string path = "port.trace";
+    void'($value$plusargs("trace=%s", path));
+    trace = $fopen(path, "w");
+  end
+
+  always @(posedge tb.dut.{clock}) begin
+    cycle++;
+    line = "";
+{samples}    if (line != "") $fdisplay(trace, "%0d%s", cycle, line);
+  end
+
+  final begin
+    $fdisplay(trace, "end %0d", cycle);
+    $fclose(trace);
+  end
+endmodule
+""")
+    return path
+
+
+def write_cells(work, source, design):
+    """Models of the kit's clock gates that the RTL instantiates: a latch open while the clock is low."""
+    gates = set()
+    for path in design["files"]:
+        with open(os.path.join(source, path)) as rtl:
+            gates.update(re.findall(r"^\s*(ICG\w+)\s+\w+\s*\(", rtl.read(), re.M))
+    path = os.path.join(work, "cells.sv")
+    with open(path, "w") as out:
+        for gate in sorted(gates):
+            out.write(f"module {gate} (input logic CLK, ENA, SE, output logic GCLK);\n"
+                      "  logic open;\n  always_latch if (!CLK) open = ENA | SE;\n"
+                      "  assign GCLK = CLK & open;\nendmodule\n")
+    return path
+
+
+def build(source, work):
+    """The locked bench of the checkout around the RTL of design.json in source, under a tracing top."""
+    design, cases = read_design(source)
+    ports = read_ports(source, design)
+    clock = design["clocks"][0]["port"]
+    traced = [(name, width, "digest" if direction == "input" and width > DIGEST_ABOVE else direction)
+              for name, width, direction in ports if name != clock]
+    os.makedirs(work, exist_ok=True)
+    top = write_top(work, traced, clock)
+    cells = write_cells(work, source, design)
+    includes = [f"-I{os.path.join(source, folder)}" for folder in design.get("inc") or []]
+    includes += [f"-I{os.path.join(ROOT, folder)}" for folder in design["bench"].get("inc") or []]
+    threads = str(len(os.sched_getaffinity(0)))
+
+    # X values of the RTL and the SRAM model become 0, so that every build gives the same trace.
+    argv = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+            "--x-assign", "0", "--x-initial", "0", "-j", threads, "--top-module", "lps_trace_top",
+            "-Mdir", os.path.join(work, "obj")] + includes
+    argv += [os.path.join(source, path) for path in design["files"]]
+    argv += [cells, os.path.join(ROOT, "tb", "models", "fakeram_256x128.sv")]
+    argv += [os.path.join(ROOT, path) for path in design["bench"]["files"]] + [top]
+    start = time.time()
+    error = run(argv, os.path.join(work, "verilator.log"))
+    if error:
+        fail(error)
+    print(f"port_trace: built {len(traced)} ports of {design['top']} in {time.time() - start:.0f} s")
+    return {"binary": os.path.join(work, "obj", "Vlps_trace_top"), "cases": cases, "ports": traced,
+            "period_ns": design["clocks"][0]["period_ns"]}
+
+
+# RUNS
+
+def simulate(bench, case, work):
+    """One bench run. Returns the trace body, or an error for a run that failed or did not pass."""
+    name, arguments = case
+    folder = os.path.join(work, name)
+    os.makedirs(folder, exist_ok=True)
+    log = os.path.join(folder, "run.log")
+    trace = os.path.join(folder, "port.trace")
+    if os.path.exists(trace):
+        os.remove(trace)
+    argv = [bench["binary"]] + arguments + [f"+cases={CASES}", f"+trace={trace}", f"+period_ns={bench['period_ns']}"]
+    start = time.time()
+    error = run(argv, log, cwd=folder, timeout=RUN_SECONDS)
+    seconds = time.time() - start
+    if error:
+        return None, error, seconds
+
+    # Verilator's own notices start with '- '. The bench's last line must be its pass line.
+    with open(log) as out:
+        lines = [line.rstrip("\n") for line in out if not line.startswith("- ")]
+    if not lines or lines[-1] != "BENCH PASS" or any(line.startswith("BENCH FAIL") for line in lines):
+        last = lines[-1] if lines else "nothing"
+        return None, f"the run does not end with BENCH PASS (last line: {last}), see {log}", seconds
+    if not os.path.isfile(trace):
+        return None, f"the run wrote no trace, see {log}", seconds
+    with open(trace) as out:
+        return out.read(), None, seconds
+
+
+def digest(value, width):
+    return zlib.crc32(value.to_bytes((width + 7) // 8, "little")) & 0xFF
+
+
+def compact(raw, ports):
+    """The changes of a raw trace, with each wide input reduced to its digest.
+
+    The bench drives noise on dec_data and smp_data whenever their valid is low, so their full
+    values would take about 34 MB over the twelve cases. An 8-bit digest keeps it near 3 MB.
+    """
+    widths = {name: width for name, width, kind in ports}
+    digested = {name for name, _, kind in ports if kind == "digest"}
+    changes = []
+    held = {}
+    end = None
+    for line in raw.splitlines():
+        fields = line.split()
+        if fields[0] == "end":
+            end = int(fields[1])
+            break
+        values = {}
+        for field in fields[1:]:
+            name, value = field.split("=")
+            value = int(value, 16)
+            if name in digested:
+                value = digest(value, widths[name])
+            if held.get(name) != value:
+                values[name] = held[name] = value
+        if values:
+            changes.append((int(fields[0]), values))
+    return changes, end
+
+
+def write_trace(path, ports, changes, end, origin):
+    """A trace as text: a line for each cycle with a change, led by the cycles since the line before."""
+    lines = [f"# Port trace of lps, generated by scripts/port_trace.py from {origin}.",
+             "# A line gives the rising clock edges since the line before (the first edge is 1), and the ports",
+             "# that changed at that edge in hex. A port of kind digest holds the low byte of the CRC-32 of its",
+             "# value, taken over the value's bytes from the least significant.",
+             "ports " + " ".join(f"{name}:{width}:{kind}" for name, width, kind in ports)]
+    previous = 0
+    for cycle, values in changes:
+        lines.append(f"+{cycle - previous} " + " ".join(f"{name}={value:x}" for name, value in values.items()))
+        previous = cycle
+    lines.append(f"end {end}")
+    # mtime 0 keeps a regenerated file byte for byte equal when the trace is.
+    with open(path, "wb") as raw, gzip.GzipFile(fileobj=raw, mode="wb", mtime=0) as out:
+        out.write(("\n".join(lines) + "\n").encode())
+
+
+def record(bench, cases, work, output, origin):
+    """Every case of the list, in parallel on the cores this process may use. Returns the errors by case."""
+    os.makedirs(output, exist_ok=True)
+    errors = {}
+    workers = len(os.sched_getaffinity(0))
+    with concurrent.futures.ThreadPoolExecutor(workers) as pool:
+        runs = {case[0]: pool.submit(simulate, bench, case, work) for case in cases}
+        for name, future in runs.items():
+            raw, error, seconds = future.result()
+            if not error:
+                changes, end = compact(raw, bench["ports"])
+                if end is None:
+                    error = f"the trace of the run has no end line, see {os.path.join(work, name)}"
+            if error:
+                errors[name] = error
+                continue
+            path = os.path.join(output, f"{name}.trace.gz")
+            write_trace(path, bench["ports"], changes, end, origin)
+            print(f"port_trace: ran {name}, {end:,} cycles in {seconds:.1f} s, {os.path.getsize(path):,} bytes in {path}")
+    return errors
+
+
+# TRACES
+
+def read_trace(path):
+    """Ports as {name: (width, kind)}, the changes as [(cycle, {port: value})], and the last cycle."""
+    try:
+        with gzip.open(path, "rt") as text:
+            lines = text.read().splitlines()
+    except (OSError, EOFError, UnicodeDecodeError) as error:
+        raise TraceError(f"can't read {path}: {error}")
+    ports = None
+    changes = []
+    cycle = 0
+    end = None
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields or line.startswith("#"):
+            continue
+        try:
+            if end is not None:
+                raise ValueError("text after the end line")
+            if fields[0] == "ports" and ports is None:
+                ports = {}
+                for field in fields[1:]:
+                    name, width, kind = field.split(":")
+                    ports[name] = (int(width), kind)
+            elif fields[0] == "end" and ports is not None and len(fields) == 2:
+                end = int(fields[1])
+            elif ports is not None and fields[0].startswith("+") and int(fields[0]) > 0:
+                cycle += int(fields[0])
+                values = {}
+                for field in fields[1:]:
+                    name, value = field.split("=")
+                    if name not in ports:
+                        raise ValueError(f"no port {name}")
+                    values[name] = int(value, 16)
+                changes.append((cycle, values))
+            else:
+                raise ValueError("not a line of a trace")
+        except ValueError as error:
+            raise TraceError(f"can't read line {number} of {path}: {error}")
+    if ports is None or end is None:
+        raise TraceError(f"{path} has no {'port list' if ports is None else 'end line'}")
+    if cycle > end:
+        raise TraceError(f"{path} has changes after its end at cycle {end}")
+    return ports, changes, end
+
+
+def compare_traces(reference_path, checkout_path):
+    """None when both traces hold the same values at every port and cycle, else the first difference."""
+    reference_ports, reference_changes, reference_end = read_trace(reference_path)
+    checkout_ports, checkout_changes, checkout_end = read_trace(checkout_path)
+    if reference_ports != checkout_ports:
+        only_reference = sorted(set(reference_ports.items()) - set(checkout_ports.items()))
+        only_checkout = sorted(set(checkout_ports.items()) - set(reference_ports.items()))
+        return f"the port lists differ, reference only {only_reference}, checkout only {only_checkout}"
+
+    reference_changes = dict(reference_changes)
+    checkout_changes = dict(checkout_changes)
+    reference = {}
+    checkout = {}
+    for cycle in sorted(set(reference_changes) | set(checkout_changes)):
+        if cycle > min(reference_end, checkout_end):
+            break
+        reference.update(reference_changes.get(cycle, {}))
+        checkout.update(checkout_changes.get(cycle, {}))
+        differing = [name for name in reference_ports if reference.get(name) != checkout.get(name)]
+        if differing:
+            values = ", ".join(f"{name}{' digest' if reference_ports[name][1] == 'digest' else ''} "
+                               f"reference {reference.get(name, 0):x} checkout {checkout.get(name, 0):x}"
+                               for name in differing)
+            return f"first differing cycle {cycle}: {values}"
+    if reference_end != checkout_end:
+        return (f"first differing cycle {min(reference_end, checkout_end) + 1}: the reference run ends at cycle "
+                f"{reference_end}, the checkout run at cycle {checkout_end}")
+    return None
+
+
+# COMMANDS
+
+def generate(args):
+    """References from the RTL and design.json of a commit, run in the bench of the checkout."""
+    result = subprocess.run(["git", "rev-parse", "--verify", f"{args.rtl_commit}^{{commit}}"], cwd=ROOT,
+                            capture_output=True, text=True)
+    if result.returncode:
+        fail(f"no commit {args.rtl_commit} in the history: {result.stderr.strip()}")
+    commit = result.stdout.strip()
+    work = os.path.join(WORK, commit[:7])
+    source = os.path.join(work, "source")
+    os.makedirs(source, exist_ok=True)
+    archive = subprocess.run(f"git archive {commit} rtl design.json | tar -x -C {source}", shell=True, cwd=ROOT)
+    if archive.returncode:
+        fail(f"can't take rtl/ and design.json from {commit}")
+
+    bench = build(source, work)
+    cases = [case for case in bench["cases"] if not args.case or case[0] in args.case]
+    origin = (f"rtl/ and design.json of commit {commit} (generate --rtl-commit {args.rtl_commit}), "
+              "in the bench tb/lps_tb.sv with tests/cases")
+    errors = record(bench, cases, work, args.output, origin)
+    for name, error in errors.items():
+        print(f"port_trace: {name}: {error}")
+    if errors:
+        fail(f"{len(errors)} of {len(cases)} cases gave no reference")
+    print(f"port_trace: {len(cases)} references written to {args.output}")
+    return 0
+
+
+def compare(args):
+    """The checkout's traces against the references, case by case."""
+    _, cases = read_design(ROOT)
+    cases = [case for case in cases if not args.case or case[0] in args.case]
+    if args.case and len(cases) != len(args.case):
+        fail(f"design.json has no case {sorted(set(args.case) - {case[0] for case in cases})}")
+    errors = {}
+    traces = args.traces
+    if not traces:
+        work = os.path.join(WORK, "checkout")
+        traces = os.path.join(work, "traces")
+        errors = record(build(ROOT, work), cases, work, traces, "the checkout's RTL")
+
+    failed = 0
+    for name, _ in cases:
+        reference = os.path.join(args.reference, f"{name}.trace.gz")
+        if name in errors:
+            verdict = f"FAIL, {errors[name]}"
+        elif not os.path.isfile(reference):
+            verdict = f"FAIL, no reference {reference}"
+        else:
+            try:
+                difference = compare_traces(reference, os.path.join(traces, f"{name}.trace.gz"))
+            except TraceError as error:
+                difference = str(error)
+            verdict = f"FAIL, {difference}" if difference else "PASS"
+        failed += verdict != "PASS"
+        print(f"port_trace: {name}: {verdict}")
+    if failed:
+        print(f"port_trace: FAIL, {failed} of {len(cases)} cases differ or did not run")
+        return 1
+    print(f"port_trace: PASS, {len(cases)} of {len(cases)} cases equal")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Port values at every rising clock edge of each bench case.")
+    commands = parser.add_subparsers(dest="command", required=True)
+    make = commands.add_parser("generate", help="write the references from the RTL of a commit")
+    make.add_argument("--rtl-commit", required=True)
+    make.add_argument("--output", default=REFERENCE)
+    check = commands.add_parser("compare", help="compare the checkout's RTL with the references")
+    check.add_argument("--reference", default=REFERENCE)
+    check.add_argument("--traces", help="a folder of traces to compare in place of the checkout's runs")
+    for command in (make, check):
+        command.add_argument("--case", action="append", help="one case of design.json (repeatable); default all")
+    args = parser.parse_args()
+    return generate(args) if args.command == "generate" else compare(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
