@@ -55,9 +55,20 @@ check-floorplan:
 test-floorplan:
 	python3 tests/test_check_floorplan.py
 
+# PORT TRACES
+# Every bench case of the checkout's RTL against the traces of release 1.0.
+TRACE = taskset -c $(FLOW_CPUS) python3
+
+port-trace:
+	$(TRACE) scripts/port_trace.py compare
+
+port-trace-test:
+	$(TRACE) tests/test_port_trace.py
+
 # CONTINUOUS INTEGRATION
 # Each step counts once, and a failed step does not stop the later ones.
-CI_STEPS = ci-model ci-signoff ci-flow ci-early ci-floorplan ci-floorplan-test ci-views-test
+CI_STEPS = ci-model ci-signoff ci-flow ci-early ci-floorplan ci-floorplan-test ci-views-test \
+	ci-port-trace ci-port-trace-test
 
 ci:
 	@passed=0; failed=0; \
@@ -88,10 +99,14 @@ ci-floorplan-test: test-floorplan
 
 ci-views-test: test-views
 
+ci-port-trace: port-trace
+
+ci-port-trace-test: port-trace-test
+
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects
 
 .PHONY: synth outline floorplan global-place place constraints early \
-	check-floorplan test-floorplan place-report ci $(CI_STEPS) clean-flow
+	check-floorplan test-floorplan place-report port-trace port-trace-test ci $(CI_STEPS) clean-flow
 
 include flow/backend.mk
