@@ -139,3 +139,36 @@ checks on the final layout.
 
 The scan, clock, utilization, Vt, clock-gating and power scripts are
 described with the flow in the README.
+
+Port traces
+-----------
+
+Release 1.1 adds clock gates to the RTL and must keep the cycle behaviour at
+every port of release 1.0. ``scripts/port_trace.py`` builds the locked system
+testbench under Verilator inside a top that samples every port of ``lps``
+except ``clk_core`` at each rising edge, and keeps the edges at which some
+port changed. It traces all twelve runs of ``design.json``, ``misplaced``
+included. Unknown values are simulated as 0 in every build, so that the
+trace does not depend on the build.
+
+The references in ``tests/reference/`` were generated from the RTL and
+``design.json`` of release 1.0 (commit a1092db) by ``python3
+scripts/port_trace.py generate --rtl-commit a1092db``. ``make port-trace``
+traces the checkout's RTL and compares it with them edge by edge. It needs no
+git history. A case fails on any differing value or run length, a missing or
+unreadable trace, or a run whose last line is not ``BENCH PASS``, and the
+report gives the first differing cycle with each differing port and both
+values.
+
+Outputs and the narrow inputs are kept exactly. ``dec_data`` and
+``smp_data`` are kept as an 8-bit digest, because the bench's noise on them
+while their valid is low would take 34 MB where the twelve references now
+take 2.8 MB. A change in the block's behaviour shows first at an output,
+since the bench derives its inputs from the outputs it has seen.
+
+``make port-trace-test`` delays the seed port's outputs (``seed_valid``,
+``seed_first`` and ``seed_data``) in the ``depth`` trace by one cycle. The
+comparison must fail at cycle 2,577, the first seed beat, naming all three
+ports. The same test passes the unmodified trace and fails on a trace cut
+short. On three cores the compare takes 45 s from a clean build (20 s of it
+in Verilator) and the test 4 s after it.
