@@ -2,11 +2,14 @@
 import argparse
 import concurrent.futures
 import gzip
+import io
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
+import tarfile
 import time
 import zlib
 
@@ -350,10 +353,12 @@ def generate(args):
     commit = result.stdout.strip()
     work = os.path.join(WORK, commit[:7])
     source = os.path.join(work, "source")
-    os.makedirs(source, exist_ok=True)
-    archive = subprocess.run(f"git archive {commit} rtl design.json | tar -x -C {source}", shell=True, cwd=ROOT)
+    shutil.rmtree(source, ignore_errors=True)
+    archive = subprocess.run(["git", "archive", commit, "rtl", "design.json"], cwd=ROOT, capture_output=True)
     if archive.returncode:
-        fail(f"can't take rtl/ and design.json from {commit}")
+        fail(f"can't take rtl/ and design.json from {commit}: {archive.stderr.decode().strip()}")
+    with tarfile.open(fileobj=io.BytesIO(archive.stdout)) as files:
+        files.extractall(source)
 
     bench = build(source, work)
     cases = [case for case in bench["cases"] if not args.case or case[0] in args.case]
