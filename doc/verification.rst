@@ -170,5 +170,13 @@ since the bench derives its inputs from the outputs it has seen.
 ``seed_first`` and ``seed_data``) in the ``depth`` trace by one cycle. The
 comparison must fail at cycle 2,577, the first seed beat, naming all three
 ports. The same test passes the unmodified trace and fails on a trace cut
-short. On three cores the compare takes 45 s from a clean build (20 s of it
-in Verilator) and the test 4 s after it.
+short.
+
+The comparison holds ``seed_data`` also while ``seed_valid`` is low, which
+the bench does not check. A scratch copy of the RTL whose seed data gate also
+opened while ``seed_valid`` was low passed the bench and failed the
+comparison at cycle 1,407 of ``depth``.
+
+On three cores the comparison of all twelve cases took 36 to 45 s from a
+clean build folder (about 20 s of it building) and 20 s with the build in
+place. The test took 16 s alone and 4 s after the comparison.
