@@ -36,7 +36,7 @@ def final_checks(args):
         ("gated_flops", openroad("gated_flops.tcl", LPS_DESIGN=args.design)),
         ("power", python("power.py", "--netlist", args.netlist, "--spef", args.spef,
                          "--work", os.path.join(args.work, "power"), "--source", args.source,
-                         "--table", os.path.join(ROOT, "doc", "power_table.rst"))),
+                         "--table", os.path.join(args.work, "power_table.rst"))),
     ]
     return checks
 
@@ -71,6 +71,11 @@ def negative_tests(work):
                                "--sdc", case("power_clock_and", "clock_and.sdc"),
                                "--activity", case("power_clock_and"), "--work", os.path.join(work, "power_split")),
          "the Clock group holds"),
+        ("power_flops", python("power.py", "--netlist", case("power_split_stray", "stray.v"),
+                               "--spef", case("power_split_stray", "stray.spef"), "--top", "stray",
+                               "--sdc", case("power_split_stray", "stray.sdc"),
+                               "--activity", case("power_split_stray"), "--work", os.path.join(work, "power_flops")),
+         "the clock split adds up to"),
     ]
 
 
