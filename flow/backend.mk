@@ -119,7 +119,9 @@ picture:
 # OWN CHECKS
 # The targets that sign-off does not measure, on the final layout. A check
 # that fails is excused only by its row in signoff/pending. The power check
-# writes doc/power_table.rst, which names RUN_NAME as its source.
+# writes its table to build/backend/checks/power_table.rst and names RUN_NAME
+# as its source. Only make power-table copies it over doc/power_table.rst,
+# when a run is recorded, so that a run leaves the checkout as it was.
 RUN_NAME ?= commit $(shell git rev-parse --short HEAD)
 
 own-checks:
@@ -128,6 +130,9 @@ own-checks:
 	  --netlist $(ECO_RESULTS)/6_final.v --spef $(ECO_RESULTS)/6_final.spef \
 	  --floorplan $(RESULTS)/2_floorplan.odb --chains $(BACKEND_RESULTS)/scan_chains.txt \
 	  --pending signoff/pending --source "$(RUN_NAME)"
+
+power-table:
+	cp $(CHECKS)/power_table.rst doc/power_table.rst
 
 own-tests:
 	mkdir -p $(BACKEND_WORK)/tests
@@ -152,4 +157,4 @@ signoff:
 	exit $$status
 
 .PHONY: backend-start cts grt route final backend extract eco eco-again views read-views test-views picture own-checks \
-	own-tests signoff
+	power-table own-tests signoff
