@@ -330,7 +330,7 @@ def main():
               f"{power[name]['sram']:.3f} mW in {power[name]['sram_count']} SRAMs (estimate), "
               f"{power[name]['share']:.0f}% of pins annotated")
     for part, count, value in split_rows(power["idle"]["split"]):
-        print(f"power: idle clock split: {part}: {count:,} cells, {value:.3f} mW")
+        print(f"power: idle clock split: {part}: {count:,} cell{'' if count == 1 else 's'}, {value:.3f} mW")
     if power["workload"]["cells"] <= 0:
         fail("no power at full load")
     idle = 100.0 * power["idle"]["cells"] / power["workload"]["cells"]
