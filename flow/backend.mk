@@ -179,8 +179,8 @@ own-tests:
 
 # SIGN-OFF
 # From a clean checkout to GDS, then every check. It takes hours. The views,
-# sign-off and the own checks each run even when the one before fails, and
-# any failure fails the target.
+# sign-off, the worst paths and the own checks each run even when the one
+# before fails, and any failure fails the target.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -192,6 +192,7 @@ signoff:
 	status=0; \
 	$(MAKE) views || status=1; \
 	signoff run signoff/lps.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) worst-paths || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -15,8 +15,11 @@ RUNS = ("workload", "idle", "quarter")
 TITLES = {"workload": "full load (workload)", "quarter": "25% occupancy (quarter)", "idle": "idle"}
 CORNER = "TT"
 PARTS = ("clock", "registers", "logic")
-IDLE_LIMIT = 15.0
+# Release 1.1 holds idle to 12% (the requirements allow 15%) and full load to
+# release 1.0's 16.55 mW, so that the ratio is not bought with full-load power.
+IDLE_LIMIT = 12.0
 QUARTER_LIMIT = 40.0
+FULL_LOAD_LIMIT = 16.55
 SRAM_LIMITS = {"idle": 1.1, "workload": 1.5}
 SPLIT_TITLES = {"sram_branches": "SRAM branches", "free_branches": "free-flop branches", "gates": "clock gates",
                 "gated_buffers": "gated buffers", "free_flops": "free flops", "gated_flops": "gated flops"}
@@ -341,6 +344,7 @@ def main():
         print(f"power: table written to {args.table}")
     print(f"power: idle is {idle:.1f}% of full load (limit {IDLE_LIMIT:.0f}%)")
     print(f"power: 25% occupancy is {quarter:.1f}% of full load (limit {QUARTER_LIMIT:.0f}%)")
+    print(f"power: full load is {power['workload']['cells']:.3f} mW of standard cells (limit {FULL_LOAD_LIMIT} mW)")
     for name, limit in SRAM_LIMITS.items():
         print(f"power: SRAMs at {TITLES[name]} {power[name]['sram']:.3f} mW (limit {limit} mW, estimate)")
 
@@ -351,6 +355,8 @@ def main():
         misses.append("idle is over its limit")
     if quarter > QUARTER_LIMIT:
         misses.append("25% occupancy is over its limit")
+    if power["workload"]["cells"] > FULL_LOAD_LIMIT:
+        misses.append("full load is over its limit")
     for name, limit in SRAM_LIMITS.items():
         if power[name]["sram"] > limit:
             misses.append(f"the SRAMs at {TITLES[name]} are over their limit")
