@@ -151,7 +151,9 @@ module lps_tree_store
   logic [1:0] sample_pending;
   logic [1:0] sample_pending_next;
   logic [1:0] seed_pending_bank;
+  logic [1:0] seed_pending_bank_next;
   logic [1:0] sample_pending_bank;
+  logic [1:0] sample_pending_bank_next;
 
   always_comb begin
     seed_pending_next = seed_pending;
@@ -165,9 +167,9 @@ module lps_tree_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    seed_pending_bank <= {seed_pending_bank[0], seed_bank};
-    sample_pending_bank <= {sample_pending_bank[0], sample_bank};
+  always_comb begin
+    seed_pending_bank_next = {seed_pending_bank[0], seed_bank};
+    sample_pending_bank_next = {sample_pending_bank[0], sample_bank};
   end
 
   assign seed_read_valid = seed_pending[1];
@@ -181,8 +183,10 @@ module lps_tree_store
   // changes. A closed cycle is one in which each of them would reload its
   // own value.
   assign control_enable = !rst_n
-                        | ({seed_pending_next, sample_pending_next, bank_issued_next}
-                           != {seed_pending, sample_pending, bank_issued});
+                        | ({seed_pending_next, sample_pending_next, bank_issued_next,
+                            seed_pending_bank_next, sample_pending_bank_next}
+                           != {seed_pending, sample_pending, bank_issued,
+                               seed_pending_bank, sample_pending_bank});
 
   lps_clock_gate u_control_gate (
     .clk       (clk),
@@ -194,6 +198,8 @@ module lps_tree_store
   always_ff @(posedge control_clk) begin
     seed_pending <= seed_pending_next;
     sample_pending <= sample_pending_next;
+    seed_pending_bank <= seed_pending_bank_next;
+    sample_pending_bank <= sample_pending_bank_next;
   end
 
 endmodule

@@ -171,6 +171,7 @@ module lps_vector_store
   logic [1:0] seed_pending;
   logic [1:0] seed_pending_next;
   logic [2:0] seed_pending_bank [2];
+  logic [2:0] seed_pending_bank_next [2];
 
   always_comb begin
     seed_pending_next = seed_pending;
@@ -181,9 +182,9 @@ module lps_vector_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    seed_pending_bank[0] <= seed_bank;
-    seed_pending_bank[1] <= seed_pending_bank[0];
+  always_comb begin
+    seed_pending_bank_next[0] = seed_bank;
+    seed_pending_bank_next[1] = seed_pending_bank[0];
   end
 
   assign seed_read_valid = seed_pending[1];
@@ -195,8 +196,10 @@ module lps_vector_store
   // changes. A closed cycle is one in which each of them would reload its
   // own value.
   assign control_enable = !rst_n
-                        | ({rmw_wait_next, rmw_write_next, seed_pending_next, bank_issued_next}
-                           != {rmw_wait, rmw_write, seed_pending, bank_issued});
+                        | ({rmw_wait_next, rmw_write_next, seed_pending_next, bank_issued_next,
+                            seed_pending_bank_next[0], seed_pending_bank_next[1]}
+                           != {rmw_wait, rmw_write, seed_pending, bank_issued,
+                               seed_pending_bank[0], seed_pending_bank[1]});
 
   lps_clock_gate u_control_gate (
     .clk       (clk),
@@ -209,6 +212,8 @@ module lps_vector_store
     rmw_wait <= rmw_wait_next;
     rmw_write <= rmw_write_next;
     seed_pending <= seed_pending_next;
+    seed_pending_bank[0] <= seed_pending_bank_next[0];
+    seed_pending_bank[1] <= seed_pending_bank_next[1];
   end
 
 endmodule
