@@ -358,9 +358,24 @@ module lps_scaler
   assign source_col = (position_x >= {1'b0, top_width}) ? 2'((top_width - 12'd1) >> 4)
                                                         : position_x[5:4];
 
-  // state and rung stay on clk, since their setup slack leaves no room for
-  // the control gate's compare.
-  always_ff @(posedge clk) begin
+  // STATE CLOCK GATE
+
+  logic state_clk;
+  logic state_enable;
+
+  // state and rung leave no setup slack for the control gate's compare, so
+  // their gate opens on early terms instead. They rest in LOAD, which is
+  // left only on ctu_complete, and that needs beat at 8.
+  assign state_enable = !rst_n | clear | (state != LOAD) | (beat == 4'd8);
+
+  lps_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (state_enable),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n || clear) begin
       state <= LOAD;
       rung <= '0;
