@@ -17,12 +17,23 @@ module lps_satd_lane
   logic [2:0] input_row;                         // row held in the input register
   logic [2:0] input_row_next;
   logic       input_valid;
+  logic       state_clk;
+  logic       state_enable;
   logic       control_clk;
   logic       control_enable;
 
-  // The counter stays on clk because accept comes too late for the control
-  // gate's compare.
-  always_ff @(posedge clk) begin
+  // accept comes too late for the control gate's compare, so the counter has
+  // its own gate. It opens on clear and accept, the only cycles that load it.
+  assign state_enable = clear | accept;
+
+  lps_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (state_enable),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (clear) begin
       row_count <= '0;
     end else if (accept) begin
