@@ -333,9 +333,11 @@ module lps_sequencer
   logic                  first_ctu_next;
   logic                  upper_ready;
   logic                  slot_free;
+  logic                  slot_free_next;
   logic                  row_end;
   logic                  row_clk;
   logic                  ctu_clk;
+  logic                  state_clk;
   logic [RUNGS-1:0][6:0] rows_evaluated;
 
   assign row_take = dispatch_state == DISPATCH_ROW && row_valid;
@@ -348,8 +350,8 @@ module lps_sequencer
   assign upper_ready = desc_rung == 3'd0 || rows_evaluated[desc_rung - 3'd1] > 7'(need_up);
   // slot_free is registered to keep the add off the path to ctu_start. It
   // only turns true during a row, so one cycle of delay loses nothing.
-  always_ff @(posedge clk) begin
-    slot_free <= 7'(rows_sent[desc_rung]) + 7'd3 > 7'(desc_y);
+  always_comb begin
+    slot_free_next = 7'(rows_sent[desc_rung]) + 7'd3 > 7'(desc_y);
   end
 
   assign ctu_start = dispatch_state == DISPATCH_START && slot_free && ctu_start_ready
@@ -389,7 +391,7 @@ module lps_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n || clear_q) begin
       dispatch_state <= DISPATCH_ROW;
       desc_x <= '0;
@@ -525,6 +527,9 @@ module lps_sequencer
   logic                 first_q;
   logic [3:0]           frame_q;
   logic                 expected_first_q;
+  logic                 first_q_next;
+  logic [3:0]           frame_q_next;
+  logic                 expected_first_q_next;
   logic                 frame_ok;
   logic                 take;
   logic [1:0]           pending;                   // CTUs started with beats to come
@@ -550,10 +555,10 @@ module lps_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    first_q <= smp_first;
-    frame_q <= smp_frame;
-    expected_first_q <= expect_first;
+  always_comb begin
+    first_q_next = smp_first;
+    frame_q_next = smp_frame;
+    expected_first_q_next = expect_first;
   end
 
   assign frame_ok = first_q && frame_q == frame_number;
@@ -573,7 +578,7 @@ module lps_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n || clear_q) begin
       pending <= '0;
     end else begin
@@ -613,8 +618,7 @@ module lps_sequencer
 
   // The gate opens in reset and in every cycle in which a register of the
   // group changes, so a closed cycle is one in which each would reload itself.
-  // dispatch_state, desc_x and pending stay on clk because their setup slack
-  // leaves no room for the earlier enable, and smp_ready must clock in reset.
+  // smp_ready stays on clk because it must clock in reset.
   logic control_clk;
   logic control_enable;
 
@@ -622,11 +626,13 @@ module lps_sequencer
                           | ({frame_running_next, aborting_next, clear_q_next, lane_clear_q_next,
                               frame_end_next, error_event_next, mul_valid_next, first_ctu_next,
                               evaluating_push_next, evaluating_pop_next, accepted_q_next,
-                              discard_next, expect_first_next}
+                              discard_next, expect_first_next, slot_free_next, first_q_next,
+                              frame_q_next, expected_first_q_next}
                              != {frame_running, aborting, clear_q, lane_clear_q,
                                  frame_end, error_event, mul_valid, first_ctu,
                                  evaluating_push, evaluating_pop, accepted_q,
-                                 discard, expect_first});
+                                 discard, expect_first, slot_free, first_q,
+                                 frame_q, expected_first_q});
 
   lps_clock_gate u_control_gate (
     .clk       (clk),
@@ -649,7 +655,29 @@ module lps_sequencer
     accepted_q <= accepted_q_next;
     discard <= discard_next;
     expect_first <= expect_first_next;
+    slot_free <= slot_free_next;
+    first_q <= first_q_next;
+    frame_q <= frame_q_next;
+    expected_first_q <= expected_first_q_next;
   end
+
+  // STATE CLOCK GATE
+
+  // dispatch_state and desc_x leave DISPATCH_ROW only on row_valid, and pending
+  // moves only on ctu_start (DISPATCH_START) or a beat (lane_accept). Their
+  // setup slack is too short for a next-state compare, so the enable is built
+  // from registers, with the late lane_accept of u_beat_gate last.
+  logic state_enable;
+
+  assign state_enable = !rst_n | clear_q | (dispatch_state != DISPATCH_ROW) | row_valid
+                        | lane_accept;
+
+  lps_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (state_enable),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
 
   // RULES
 
