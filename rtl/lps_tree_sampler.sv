@@ -62,6 +62,7 @@ module lps_tree_sampler
   logic          last_result;
 
   logic          ctu_clk;
+  logic          state_clk;
 
   lps_clock_gate u_ctu_gate (
     .clk       (clk),
@@ -274,9 +275,7 @@ module lps_tree_sampler
 
   // SEQUENCE
 
-  // state and op_index stay on clk because their setup slack leaves no room
-  // for the control gate's enable.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n || clear) begin
       state <= SAMPLE_IDLE;
       op_index <= '0;
@@ -383,8 +382,7 @@ module lps_tree_sampler
     end
   end
 
-  // done stays on clk for its setup slack.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n || clear) begin
       done <= 1'b0;
     end else begin
@@ -418,5 +416,21 @@ module lps_tree_sampler
     segment_valid <= segment_valid_next;
     finishing <= finishing_next;
   end
+
+  // STATE CLOCK GATE
+
+  // state and op_index leave SAMPLE_IDLE only on start, and done is set by
+  // finishing and cleared by start. Their setup slack is too short for a
+  // next-state compare, so the enable is built from registers, with start last.
+  logic state_enable;
+
+  assign state_enable = !rst_n | clear | (state != SAMPLE_IDLE) | finishing | start;
+
+  lps_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (state_enable),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
 
 endmodule
