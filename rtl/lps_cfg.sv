@@ -143,6 +143,9 @@ module lps_cfg
   logic [2:0]  rung;
   logic        kind;                             // 0 inv, 1 q
   logic [4:0]  step;
+  logic [2:0]  rung_next;
+  logic        kind_next;
+  logic [4:0]  step_next;
   logic        dividing;
   logic        ordering;
   logic        ordering_next;
@@ -180,16 +183,19 @@ module lps_cfg
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    step_next = step;
+    kind_next = kind;
+    rung_next = rung;
     if (start_take) begin
-      step <= '0;
-      kind <= 1'b0;
-      rung <= '0;
+      step_next = '0;
+      kind_next = 1'b0;
+      rung_next = '0;
     end else if (dividing) begin
-      step <= step_finish ? 5'd0 : step + 5'd1;
+      step_next = step_finish ? 5'd0 : step + 5'd1;
       if (step_finish) begin
-        kind <= !kind;
-        rung <= rung + 3'(kind);
+        kind_next = !kind;
+        rung_next = rung + 3'(kind);
       end
     end
   end
@@ -212,12 +218,15 @@ module lps_cfg
   // CONTROL GATE
   // Opens in reset and in every cycle in which one of these registers
   // changes, so a closed cycle is one in which each would reload its value.
+  // step, kind and rung have no reset value, so in simulation the compare is
+  // unknown until the first frame start and the group loads every cycle.
 
   logic control_clk;
   logic control_enable;
 
-  assign control_enable = !rst_n | ({configured_next, busy_next, ordering_next, checking_next}
-                                    != {configured, busy, ordering, checking});
+  assign control_enable = !rst_n | ({configured_next, busy_next, ordering_next, checking_next,
+                                     step_next, kind_next, rung_next}
+                                    != {configured, busy, ordering, checking, step, kind, rung});
 
   lps_clock_gate u_control_gate (
     .clk       (clk),
@@ -231,6 +240,9 @@ module lps_cfg
     busy <= busy_next;
     ordering <= ordering_next;
     checking <= checking_next;
+    step <= step_next;
+    kind <= kind_next;
+    rung <= rung_next;
   end
 
   // SERIAL DIVIDER
@@ -388,7 +400,22 @@ module lps_cfg
 
   // FRAME STATE
 
-  always_ff @(posedge clk) begin
+  logic state_clk;
+  logic state_enable;
+
+  // Too late for a next-state compare, so the gate opens on early registers.
+  // Outside reset these flops change only in the check cycle, on an error or
+  // frame end event, or to end an accept or reject pulse.
+  assign state_enable = !rst_n | checking | error_event | frame_end | frame_accept | frame_reject;
+
+  lps_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (state_enable),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       frame_accept <= 1'b0;
       frame_reject <= 1'b0;
