@@ -282,11 +282,15 @@ module lps_order_check
   // CONTROL GATE
   // Opens in reset and in every cycle in which one of these registers
   // changes, so a closed cycle is one in which each would reload its value.
+  // The sequence registers have no reset value, so in simulation the compare
+  // is unknown until the first start and the group loads every cycle.
 
   logic control_clk;
   logic control_enable;
 
-  assign control_enable = !rst_n | ({state_next, done_next, pass_next} != {state, done, pass});
+  assign control_enable = !rst_n | ({state_next, done_next, pass_next, initial_pass_next, rung_next,
+                                     kind_next, cycle_next}
+                                    != {state, done, pass, initial_pass, rung, kind, cycle});
 
   lps_clock_gate u_control_gate (
     .clk       (clk),
@@ -299,14 +303,29 @@ module lps_order_check
     state <= state_next;
     done <= done_next;
     pass <= pass_next;
-  end
-
-  // The sequence registers without a reset value stay on clk.
-  always_ff @(posedge clk) begin
     initial_pass <= initial_pass_next;
     rung <= rung_next;
     kind <= kind_next;
     cycle <= cycle_next;
+  end
+
+  // STATE GATE
+
+  logic state_clk;
+  logic state_enable;
+
+  // step is too late for the compare. It moves only on start and in PICK,
+  // and has no reset value, so no reset term is needed.
+  assign state_enable = start | (state == PICK);
+
+  lps_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (state_enable),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     step <= step_next;
   end
 
