@@ -70,11 +70,6 @@ module lps_dec_in
     end
   end
 
-  // head_valid has too little setup slack for the control gate's enable.
-  always_ff @(posedge clk) begin
-    head_valid <= head_valid_next;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_pin_n) begin
       dec_ready <= 1'b0;
@@ -281,11 +276,6 @@ module lps_dec_in
     end
   end
 
-  // next_y has too little setup slack for the control gate's enable.
-  always_ff @(posedge clk) begin
-    next_y <= next_y_next;
-  end
-
   // CONTROL GATE
   // Opens in reset and in every cycle in which one of these registers
   // changes, so a closed cycle is one in which each would reload its value.
@@ -317,6 +307,29 @@ module lps_dec_in
     next_x <= next_x_next;
     last_header <= last_header_next;
     frame_done <= frame_done_next;
+  end
+
+  // STATE GATE
+
+  logic state_clk;
+  logic state_enable;
+
+  // Too late for the compare, so the gate opens while a beat is buffered or
+  // pushed, at the last column, and to return next_y to 0 after a frame.
+  // push is late but already enables u_head_gate.
+  assign state_enable = !rst_n | head_valid | skid_valid | last_x
+                      | (!frame_active & (next_y != 6'd0)) | push;
+
+  lps_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (state_enable),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    head_valid <= head_valid_next;
+    next_y <= next_y_next;
   end
 
 endmodule
