@@ -235,11 +235,6 @@ module lps_seed_out
     end
   end
 
-  // beat has too little setup slack for the control gate's enable.
-  always_ff @(posedge clk) begin
-    beat <= beat_next;
-  end
-
   assign packet_in_progress = send_state != SEND_IDLE || pop;
   assign tree_read_req = send_state == SEND_READ && beat == 4'd1;
   assign tree_read_addr = head_tree_addr;
@@ -379,6 +374,26 @@ module lps_seed_out
     send_state <= send_state_next;
     seed_first <= seed_first_next;
     frame_drained <= frame_drained_next;
+  end
+
+  // STATE GATE
+
+  logic state_clk;
+  logic state_enable;
+
+  // beat is too late for the compare. It moves only when a packet starts and
+  // in SEND_BEAT, and start_packet already enables u_data_gate.
+  assign state_enable = !rst_n | (send_state == SEND_BEAT) | start_packet;
+
+  lps_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (state_enable),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    beat <= beat_next;
   end
 
   // RULES
