@@ -375,23 +375,32 @@ Control clock gates
 In release 1.0 about 320 flops had no clock gate above them. They are the
 units' control registers (states, counters, valid bits and pending flags),
 and they hung on a subtree of their own behind a chain of delay buffers, so
-at idle their clock pins and that subtree drew about 0.8 mW
-(``runs/idle_clock.rst``). In release 1.1 each unit's control registers load
-through one more gate, ``u_control_gate``. Its enable is the unit's reset term
-or any difference between a register's next state and its value, so the gate
-opens in reset and in exactly the cycles in which one of the registers would
-change. In every other cycle each register would have loaded its own value,
-and the behaviour is unchanged by construction.
+at idle their clock pins and that subtree drew about 0.74 mW
+(``runs/idle_clock.rst``). In release 1.1 they load through two more gates in
+each unit:
 
-Three kinds of register stay on the free clock:
+* ``u_control_gate`` takes the registers whose next state is ready early
+  enough. Its enable is the unit's reset term or any difference between a
+  register's next state and its value, so it opens in reset and in exactly
+  the cycles in which one of them would change. In every other cycle each
+  register would have loaded its own value.
+* ``u_state_gate`` takes the registers whose next state comes too late for a
+  compare, because their D-pin setup slack at SS was under 150 ps in
+  make_signoff_7 and the gate's clock pin is ahead of the flops'. Its enable
+  is their load condition, made of registers and decodes of registers: the
+  reset term, the register away from its resting value, or the condition
+  that starts it. The lanes' row counter and the sequencer's pending count
+  also take the accept, the signal that already enables the lane input
+  gates. A comment above each enable gives the reason that it covers every
+  change.
 
-* the flops behind ``dec_ready``, ``smp_ready`` and ``seed_valid``, which are
-  cleared straight from the ``rst_n`` pin and must stay clocked in reset,
-* registers with no reset value, whose next state can be unknown after reset
-  in four-state simulation,
-* registers whose D-pin setup slack at SS in make_signoff_7 was under 150 ps,
-  because the gate's clock pin is ahead of the flops' and the compare adds
-  two or three gate levels to the enable.
+Registers with no reset value join the compare. Until they are first
+loaded, four-state simulation finds the compare unknown, and the gated clock
+then rises from 0 to X, which loads the group's next state as on a free
+clock. Four flops stay on the free clock: those behind ``dec_ready``,
+``smp_ready`` and ``seed_valid``, which are cleared straight from the
+``rst_n`` pin and must stay clocked in reset, and the registered reset
+``rst_q``.
 
 No gate is placed above other gates. An upper gate would have to open
 whenever anything below it clocks, and the enables of the lower gates have

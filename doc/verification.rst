@@ -127,6 +127,26 @@ waiting row and clears the flag, and the specified minimum is four cycles,
 so no legal stimulus reaches it. The tool's proof starts from zeros and
 cannot use that limit.
 
+Release 1.1 rewrote the control registers of every unit into next-state form
+behind their new gates, so the tool draws other mutants. On commit
+``2f18bd2`` the same command caught 30 of 30 over all modules (one more drawn
+was equivalent) and 18 of 20 in control logic, with 100% of lines and 99.5%
+of branches covered. Two control mutants survive, and both are listed here as
+weaknesses of the bench. We found no stimulus for either by reading the RTL,
+and no new test was written for them:
+
+* ``lps_scaler.sv`` line 207, ``evaluated_count`` without its reset on
+  ``rst_n``. The count is cleared again by ``frame_accept`` before the scaler
+  takes a CTU, and until then it feeds only the scaler's own control gate, so
+  the ports cannot show it.
+* ``lps_cfg.sv`` line 174, ``start_take`` stuck at 0 in the logic of
+  ``ordering``. ``start_take`` needs ``frame_start_ready``, which needs
+  ``busy`` low, and ``ordering`` is set only while ``busy`` is high, so in
+  every cycle with ``start_take`` the other branches also leave ``ordering``
+  at 0. This mutant is equivalent.
+
+The release 1.0 survivor in ``lps_order.sv`` was not drawn this time.
+
 Own checks
 ----------
 
