@@ -274,11 +274,17 @@ at FF, and the upper bound to 99 to 161 ps at SS and 153 to 170 ps at FF.
 FF sets the lower bound, because clock-to-Q shrinks there while the SRAM's
 hold does not, and SS sets the upper bound through the input setup.
 
-Each SRAM's clock buffer is fed from the ungated register tree at the tap
-whose least margin of the six (three checks at two corners) is largest. The
-tap is chosen after the tree on placement parasitics, and chosen again in
-the ECO on the routed margins, each tap moved by the difference that it makes
-on placement parasitics.
+Each SRAM's branch starts at a tap on the ungated register tree, at most
+four buffers below the clock pin. A tap buffer (BUFx12f) stands beside the
+tap net's driver, so that the trunk carries a short stub for the branch and
+not the wire to the SRAM. Beside the SRAM follow a chain of zero to three
+delay buffers (BUFx2), the SRAM's clock gate and its clock buffer. The tap
+sets the advance in steps of a tree level, about 50 ps, and the chain in
+steps of one delay buffer. The tap and chain length are those whose least
+margin of the six (three checks at two corners) is largest. They are chosen
+after the tree on placement parasitics, and chosen again in the ECO for an
+SRAM with less than 10 ps of routed margin, each setting moved by the
+difference that it makes on placement parasitics.
 
 The lane clock gates open in the cycle a beat is accepted. The accept is
 ``smp_valid``, which arrives 500 ps after the clock edge, and the registered
@@ -366,8 +372,15 @@ enable is taken before arbitration: the arbitrated ``ce_in`` would have had
 35 to 55 ps less slack at the gate than at the SRAM pin.
 
 The band of *SRAM clock advance* keeps its three checks, and its setup check
-also covers the gate's enable pin. The tap step moves the gate's clock pin,
-and the band is judged on routed margins.
+also covers the gate's enable pin. The gate's clock pin is moved with the
+branch, and the band is judged on routed margins. With the gate and buffer in
+the branch the taps moved up to the trunk, where make_signoff_9 (commit
+``2f18bd2``) showed two faults of the release 1.0 branch: the long wires to
+the SRAM gates loaded the trunk net and put about 30 ps on every register's
+insertion delay, and the tree's levels, about 50 ps apart, left five banks
+with less than 10 ps of routed margin before its ECO, one of them at
+-2.2 ps. The tap buffer
+and the delay chain answer both (runs/sram_advance.rst).
 
 Control clock gates
 ~~~~~~~~~~~~~~~~~~~

@@ -54,19 +54,20 @@ extract:
 # ECO
 # A round of repair on the routed database. It writes 6_1_fill of the
 # variant eco, from which the stock final report and GDS steps run. The
-# first round may move SRAM clock taps, which changes clock nets after their
-# parasitics were read, so a second round repairs on a fresh extraction of
-# the first and keeps the taps. In make_signoff_6, with one round, three
-# retapped SRAMs left 24 hold misses at FF behind the clock nets they joined.
+# first round may rebuild an SRAM's clock branch, which changes clock nets
+# after their parasitics were read, so a second round repairs on a
+# fresh extraction of the first and keeps the SRAM branches. In
+# make_signoff_6, with one round, three retapped SRAMs left 24 hold misses at
+# FF behind the clock nets they joined.
 ECO_BASE ?= $(BACKEND_RESULTS)
 ECO_ROUND ?= 1
-ECO_TAPS ?= 1
+ECO_BRANCHES ?= 1
 
 eco:
 	test -f $(ECO_PARASITICS)/SS.spef -a -f $(ECO_PARASITICS)/FF.spef
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	LPS_ECO_BASE=$(ECO_BASE)/6_final.odb LPS_SIGNOFF_PARASITICS=$(ECO_PARASITICS) LPS_ECO_TAPS=$(ECO_TAPS) \
+	LPS_ECO_BASE=$(ECO_BASE)/6_final.odb LPS_SIGNOFF_PARASITICS=$(ECO_PARASITICS) LPS_ECO_BRANCHES=$(ECO_BRANCHES) \
 	  $(BACKEND_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$(ECO_ROUND)
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
@@ -75,7 +76,7 @@ eco:
 eco-again:
 	$(MAKE) extract EXTRACT_FROM=$(ECO_RESULTS) EXTRACTION=$(BACKEND_WORK)/extraction_eco
 	$(MAKE) eco ECO_BASE=$(ECO_RESULTS) ECO_PARASITICS=$(BACKEND_WORK)/extraction_eco/parasitics \
-	  ECO_ROUND=2 ECO_TAPS=0
+	  ECO_ROUND=2 ECO_BRANCHES=0
 
 # HAND-OFF VIEWS
 # Liberty is written in one session a corner, from an SDC without

@@ -23,6 +23,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list {$(foreach size,6f 8 12f,BUFx$(size)_ASAP7_75t_$(LPS_CLOCK_VT))}
 export LPS_CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_$(LPS_CLOCK_VT)
 export LPS_SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_$(LPS_CLOCK_VT)
+
+# SRAM CLOCK BRANCHES
+# A tap buffer beside the tap net's driver, on a net at most four buffers
+# below the clock pin, and a chain of up to three delay buffers beside the
+# SRAM (cts_post.tcl, sram_branches.tcl).
+export LPS_SRAM_TAP_BUFFER = BUFx12f_ASAP7_75t_$(LPS_CLOCK_VT)
+export LPS_SRAM_DELAY_BUFFER = BUFx2_ASAP7_75t_$(LPS_CLOCK_VT)
+export LPS_SRAM_DELAY_MAX = 3
+export LPS_SRAM_TAP_DEPTH = 4
 export LPS_CLOCK_GATE = ICGx4_ASAP7_75t_$(LPS_CLOCK_VT)
 export SKIP_CTS_REPAIR_TIMING = 1
 export LPS_FUNC_SDC = $(abspath $(LPS_BACKEND_FLOW)/../constraints/func.sdc)

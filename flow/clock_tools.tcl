@@ -23,23 +23,6 @@ proc pin_arrival {name} {
   return [get_property $pin arrival_max_rise]
 }
 
-# The arrival at the driver of a clock net, or 0 at the clock port.
-proc net_arrival {net} {
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    return 0.0
-  }
-  return [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-}
-
-proc mean_arrival {flops} {
-  set sum 0.0
-  foreach flop $flops {
-    set sum [expr {$sum + [pin_arrival [$flop getName]/CLK]}]
-  }
-  return [expr {$sum / [llength $flops]}]
-}
-
 # The registers whose outputs reach the SRAM's inputs through logic.
 proc sram_drivers {sram} {
   set queue {}

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] sram_taps.tcl]
+source [file join [file dirname [info script]] sram_branches.tcl]
 
 # DELAY BUFFERS
 # The tree builder pads the shallow branches of the ungated tree with delay
@@ -64,12 +64,16 @@ puts "lps: $swapped delay buffers of the tree swapped for [$delay_buffer_master 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAM CLOCK PINS
+# SRAM CLOCK BRANCHES
 # Each SRAM's gate and a buffer are placed beside its clock pin, because a
-# clock gate cannot drive the pin within the SRAM's slew range. The gate is
-# fed from the ungated register tree at the level that leaves the largest
-# least margin of the three that bound the SRAM's advance (sram_taps.tcl), at
-# both corners on placement parasitics. The ECO chooses again on the routed
+# clock gate cannot drive the pin within the SRAM's slew range. Gate and
+# buffer put 50 to 60 ps into the branch, so the taps sit near the tree's
+# trunk, and the tree's levels lie too far apart to place each SRAM inside
+# its band. The branch therefore starts at a tap buffer beside the tap net's
+# driver and runs through a chain of delay buffers in front of the gate
+# (sram_branches.tcl). The tap and the chain's length are those that leave
+# the largest least margin of the three that bound the advance, at both
+# corners on placement parasitics. The ECO chooses again on the routed
 # layout.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(LPS_SRAM_CLOCK_BUFFER)]
@@ -91,12 +95,17 @@ foreach entry $::lps_sram_clocks {
   $pin connect $output
 }
 
+set lengths {}
+for {set stages 0} {$stages <= $::env(LPS_SRAM_DELAY_MAX)} {incr stages} {
+  lappend lengths $stages
+}
 set srams [sram_clock_inputs]
-set trials [sram_tap_trials $srams $::env(CORNERS)]
+set trials [sram_branch_trials $srams $lengths $::env(CORNERS)]
 foreach sram $srams {
-  lassign [best_tap [dict get $trials [dict get $sram name]]] net margins
-  connect_tap [dict get $sram input] [$block findNet $net]
-  puts "lps: [dict get $sram name] clocked from $net, margins [format_margins $margins] ps"
+  lassign [best_setting [dict get $trials [dict get $sram name]]] setting margins
+  lassign $setting tap stages
+  set_sram_branch [dict get $sram inst] [$block findNet $tap] $stages
+  puts "lps: [dict get $sram name] clocked from $tap through $stages delay buffers, margins [format_margins $margins] ps"
 }
 detailed_placement
 

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] sram_taps.tcl]
+source [file join [file dirname [info script]] sram_branches.tcl]
 
 # ROUTED DATABASE
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -103,10 +103,11 @@ global_route -start_incremental
 # session does not time. On the leaves of make_signoff_6 the SS slew ran 1.15
 # to 1.2 times the TT one, and four BUFx8 leaves of 30 flops ended at 58 to
 # 64 ps at TT, so a BUFx8 leaf whose pins see more than 60 ps at SS becomes
-# BUFx12f. The second round keeps the tree as the first left it.
+# BUFx12f. The second round keeps the tree and the SRAM branches as the
+# first left them.
 set leaf_limit 60.0
 set upsized 0
-if {$::env(LPS_ECO_TAPS)} {
+if {$::env(LPS_ECO_BRANCHES)} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^BUFx8_} $master]} {
@@ -133,43 +134,48 @@ if {$::env(LPS_ECO_TAPS)} {
 }
 puts "ECO: $upsized clock leaves upsized"
 
-# SRAM CLOCK TAPS
-# The taps chosen at the clock tree lost 3 to 29 ps of advance in routing
-# (runs/make_signoff.rst). An SRAM whose least routed margin is under 10 ps
-# chooses again here: a tap's margins are the routed ones of the current tap,
-# moved by the difference that the tap makes on placement parasitics. That
-# estimate missed the routed result by up to 33 ps, while the margins of a
-# kept tap moved by at most 8 ps through the ECO's routing, so a tap with
-# enough margin is kept.
-set tap_guard 10.0
+# SRAM CLOCK BRANCHES
+# The branches chosen at the clock tree move in routing. An SRAM whose least
+# routed margin is under 10 ps chooses its tap and chain again here: a
+# setting's margins are the routed ones of the current setting, moved by the
+# difference that the setting makes on placement parasitics. That estimate
+# missed the routed result by up to 33 ps for a moved tap, while the margins
+# of a kept branch moved by at most 8 ps through the ECO's routing, so a
+# branch with enough margin is kept.
+set branch_guard 10.0
 set routed [dict create]
 set weak {}
 foreach sram [sram_clock_inputs] {
   set name [dict get $sram name]
+  lassign [sram_setting [dict get $sram inst]] tap stages
+  dict set sram current [list [$tap getName] $stages]
   dict set routed $name [scene_margins $name $::env(CORNERS)]
-  puts "ECO: $name clocked from [[dict get $sram current] getName], margins [format_margins [dict get $routed $name]] ps routed"
-  if {$::env(LPS_ECO_TAPS) && [least [dict get $routed $name]] < $tap_guard} {
+  puts "ECO: $name clocked from [$tap getName] through $stages delay buffers, margins [format_margins [dict get $routed $name]] ps routed"
+  if {$::env(LPS_ECO_BRANCHES) && [least [dict get $routed $name]] < $branch_guard} {
     lappend weak $sram
   }
 }
-set retapped {}
+set lengths {}
+for {set stages 0} {$stages <= $::env(LPS_SRAM_DELAY_MAX)} {incr stages} {
+  lappend lengths $stages
+}
+set rebuilt {}
 if {[llength $weak]} {
-  set trials [sram_tap_trials $weak $::env(CORNERS)]
+  set trials [sram_branch_trials $weak $lengths $::env(CORNERS)]
 }
 foreach sram $weak {
   set name [dict get $sram name]
-  set current [[dict get $sram current] getName]
+  set current [dict get $sram current]
   set base [dict get $trials $name $current]
   set predicted [dict create]
-  dict for {net margins} [dict get $trials $name] {
-    dict set predicted $net [lmap now [dict get $routed $name] tap $margins was $base {expr {$now + $tap - $was}}]
+  dict for {setting margins} [dict get $trials $name] {
+    dict set predicted $setting [lmap now [dict get $routed $name] trial $margins was $base {expr {$now + $trial - $was}}]
   }
-  lassign [best_tap $predicted] net margins
-  connect_tap [dict get $sram input] [$block findNet $net]
-  if {$net ne $current} {
-    lappend retapped [dict get $sram current] [$block findNet $net]
-  }
-  puts "ECO: $name clocked from $net (was $current), margins [format_margins $margins] ps expected"
+  lassign [best_setting $predicted] setting margins
+  lassign $setting tap stages
+  set_sram_branch [dict get $sram inst] [$block findNet $tap] $stages
+  lappend rebuilt [dict get $sram inst]
+  puts "ECO: $name clocked from $tap through $stages delay buffers (was [join $current { through }]), margins [format_margins $margins] ps expected"
 }
 estimate_parasitics -placement
 repair_design -slew_margin 40 -cap_margin 20
@@ -216,8 +222,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net $retapped {
-  dict set touched [$net getName] $net
+# A rebuilt branch leaves its tap net with a new load.
+foreach inst $rebuilt {
+  set tap [lindex [sram_setting $inst] 0]
+  dict set touched [$tap getName] $tap
 }
 dict for {name net} $touched {
   set wire [$net getWire]
