@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load_design.tcl
-source [file dirname [info script]]/../flow/sram_taps.tcl
+source [file dirname [info script]]/../flow/sram_branches.tcl
 
 # ONE CORNER
 set corner [required_env LPS_CORNER]
