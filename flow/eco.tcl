@@ -82,6 +82,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# NETS NAMED LIKE INSTANCES
+# A net with the name of an instance makes the written netlist illegal
+# Verilog, which Yosys, Icarus and Verilator refuse. The SRAM branches of
+# make_signoff_10 named their nets after their buffers, so such a net takes
+# the suffix that the branches now give at the clock tree.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "ECO: $renamed nets named like instances renamed"
+
 # REPAIR
 # Every cell's master and place is noted first, so that the nets of new,
 # resized and moved cells can be found afterwards.

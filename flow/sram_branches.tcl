@@ -120,7 +120,8 @@ proc sram_setting {inst} {
 
 # Rebuilds the branch from the given tap net with the given number of delay
 # buffers. New cells stand at their places for the detailed placement to
-# legalize.
+# legalize. A net never takes its driver's name, since Verilog keeps nets and
+# instances in one name space.
 proc set_sram_branch {inst tap stages} {
   set block [ord::get_db_block]
   foreach buffer [sram_chain $inst] {
@@ -147,7 +148,7 @@ proc set_sram_branch {inst tap stages} {
   $buffer setLocation $tap_x $tap_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $tap
-  set input [odb::dbNet_create $block ${stem}_clock_tap]
+  set input [odb::dbNet_create $block ${stem}_clock_tap_net]
   $input setSigType CLOCK
   [$buffer findITerm Y] connect $input
   lassign [[$inst findITerm clk] getAvgXY] found x y
@@ -157,7 +158,7 @@ proc set_sram_branch {inst tap stages} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
-    set input [odb::dbNet_create $block ${stem}_clock_delay_$stage]
+    set input [odb::dbNet_create $block ${stem}_clock_delay_${stage}_net]
     $input setSigType CLOCK
     [$buffer findITerm Y] connect $input
   }
