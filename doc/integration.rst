@@ -5,9 +5,12 @@ Integration notes
 clock (``clk_core``, 1.0 GHz), one synchronous reset and 16 scan chains. Every
 signal port is registered inside the block. ``make views`` builds the hand-off
 views from the routed and ECO'd database (see the README). The figures on this
-page come from ``make_signoff_7`` (commit ``a1092db``) unless another run is
-named. The function seen at the ports is given in the Interface
-specification.
+page come from ``make_signoff_7`` (commit ``a1092db``, release 1.0) unless
+another run is named. Release 1.1 keeps the outline, the pins, the port
+budgets and the function. Its LEF and Liberty at SS and FF are committed in
+``views/`` from ``make_signoff_10``, and the other figures on this page were
+not read again on that run. The function seen at the ports is given in the
+Interface specification.
 
 Pins and edges
 --------------

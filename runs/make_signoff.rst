@@ -439,3 +439,165 @@ ran on three cores from 02:04 to 02:47::
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS lps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+
+Eighth run (commit ``f96936e``), stopped
+----------------------------------------
+
+make_signoff_8 carried release 1.1's SRAM clock gates and the first round of
+control clock gates. It was stopped at the clock tree, because the global
+route trial of the same RTL (``runs/control_gates.rst``) put idle at 12.0% of
+full load on placement parasitics, on the limit, and the second round of
+gating was ready.
+
+Ninth run (commit ``2f18bd2``)
+------------------------------
+
+make_signoff_9 carried both rounds of control clock gates, so that only four
+flops stay on the free clock, and the SRAM gates tapped straight from the
+register tree as in release 1.0. It ran from a clean checkout at 12 threads
+on cores 0 to 11 from 07:27, beside the eighth run's checks for a few
+minutes.
+
+==========================  ==========  =========================================
+stage                       ends at     result
+==========================  ==========  =========================================
+place                       07:42       floorplan check passed
+clock tree                  07:51       arrivals 341.3 to 409.8 ps (SS)
+global route                07:58       no overflow, arrivals 357.4 to 432.1 ps
+detailed route to GDS       08:22
+extraction for round one    08:26
+ECO round one               09:05       1 SRAM tap moved
+ECO round two               09:32       branches kept
+views and their reading     09:38       62 readings passed, 0 failed
+``signoff run``             09:53       SIGNOFF PASS, 29 checks
+worst paths                 09:55       setup +8.9 ps at SS, hold +7.9 ps at FF
+own checks                  10:08       5 passed, 2 failed
+==========================  ==========  =========================================
+
+::
+
+  SIGNOFF PASS lps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  worst_paths: func slow max slack 8.9 ps at u_sequencer.u_control_gate.u_cell/ENA
+  clock_tree: slow: 11797 register clock pins, insertion 343.0 ps at u_evaluator.rate[0]$_DFF_P_/CLK (limit 350)
+  clock_tree: slow: u_vector_store.g_bank\[3\].u_sram.u_ram clocked 155.4 ps ahead of its 326 input registers, band 41.1 to 157.8 (input hold 114.3, input setup 120.0, read hold 2.3)
+  utilization: 51090 placed cells at the floorplan, 57542 in the final layout (50000 +- 15%)
+  gated_flops: 11797 flops, 11793 behind clock gates (100.0%, at least 90%), 4 free, 0 other
+  power: workload: 16.981 mW of standard cells (clock tree 6.631 in 2,602 cells, registers 4.979, logic 5.371)
+  power: idle: 1.746 mW of standard cells (clock tree 1.590 in 2,602 cells, registers 0.058, logic 0.098)
+  power: idle is 10.3% of full load (limit 12%)
+  power: full load is 16.981 mW of standard cells (limit 16.55 mW)
+
+Sign-off passed, and so did the SRAM gates' purpose: 1.031 mW of SRAM power
+at idle and 1.060 mW at full load, against 22.55 mW in release 1.0. Two own
+checks failed, and the run showed two faults of the SRAM branch:
+
+* The insertion delay rose from 309.5 to 343.0 ps. With the gate and its
+  buffer in the branch, every SRAM tapped the trunk net between the second
+  long-wire buffer and the root (``net5421``), and the wires from there to
+  the eight SRAM gates loaded it. The root's clock came 30 ps later than in
+  make_signoff_7 (141.2 against 110.6 ps at SS on the flow's extraction).
+* The tree's levels lie about 50 ps apart at the trunk, so the taps could
+  not place the banks inside their bands with room. Before its ECO, five
+  banks had less than 10 ps of routed margin, one at -2.2 ps, and the ECO
+  could move only one of them. All eight passed the band check by 2.3 ps or
+  more.
+* Full load rose to 16.98 mW against release 1.0's 16.55 mW. A split of the
+  workload window by cell kind against make_signoff_7 gives +0.32 mW in the
+  synthesized logic (the next-state compares of the control gates, 1,159
+  more cells), +0.24 mW in clock buffers (the subtrees of 30 more gates),
+  +0.18 mW in hold buffers (3,982 against 2,251) and +0.04 mW in the gates,
+  less 0.22 mW in the flops and 0.12 mW in the SRAM clock buffers.
+* The placed cells came to 57,542, 42 over the 57,500 at which our
+  utilization check takes "about 50,000" as missed, for the same compares
+  and hold buffers.
+
+The ECO rounds each route the whole block again (``flow/eco.tcl``,
+workaround for DRT-1231). Round one changed the wires of 31,078 of 56,283
+nets and round two those of 29,881 of 57,918.
+
+The SRAM branch was changed before the tenth run: a tap buffer beside the
+tap net's driver keeps the wire to the SRAM off the trunk, and a chain of up
+to three delay buffers fills the steps between levels. On make_signoff_9's
+clock-tree database with the platform's clock wire estimate, the latest
+arrival fell by 62 ps and the least margin came to 18 to 54 ps.
+
+Tenth run (commit ``2b2490d``, then ``a61bafa``)
+------------------------------------------------
+
+make_signoff_10 carried the SRAM branches with tap buffers and delay chains.
+It ran from a clean checkout of ``2b2490d`` at 12 threads on cores 0 to 11
+from 09:21, beside the last hour of make_signoff_9.
+
+==========================  ==========  =========================================
+stage                       ends at     result
+==========================  ==========  =========================================
+place                       09:39       floorplan check passed
+clock tree                  09:50       arrivals 322.5 to 375.3 ps (SS)
+global route                09:57       no overflow, arrivals 337.6 to 395.2 ps
+detailed route to GDS       10:21       0 router violations
+extraction for round one    10:26
+ECO round one               10:57       every branch kept (least 10.5 ps)
+ECO round two               11:27       13 nets renamed
+views and their reading     11:34       62 readings passed, 0 failed
+``signoff run``             11:48       SIGNOFF PASS, 29 checks
+worst paths                 11:51       setup +12.7 ps at SS, hold +8.9 ps at FF
+own checks                  12:05       6 passed, 1 failed (power)
+==========================  ==========  =========================================
+
+While the first ECO round ran, a power check on the routed layout of the
+tree step stopped in Verilator: each new SRAM branch had named its nets
+after the buffers that drive them, and Verilog keeps nets and instances in
+one name space::
+
+  %Error: .../6_final.v:255801:23: Unsupported in C: Instance has the same name as variable: 'u_tree_store_g_bank[0]_u_sram_u_ram_clock_tap'
+
+Icarus and Yosys refuse such a netlist as well, so sign-off and the own
+checks would have failed on it. Commit ``a61bafa`` gives the branch nets a
+``_net`` suffix at the clock tree and lets the ECO rename any net named like
+an instance. The checkout of the running make_signoff_10 was moved to
+``a61bafa`` before its second ECO round began, and that round renamed the 13
+nets. Nothing else differs between the two commits, so the layout is the one
+that ``a61bafa`` builds from the start, up to the names of these 13 nets in
+the first ECO round.
+
+::
+
+  ECO: 13 nets named like instances renamed
+  SIGNOFF PASS lps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  clock_tree: slow: 11797 register clock pins, insertion 321.7 ps at u_evaluator.rate[0]$_DFF_P_/CLK (limit 350)
+  clock_tree: slow: skew 50.3 ps, earliest 271.4 ps at g_lane[0].u_lane.column_two[3][7]$_DFF_P_/CLK (limit 80)
+  utilization: 51090 placed cells at the floorplan, 56763 in the final layout (50000 +- 15%)
+  power: workload: 17.057 mW of standard cells (clock tree 6.716 in 2,615 cells, registers 4.975, logic 5.366), 1.060 mW in 8 SRAMs (estimate)
+  power: idle: 1.831 mW of standard cells (clock tree 1.675 in 2,615 cells, registers 0.058, logic 0.098), 1.031 mW in 8 SRAMs (estimate)
+  power: idle clock split: SRAM branches: 29 cells, 0.115 mW
+  power: idle is 10.7% of full load (limit 12%)
+  power: full load is 17.057 mW of standard cells (limit 16.55 mW)
+
+The SRAM branches closed both faults of make_signoff_9. The insertion delay
+came back to 321.7 ps, and every bank lies 30 ps or more inside its band
+(``runs/sram_advance.rst``). The tap buffers and their wires to the SRAMs
+run in every cycle, ahead of the gates, and cost 0.11 mW at idle that
+make_signoff_9 did not spend. Full load stayed over release 1.0's figure, at
+17.06 mW, for the causes found in make_signoff_9. It stands in
+``signoff/pending`` as the one open own check. The rounds changed the wires
+of 30,797 of 56,067 and 28,866 of 57,225 nets.
+
+======================================  ==================  ==================  ==================
+item                                    make_signoff_7      make_signoff_9      make_signoff_10
+======================================  ==================  ==================  ==================
+sign-off verdict                        PASS, 28 checks     PASS, 29 checks     PASS, 29 checks
+setup, worst (SS)                       +16.6 ps            +8.9 ps             +12.7 ps
+hold, worst (FF)                        +6.1 ps             +7.9 ps             +8.9 ps
+insertion delay, SS / FF                309.5 / 228.1 ps    343.0 / 256.8 ps    321.7 / 240.2 ps
+skew, SS / FF                           52.5 / 43.6 ps      53.0 / 53.1 ps      50.3 / 50.3 ps
+SRAM band, least margin                 12.1 ps             2.3 ps              30.0 ps
+placed cells                            54,526              57,542              56,763
+SLVT share                              10.9%               12.6%               12.8%
+flops behind clock gates                97.3%               100.0% (4 free)     100.0% (4 free)
+IR drop, worst rail                     0.95%               1.00%               0.97%
+SRAM estimate, idle / full load         22.55 / 22.55 mW    1.031 / 1.060 mW    1.031 / 1.060 mW
+standard cells, full load               16.55 mW            16.98 mW            17.06 mW
+idle, 25% occupancy of full load        14.3%, 36.0%        10.3%, 34.0%        10.7%, 34.3%
+idle standard cells                     2.374 mW            1.746 mW            1.831 mW
+own checks                              7 of 7              5 of 7              6 of 7
+======================================  ==================  ==================  ==================

@@ -20,3 +20,6 @@ make_signoff_4,build/backend base (clean checkout 7124582),5_1_grt stopped (late
 make_signoff_5,build/backend eco (clean checkout ec804e2),6_final,22.0,0.0,8.2,0,0,20760,make_signoff.rst
 make_signoff_6,build/backend eco (clean checkout 0c0cbfb),6_final,17.7,0.0,-12.8,0,0,,make_signoff.rst
 make_signoff_7,build/backend eco (clean checkout a1092db),6_final,16.6,0.0,6.1,0,0,20582,make_signoff.rst
+control_gates_round1,build/backend base (trial of e40f01d),5_1_grt,12.3,0.0,10.0,0,,,control_gates.rst
+make_signoff_9,build/backend eco (clean checkout 2f18bd2),6_final,8.9,0.0,7.9,0,0,20894,make_signoff.rst
+make_signoff_10,build/backend eco (clean checkout 2b2490d; a61bafa from ECO round two),6_final,12.7,0.0,8.9,0,0,20840,make_signoff.rst

@@ -81,3 +81,55 @@ kept. Every bank was inside its band at both corners, the least margin being
   clock_tree: fast: u_vector_store.g_bank\[0\].u_sram.u_ram clocked 59.6 ps ahead of its 326 input registers, band 47.5 to 167.3 (input hold 12.1, input setup 463.0, read hold 107.6)
   clock_tree: slow: PASS
   clock_tree: fast: PASS
+
+Release 1.1
+-----------
+
+Release 1.1 puts a clock gate and a buffer in each SRAM's branch, 50 to
+60 ps in all, and the band's setup check also covers the gate's enable. In
+make_signoff_9 the branches still started at a tap on the register tree.
+Every tap had to move up to the trunk, and the tree's levels there lie about
+50 ps apart, so the banks sat near one end of their bands. All eight passed,
+but with as little as 2.3 ps (t1 at FF, v3 at SS). From make_signoff_10 the
+branch starts at a tap buffer beside the tap net's driver and runs through
+zero to three delay buffers before the gate (Block specification, SRAM clock
+advance), and the least margin came to 30.0 ps.
+
+Advance and band per bank, in ps, and the least of the six margins:
+
+====  ====  ======================  ======================  =====
+bank  run   SS: advance, band       FF: advance, band       least
+====  ====  ======================  ======================  =====
+t0    9     140.0, 37.5 to 148.6    101.0, 53.8 to 147.9    8.6
+t1    9     80.0, 32.8 to 132.5     54.2, 51.9 to 150.3     2.3
+v0    9     144.9, 42.4 to 152.6    106.0, 55.4 to 163.3    7.7
+v1    9     77.1, 33.1 to 170.7     55.4, 50.4 to 172.9     5.0
+v2    9     147.4, 32.7 to 165.3    111.0, 50.7 to 170.3    17.9
+v3    9     155.4, 41.1 to 157.8    120.8, 59.0 to 159.7    2.3
+v4    9     156.2, 33.1 to 163.9    120.0, 49.8 to 169.1    7.7
+v5    9     152.0, 38.0 to 167.0    117.8, 53.5 to 168.2    15.0
+t0    10    111.7, 35.8 to 147.3    83.5, 51.9 to 147.3     31.6
+t1    10    117.5, 35.5 to 147.6    89.2, 53.2 to 147.6     30.0
+v0    10    109.4, 41.4 to 154.5    88.0, 52.1 to 166.4     35.9
+v1    10    122.4, 37.4 to 171.0    96.6, 53.5 to 174.0     43.2
+v2    10    112.5, 33.0 to 163.3    91.4, 50.1 to 170.2     41.3
+v3    10    113.4, 41.3 to 159.8    93.6, 58.0 to 164.0     35.6
+v4    10    113.9, 35.6 to 161.4    93.0, 50.1 to 168.5     42.9
+v5    10    106.3, 39.5 to 162.7    88.5, 53.6 to 165.6     34.9
+====  ====  ======================  ======================  =====
+
+In make_signoff_10 every branch left the clock tree with a tap on
+``net5421`` and zero or one delay buffer, and the least routed margin before
+the ECO was 10.5 ps, so the first round kept all eight branches::
+
+  lps: u_tree_store.g_bank\[1\].u_sram.u_ram clocked from net5421 through 0 delay buffers, margins 83.1 27.4 32.8 36.3 390.4 63.9 ps
+  ECO: u_tree_store.g_bank\[1\].u_sram.u_ram clocked from net5421 through 0 delay buffers, margins 103.7 75.9 10.5 53.5 409.7 42.6 ps routed
+  clock_tree: slow: PASS
+  clock_tree: fast: PASS
+
+The margins are the input hold, input setup and read hold at SS, then at FF.
+The ECO reads sign-off's extraction with both corners in one session, where
+t0 and t1 show 10 to 12 ps of read hold at SS. The own check reads the final
+report's extraction one corner at a time and gives them 35.6 and 30.0 ps. We
+did not trace the difference, and the ECO's lower figure only makes its
+threshold act sooner.

@@ -42,3 +42,16 @@ reason = "sample port bits of lanes 2 and 3, which are not built with LANES = 2"
 name = "sram_gate_without_write"
 patch = "tests/faults/sram_gate_without_write.patch"
 fails = "bench"
+
+# The committed hand-off views against the ones that make views writes.
+[[rebuilt]]
+committed = "views/lps.lef"
+built = "build/backend/views/lps.lef"
+
+[[rebuilt]]
+committed = "views/lps_ss.lib"
+built = "build/backend/views/lps_ss.lib"
+
+[[rebuilt]]
+committed = "views/lps_ff.lib"
+built = "build/backend/views/lps_ff.lib"

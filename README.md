@@ -9,93 +9,111 @@ merge candidate with 8x8 Hadamard SATD of the fetch engine's samples.
 
 The block is one flat ASAP7 macro, `lps`, at 1.0 GHz, with eight
 fakeram_256x128 SRAMs (six for seed vectors, two for trees) and two SATD
-lanes.
+lanes. Every SRAM and nearly every flop is clocked through a clock gate.
 
 ![layout](runs/lps.png)
 
-Placement of the final layout: the eight SRAMs in four pairs along the south
-edge with routing channels between the pair members, the sample pins along
-the north edge, the decision and seed pins on the west edge and the clock at
-the south-east corner. `runs/lps_routing.png` shows M2 to M4.
+Placement of the final layout of make_signoff_10: the eight SRAMs in four
+pairs along the south edge with routing channels between the pair members,
+the sample pins along the north edge, the decision and seed pins on the west
+edge and the clock at the south-east corner. `runs/lps_routing.png` shows M2
+to M4.
+
+## Release 1.1
+
+Release 1.1 recovers power from release 1.0 with the same ports, cycle
+behaviour, outline, pins and clock (specification, Release 1.1). Each SRAM
+now has its own clock gate, and the units' control registers, which had no
+gate in release 1.0, load through clock gates of their own. The ports of
+every bench case are equal cycle by cycle to those of release 1.0
+(`make port-trace`).
+
+Release 1.1 is the commit tagged `release-1.1`. Its RTL and flow are those
+of commit `a61bafa`, and the commits after it add the run's records, the
+committed views and documents. It rests on
+`make_signoff_10`, one `make signoff SIGNOFF_ARGS=--record` with the command
+given under Building and testing, from a clean checkout of commit `2b2490d` with an empty
+`build/`. The checkout was moved to commit `a61bafa` before the second ECO
+round began, because the run's netlist was found to be illegal Verilog (a
+net and an instance of the same name in each new SRAM branch). The second
+round renamed those 13 nets, and everything after it ran with `a61bafa`,
+which changes nothing else (`runs/make_signoff.rst`). **`signoff` ended
+SIGNOFF PASS** with 29 checks passed and none open. The
+own checks passed 6 of 7: full-load power is over its release 1.1 limit and
+stands in `signoff/pending` (below). `signoff run signoff/lps.toml
+--release` on the same layout, with the recorded figures and the committed
+views, is reported in `runs/make_signoff.rst`.
+
+Targets against make_signoff_10, with release 1.0's figure (make_signoff_7)
+where release 1.1 was to change it:
+
+| target | limit | release 1.1 (make_signoff_10) | release 1.0 | source |
+| --- | --- | --- | --- | --- |
+| SRAM estimate at idle | at most 1.1 mW | 1.031 mW (leakage 1.03 mW) | 22.55 mW | own check |
+| SRAM estimate at full load | at most 1.5 mW | 1.060 mW | 22.55 mW | own check |
+| standard-cell power at idle | at most 12% of full load (requirements: 15%) | 10.7% (1.831 mW) | 14.3% (2.374 mW) | own check |
+| standard-cell power at 25% sample occupancy | at most 40% of full load | 34.3% (5.855 mW) | 36.0% (5.957 mW) | own check |
+| standard-cell power at full load | at most release 1.0's 16.55 mW | **17.057 mW, missed** (clock tree 6.716, registers 4.975, logic 5.366) | 16.550 mW | own check |
+| clk_core at SS, 0.63 V, 100 C, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +12.7 ps at SS; met in both modes at SS, TT and FF | +16.6 ps | signoff |
+| hold at SS, TT and FF | 8 ps uncertainty | +8.9 ps at FF; met everywhere | +6.1 ps | signoff |
+| scan shift mode | 100 MHz | setup +4.40 ns, hold +8.9 ps; every flop timed | | signoff |
+| insertion delay from the corner pin | at most 350 ps | 321.7 ps SS, 240.2 ps FF | 309.5, 228.1 ps | own check |
+| clock skew over register clock pins | at most 80 ps | 50.3 ps SS, 50.3 ps FF | 52.5, 43.6 ps | own check |
+| SRAM clock advance (design band, derived per corner, gate enable included) | inside the band of its three margins | all eight inside at SS and FF, least margin 30.0 ps | least 12.1 ps | own check |
+| clock-pin slew | 60 ps at TT | 42.1 ps | 49.4 ps | signoff |
+| port budgets (400, 500, 450 ps) | held at the mean clock arrival | met in every mode and corner; port registers within 27.2 ps of the mean | | signoff |
+| outline | die-area goal 38,050 um2 | 38,048.4 um2, unchanged | | signoff |
+| starting utilization | 54% | 54.4% (57.5% after routing) | 54.0% | own check |
+| placed cells | about 50,000 | 56,763 | 54,526 | own check |
+| SLVT share of cells | at most 32% | 12.8% | 10.9% | own check |
+| flops behind clock gates | at least 90% | 100.0% (11,793 of 11,797; 4 free) | 97.3% | own check |
+| static IR drop, SRAMs at 3 mW | at most 3% per rail | 0.97% worst rail | 0.95% | signoff |
+| throughput `ctu_cycles * lanes / 2304` | at most 1.05 | 1.016 (1,171 cycles, 2 lanes) | 1.016 | bench workload |
+| `ctu_cycles` | at most 2,141 | 1,171 | 1,171 | bench workload |
+| ports of every bench case | equal to release 1.0, cycle by cycle | 12 of 12 equal | | `make port-trace` |
+| DRC, LVS, routing, antennas | clean | DRC clean (stock-block markers aside), LVS and routing clean; ASAP7 has no antenna rules | | signoff |
+| RTL against the final netlist (`rtl`), `equiv` | pass | pass | | signoff |
+| bench, gatesim, coverage, mutants, faults | pass | pass; 100% lines, 99.5% branches; 30/30 and 18/20 mutants; the SRAM gate fault caught | | signoff |
+| hand-off views read back | every reading | 62 of 62 | 62 of 62 | `make views` |
+| four-state reset check, scan shift through 16 chains | pass | pass | pass | own checks |
+
+Power figures. All power figures are our own power check's (`doc/power.rst`)
+at the kit's TT corner (0.7 V, 25 C), on the routed netlist with its
+extracted parasitics and the activity of the bench's `workload`, `quarter`
+and `idle` cases in their windows. The SRAM figures are estimates from the
+SRAM's typical-only Liberty, which charges 1.345 pJ at every clock edge that
+reaches the SRAM. Sign-off's own `power_mw` in `runs/signoff.csv` answers
+another question (`doc/power.rst`, Sign-off's power figure).
+
+What is closed: every sign-off check, and every own check but full-load
+power. Both SRAM targets, the idle and 25% ratios, the insertion delay,
+skew and SRAM bands, and everything else that release 1.0 met. The idle
+clock split (`runs/idle_clock.rst`) showed the free flops and their subtree
+at 0.74 mW of release 1.0's 2.37 mW at idle, and the control gates took
+them out (`runs/control_gates.rst`).
+
+What is open:
+
+- Standard-cell power at full load, 17.057 mW against release 1.0's
+  16.55 mW, in `signoff/pending`. Against make_signoff_7 the next-state
+  compares of the control gates, which toggle at full load, add about
+  0.32 mW, the subtrees below 30 more gates 0.24 mW and about 1,700 more
+  hold buffers 0.18 mW, less 0.22 mW in the flops and 0.12 mW in the SRAM
+  clock buffers (make_signoff_9, `runs/make_signoff.rst`). One routed run
+  tried it. Load-condition enables of registers, as in the `u_state_gate`
+  groups, in place of the compares would be the next attempt.
+- Two control mutants survive; `doc/verification.rst` explains why no
+  stimulus reaches them.
+- make_signoff_10's checkout moved from `2b2490d` to `a61bafa` before its
+  second ECO round, which renamed 13 nets (above).
 
 ## Release 1.0
 
-Release 1.0 is commit `a1092db` (tag `release-1.0`). It rests on
-`make_signoff_7`: one `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit `a1092db` with an empty `build/`, from synthesis through
-GDS, the two ECO rounds, the hand-off views and their reading, `signoff run
-signoff/lps.toml` and the own checks (`runs/make_signoff.rst`,
-`runs/signoff.csv`). **`signoff` ended SIGNOFF PASS** (28 checks passed, none
-open, `signoff/pending` empty), and the own checks passed 7 of 7. `signoff run
-signoff/lps.toml --release` on the same layout, with the recorded figures,
-ended SIGNOFF PASS with 29 checks passed, `record` among them. The commits
-after `a1092db` hold the records of that run and documents, and remove a
-stand-in script that the flow never ran.
-
-| target | limit | measured in make_signoff_7 | source |
-| --- | --- | --- | --- |
-| clk_core at SS, 0.63 V, 100 C, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +16.6 ps at SS; met in both modes at SS, TT and FF | signoff |
-| hold at SS, TT and FF | 8 ps uncertainty | +6.1 ps at FF; met everywhere | signoff |
-| scan shift mode | 100 MHz | setup +4.23 ns, hold +6.1 ps; every flop timed | signoff |
-| insertion delay from the corner pin | at most 350 ps | 309.5 ps SS, 228.1 ps FF | own check |
-| clock skew over register clock pins | at most 80 ps | 52.5 ps SS, 43.6 ps FF | own check |
-| SRAM clock advance (design band, derived per corner) | inside the band of its three margins | all eight inside at SS and FF; 73.4 to 107.6 ps SS, 59.6 to 83.6 ps FF, least margin 12.1 ps | own check |
-| clock-pin slew | 60 ps at TT | 49.4 ps | signoff |
-| port budgets (400, 500, 450 ps) | held at the mean clock arrival | met in every mode and corner; port registers within 30.6 ps of the mean | signoff |
-| slew and capacitance on data pins | 320 ps | no pin over, worst 227 ps (FF) | signoff |
-| starting utilization | 54% | 54.0% (56.8% after routing) | own check |
-| placed cells | about 50,000 | 54,526 (49,786 at synthesis, see the specification's Size section) | own check |
-| SLVT share of cells | at most 32% | 10.9% | own check |
-| flops behind clock gates | at least 90% | 97.3% | own check |
-| static IR drop, SRAMs at 3 mW | at most 3% per rail | 0.86% VDD, 0.95% VSS | signoff |
-| standard-cell power at full load | (reference) | 16.55 mW: clock tree 6.46, registers 5.20, logic 4.89; TT, workload window | own check |
-| standard-cell power at idle | at most 15% of full load | 14.3% (2.37 mW: clock tree 1.83, registers 0.47, logic 0.08) | own check |
-| standard-cell power at 25% sample occupancy | at most 40% of full load | 36.0% (5.96 mW: clock tree 2.96, registers 1.69, logic 1.31) | own check |
-| throughput `ctu_cycles * lanes / 2304` | at most 1.05 | 1.016 (1,171 cycles, 2 lanes) | bench workload |
-| `ctu_cycles` | at most 2,141 | 1,171 | bench workload |
-| DRC, LVS, routing, antennas | clean | DRC clean (stock-block markers aside), LVS and routing clean; ASAP7 has no antenna rules | signoff |
-| RTL against the final netlist (`rtl`), `equiv` | pass | pass; 9 of 36,898 points rest on 20,000 random cycles | signoff |
-| bench, gatesim, coverage, mutants | pass | pass; 100% lines, 99.6% branches; 30/30 and 19/20 mutants | signoff |
-| hand-off views read back | every reading | 62 of 62 | `make views` |
-| four-state reset check, scan shift through 16 chains | pass | pass | own checks |
-
-Power figures. The three standard-cell figures and both ratios are our own
-power check's (`doc/power.rst`). They are at the kit's TT corner (0.7 V,
-25 C) and count the standard cells of the routed netlist with their
-extracted parasitics, split into clock tree, registers and logic. The
-activity is that of the bench's `workload`, `quarter` and `idle` cases in
-their windows (two whole CTU periods inside a frame for full load and 25%
-occupancy, 2,000 cycles for idle). The eight SRAMs draw 22.55 mW beside them
-in every window, from their typical-only Liberty, as an estimate. Sign-off's
-own figure, `power_mw` 62.05 in `runs/signoff.csv`, answers another question.
-It is at the same corner with the same parasitics, but it counts every cell
-with the SRAMs, averages the whole workload run with its configuration,
-frame gap and drain (about 92% sample occupancy), and adds the 3.0 mW a SRAM
-that the limits set for the IR-drop budget: 15.49 + 22.56 + 24.00 mW.
-
-What is closed: every sign-off check, with nothing pending, and every own
-check. Since make_signoff_5 the following were closed at their causes:
-
-- `rtl`, which had stood under a 'tool:' row. Synthesis merged array words
-  and recoded state machines under names of other meaning. Arrays are now
-  mapped to flops before the memory passes, and state machines keep their
-  encoding, so every register keeps its RTL name (`runs/rtl_check.rst`).
-- the SRAM clock advance. Its band is now derived at each corner from the
-  checks it serves (Block specification, SRAM clock advance), the taps are
-  chosen by margin at the tree and again in the ECO on the routed layout,
-  and a second ECO round repairs on a fresh extraction (`runs/sram_advance.rst`).
-- shift-mode timing. Held at 1 on the port, `scan_en` left every flop behind
-  a clock gate untimed in shift. The constant now sits on the scan flops' SE
-  pins (`runs/shift_timing.rst`).
-
-What is open: nothing in sign-off or the own checks. One control mutant
-(lps_order.sv:328, the reset of `row_valid`) survives, and
-`doc/verification.rst` explains why no legal stimulus reaches it. The idle
-ratio has 0.7 points left to its limit.
-
-The RTL is frozen at `cede295` with LANES = 2 (the trial placement of four
-lanes held 64,044 cells). The outline at 54% and 1.2:1 is a core of
-208.87 x 174.15 um in a die of 213.19 x 178.47 um (38,048 um2).
+Release 1.0 is commit `a1092db` (tag `release-1.0`) and still builds from
+it. It rests on `make_signoff_7`, which ended SIGNOFF PASS with 28 checks
+and every own check passing, and `signoff run --release` on its layout
+passed with 29 checks. Its figures are in the table above and in
+`runs/make_signoff.rst`.
 
 ## Building and testing
 
@@ -107,13 +125,15 @@ specification's limits in `signoff/lps.limits.toml`.
 
 | command | what it does | time |
 | --- | --- | --- |
-| `make ci` | the test command: model tests, `signoff` lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off check on the placed database, the floorplan check with its failure test, and the failure test of the view reading | about 15 min |
+| `make ci` | the test command: model tests, `signoff` lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off check on the placed database, the floorplan check with its failure test, the failure test of the view reading, and the port traces of every bench case against release 1.0 with their failure test | about 15 min |
+| `make port-trace` | the ports of `lps` in all twelve bench runs, cycle by cycle, against the references of release 1.0 in `tests/reference/` (`doc/verification.rst`, Port traces) | under 1 min |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitch, placement (`build/flow`) | about 10 min |
 | `make backend` | clock tree, global and detailed route, fill, GDS (`build/backend`) | about 1 h at 8 threads |
 | `make extract eco eco-again views` | sign-off's extraction of the routed layout, two ECO rounds on it (the second on a fresh extraction of the first) and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode), each read back (`make read-views`, integration notes, "Reading the views") | about 65 min at 12 threads |
-| `make signoff SIGNOFF_ARGS=--record FLOW_CPUS=0-11 BACKEND_CPUS=0-11 BACKEND_THREADS=12 RUN_NAME=<name>` | everything above from a clean checkout, then `signoff run signoff/lps.toml`, which records `runs/signoff.csv`, and the project's own checks, which name the run `<name>` in `doc/power_table.rst` | about 2 h 15 min |
-| `make worst-paths` | after `make signoff`: the worst setup path at SS and hold path at FF of each mode, on the final database with sign-off's extraction (`build/backend/worst_paths`) | about 3 min |
+| `make signoff SIGNOFF_ARGS=--record FLOW_CPUS=0-11 BACKEND_CPUS=0-11 BACKEND_THREADS=12 RUN_NAME=<name>` | everything above from a clean checkout, then `signoff run signoff/lps.toml`, which records `runs/signoff.csv`, the worst paths and the project's own checks, which name the run `<name>` in the power table under `build/` | about 2 h 40 min |
+| `make worst-paths` | the worst setup path at SS and hold path at FF of each mode, on the final database with sign-off's extraction (`build/backend/worst_paths`); part of `make signoff` | about 3 min |
 | `make commit-views RUN_NAME=<name>` | copies the LEF and the SS and FF Liberty of the last `make views` into `views/`, with a README naming the run | seconds |
+| `make power-table` | after a recorded `make signoff`: copies the power table of the own checks from `build/` over `doc/power_table.rst` | seconds |
 
 The release's figures come from the `make signoff` command of the table, and
 a repeat must use the same threads and cores. Synthesis to placement runs at
@@ -137,8 +157,10 @@ to a cache folder; every result rebuilds from the committed files.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the bit-exact reference model, its tests, the ladder sweep and the bench case generator |
 | `tb/`, `tests/cases/` | the system testbench, unit benches, the four-state reset check and the generated cases |
+| `tests/reference/`, `tests/faults/` | the port traces of release 1.0 with their generator's note, and the fault that sign-off plants |
 | `constraints/` | SDC for the functional and the scan shift modes |
 | `flow/` | ORFS settings and the floorplan, power grid, scan, clock tree, routing and ECO scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `runs/` | the run table, run records and the layout picture |
+| `views/` | the released LEF and Liberty at SS and FF, generated by `make views` and `make commit-views` |
