@@ -52,8 +52,8 @@ The split is taken from the groups of ``report_power``:
 
 The script walks the tree from ``clk_core`` through buffers, inverters and
 the clock pins of clock gates, and fails unless the power of the cells it
-finds equals the Clock group to within 1 uW. On make_signoff_7 the walk finds
-2,501 cells. A small case with the clock gated by an AND cell
+finds equals the Clock group to within 1 uW. On make_signoff_10 the walk finds
+2,615 cells. A small case with the clock gated by an AND cell
 (``tests/cases/power_clock_and``) must fail here, and ``make own-tests`` runs
 it. The script also fails unless the three groups add up to the
 standard-cell total (all groups but Macro and Pad) to within 1 uW. In the
@@ -64,8 +64,8 @@ rounding. The ratios are taken before rounding.
 The SRAM column is the Macro group, the eight fakeram_256x128. Their Liberty
 exists at the typical corner only and charges a fixed 1.345 pJ at each clock
 edge, about 2.7 mW per SRAM at 1 GHz, plus 0.13 mW of leakage (1.03 mW for
-the eight). In make_signoff_7 the SRAM clocks run in every cycle, so the
-column does not move between windows. Release 1.1 gates each SRAM's clock,
+the eight). In release 1.0 the SRAM clocks ran in every cycle, so the
+column did not move between windows. Release 1.1 gates each SRAM's clock,
 and its targets hold the estimate to at most 1.1 mW at idle and 1.5 mW at full
 load. The script fails when either is over, or when the Macro group is
 missing from the report. The figure is an estimate and takes no part in the
@@ -114,29 +114,27 @@ writes them to ``build/backend/checks/power_table.rst`` and names the run in
 them (``RUN_NAME``, by default the checkout's commit). ``make power-table``
 copies that file over ``doc/power_table.rst`` when a run is recorded, so a
 run leaves the checkout unchanged and the file is never edited by hand. The
-figures are from the routed layout of make_signoff_7 (commit a1092db), read
-again with the clock split in place. On three cores and three threads the
-script took 703 s there, of which the Verilator build took 8.5 minutes and
-the three power reports 45 s each.
+figures are from the routed layout of make_signoff_10, release 1.1.
 
 .. include:: power_table.rst
 
-What the figures show:
+What the figures show, against make_signoff_7 (release 1.0):
 
-* At idle the clock tree draws three quarters of the standard-cell power
-  (1.83 of 2.37 mW). The logic is still, and its 0.08 mW is leakage alone.
-  The registers' 0.47 mW is internal power and leakage, with no switching,
-  so no flop output moves.
-* From idle to full load the clock tree grows from 1.83 to 6.46 mW as the
-  lane and unit gates open, and registers and logic take about a third of the
-  full-load power each.
-* Of the idle clock tree and flops (2.30 mW), the ungated tree in front of
-  the gates draws 1.02 mW and the free flops with their own subtree 0.74 mW
-  (``runs/idle_clock.rst``).
-* The SRAM estimate is 22.55 mW in every window, far over release 1.1's
-  limits, since no SRAM clock is gated in make_signoff_7.
-* The 25% window (5.96 mW) lies close to a straight line between idle and
-  full load, which gives 5.92 mW at a quarter of the way.
+* The SRAM estimate fell from 22.55 mW in every window to 1.031 mW at idle,
+  which is their leakage, and 1.060 mW at full load. The gates open only in
+  cycles with a request, about 3% of the bank cycles at full load.
+* Idle fell from 2.374 to 1.831 mW, 10.7% of full load. The free flops and
+  their subtree, 0.74 mW in release 1.0, are down to four flops and 0.21 mW.
+  The SRAM branches ahead of their gates (tap buffers and their wires) draw
+  0.115 mW, and the ungated tree in front of the gates 0.97 mW, which is now
+  the largest part.
+* Full load rose from 16.55 to 17.06 mW, over its limit. The control gates'
+  next-state compares switch at full load, and the subtrees of the added
+  gates and the larger number of hold buffers add to the clock tree and the
+  logic, more than the gated flops save (``runs/make_signoff.rst``, ninth
+  run).
+* The 25% window (5.86 mW, 34.3%) lies close to a straight line between idle
+  and full load.
 
 Sign-off's power figure
 -----------------------
@@ -158,6 +156,11 @@ each of the eight, 24.0 mW in all, which the locked limits set (``macro_mw``
 in ``signoff/lps.limits.toml``) for the IR-drop budget. The sum is 15.49 +
 22.56 + 24.00 = 62.05 mW. The two figures therefore answer different
 questions, and only ours enters the ratios.
+
+For make_signoff_10 the same check reported 41.02 mW: standard cells 15.93 mW
+(clock 6.35, sequential 4.62, combinational 4.96) and 25.10 mW of macros,
+that is the 24.0 mW of the limits and 1.10 mW for the gated SRAMs over the
+whole run, against our 1.060 mW in the full-load window.
 
 What was not measured
 ---------------------
