@@ -144,7 +144,8 @@ routing, both ECO rounds, the views and their reading run on the cores in
 Sign-off, which also makes the extraction for the ECO rounds, and the own
 checks are not pinned to cores and set their own thread counts. Without the
 three variables the flow runs at 8 threads on cores 0 to 7. make_signoff_7
-took 2 h 12 min with the command above.
+took 2 h 12 min with the command above, and make_signoff_10 2 h 44 min, of
+which its first hour ran beside another run.
 
 `.ci/run` installs what is missing and calls `make ci`. `build/` may be a link
 to a cache folder; every result rebuilds from the committed files.
