@@ -419,7 +419,6 @@ No gate is placed above other gates. An upper gate would have to open
 whenever anything below it clocks, and the enables of the lower gates have
 too little slack at SS to feed a gate whose clock is earlier still.
 
-The compares and gates take synthesis from 49,786 to 51,073 cells (sign-off's
-``synth_cells``), and make_signoff_10
-holds 56,763 placed cells against 54,526 in make_signoff_7, with 51,090 at
-the floorplan.
+The compares and gates take synthesis from 49,786 to 51,073 cells
+(sign-off's ``synth_cells``), and make_signoff_10 holds 56,763 placed cells
+against 54,526 in make_signoff_7, with 51,090 at the floorplan.
