@@ -147,6 +147,13 @@ three variables the flow runs at 8 threads on cores 0 to 7. make_signoff_7
 took 2 h 12 min with the command above, and make_signoff_10 2 h 44 min, of
 which its first hour ran beside another run.
 
+Each ECO round clears the detailed wires of every net and routes the whole
+block again, because the router stopped on the pins of untouched nets next
+to the changes (DRT-1231) when their old wires were kept. A round is
+therefore a new detailed routing: in make_signoff_10 the first round changed
+the wires of 30,797 of 56,067 nets and the second those of 28,866 of 57,225.
+This is not fixed in release 1.1.
+
 `.ci/run` installs what is missing and calls `make ci`. `build/` may be a link
 to a cache folder; every result rebuilds from the committed files.
 
