@@ -601,3 +601,12 @@ idle, 25% occupancy of full load        14.3%, 36.0%        10.3%, 34.0%        
 idle standard cells                     2.374 mW            1.746 mW            1.831 mW
 own checks                              7 of 7              5 of 7              6 of 7
 ======================================  ==================  ==================  ==================
+
+The release bars. ``signoff run signoff/lps.toml --release`` on
+make_signoff_10's layout, in its checkout moved to commit ``bef3818`` with
+the recorded ``runs/signoff.csv`` and the committed views, ran on cores 0 to
+11 from 12:07 to 12:22::
+
+  PASS  rebuilt      3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS lps: 31 passed; not applicable: frozen, antenna, levels

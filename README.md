@@ -42,7 +42,8 @@ SIGNOFF PASS** with 29 checks passed and none open. The
 own checks passed 6 of 7: full-load power is over its release 1.1 limit and
 stands in `signoff/pending` (below). `signoff run signoff/lps.toml
 --release` on the same layout, with the recorded figures and the committed
-views, is reported in `runs/make_signoff.rst`.
+views, ended SIGNOFF PASS with 31 checks passed, `rebuilt` and `record`
+among them (`runs/make_signoff.rst`).
 
 Targets against make_signoff_10, with release 1.0's figure (make_signoff_7)
 where release 1.1 was to change it:
