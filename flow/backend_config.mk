@@ -14,13 +14,14 @@ LPS_BACKEND_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # non-default rule is assigned after timing repair (cts_post.tcl), so the
 # builder applies none.
 LPS_CLOCK_VT ?= SL
+export LPS_CLOCK_BUFFERS = $(foreach size,6f 8 12f,BUFx$(size)_ASAP7_75t_$(LPS_CLOCK_VT))
+export LPS_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_$(LPS_CLOCK_VT)
 export PRE_CTS_TCL = $(LPS_BACKEND_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(LPS_BACKEND_FLOW)/cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -balance_levels -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
   -distance_between_buffers 80 \
-  -root_buf BUFx24_ASAP7_75t_$(LPS_CLOCK_VT) \
-  -buf_list {$(foreach size,6f 8 12f,BUFx$(size)_ASAP7_75t_$(LPS_CLOCK_VT))}
+  -root_buf $(LPS_CLOCK_ROOT_BUFFER) -buf_list {$(LPS_CLOCK_BUFFERS)}
 export LPS_CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_$(LPS_CLOCK_VT)
 export LPS_SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_$(LPS_CLOCK_VT)
 

@@ -116,15 +116,18 @@ global_route -start_incremental
 # Sign-off holds clock pins to 60 ps of slew at TT, a corner that this
 # session does not time. On the leaves of make_signoff_6 the SS slew ran 1.15
 # to 1.2 times the TT one, and four BUFx8 leaves of 30 flops ended at 58 to
-# 64 ps at TT, so a BUFx8 leaf whose pins see more than 60 ps at SS becomes
-# BUFx12f. The second round keeps the tree and the SRAM branches as the
-# first left them.
+# 64 ps at TT, so a clock buffer of the tree builder's list whose pins see
+# more than 60 ps at SS takes the next size of the list, and the largest of
+# the list takes the root buffer's size. The second round keeps the tree and
+# the SRAM branches as the first left them.
 set leaf_limit 60.0
+set leaf_sizes [concat $::env(LPS_CLOCK_BUFFERS) $::env(LPS_CLOCK_ROOT_BUFFER)]
 set upsized 0
 if {$::env(LPS_ECO_BRANCHES)} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^BUFx8_} $master]} {
+    set size [lsearch -exact $leaf_sizes $master]
+    if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
@@ -139,8 +142,8 @@ if {$::env(LPS_ECO_BRANCHES)} {
       }
     }
     if {$worst > $leaf_limit} {
-      regsub {^BUFx8_} $master BUFx12f_ bigger
-      puts [format "ECO: %s to %s, %.1f ps at its clock pins" [$inst getName] $bigger $worst]
+      set bigger [lindex $leaf_sizes [expr {$size + 1}]]
+      puts [format "ECO: %s from %s to %s, %.1f ps at its clock pins" [$inst getName] $master $bigger $worst]
       replace_cell [$inst getName] $bigger
       incr upsized
     }
