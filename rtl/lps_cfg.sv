@@ -216,17 +216,14 @@ module lps_cfg
   );
 
   // CONTROL GATE
-  // Opens in reset and in every cycle in which one of these registers
-  // changes, so a closed cycle is one in which each would reload its value.
-  // step, kind and rung have no reset value, so in simulation the compare is
-  // unknown until the first frame start and the group loads every cycle.
+  // Opens on a configuration packet, a frame start and in the check cycles
+  // that move the sequence. The packet and start terms come from the
+  // decoder's head and go last.
 
   logic control_clk;
   logic control_enable;
 
-  assign control_enable = !rst_n | ({configured_next, busy_next, ordering_next, checking_next,
-                                     step_next, kind_next, rung_next}
-                                    != {configured, busy, ordering, checking, step, kind, rung});
+  assign control_enable = !rst_n | dividing | order_done | checking | config_take | start_take;
 
   lps_clock_gate u_control_gate (
     .clk       (clk),
@@ -434,6 +431,18 @@ module lps_cfg
       end else if (checking) begin
         dec_error <= 1'b0;
       end
+    end
+  end
+
+  // RULES
+
+  // A closed control gate holds only registers that keep their value. Case
+  // equality, because step, kind and rung have no reset value and stay
+  // unknown in a four-state run until the first frame start.
+  always @(posedge clk) begin
+    if (rst_n && !control_enable) begin
+      assert ({configured_next, busy_next, ordering_next, checking_next, step_next, kind_next, rung_next}
+              === {configured, busy, ordering, checking, step, kind, rung});
     end
   end
 

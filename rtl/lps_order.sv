@@ -350,16 +350,18 @@ module lps_order
 
   // CONTROL CLOCK GATE
 
-  // The gate opens in reset and in every cycle in which a register of the
-  // group changes, so a closed cycle is one in which each would reload itself.
+  // The gate opens on the terms under which a register of the group loads.
+  // A state that waits (results outstanding, step not yet scaled, row not
+  // yet taken) keeps it closed.
   logic control_clk;
   logic control_enable;
 
-  assign control_enable = !rst_n | clear
-                          | ({state_next, step_next, op_rung_next, op_last_rung_next, op_kind_next,
-                              outstanding_next, row_valid_next}
-                             != {state, step, op_rung, op_last_rung, op_kind,
-                                 outstanding, row_valid});
+  assign control_enable = !rst_n || clear
+                          || state == ORDER_OPERAND
+                          || (state == ORDER_RESULTS && outstanding == 3'd0)
+                          || (state == ORDER_PICK && (!row_valid || ready_q == '0))
+                          || (state == ORDER_READY && step_open)
+                          || order_start || op_sent || mul_result_valid || row_take;
 
   lps_clock_gate u_control_gate (
     .clk       (clk),
@@ -379,6 +381,15 @@ module lps_order
   end
 
   // RULES
+
+  // A closed control gate holds only registers that keep their value.
+  always @(posedge clk) begin
+    if (rst_n && !control_enable) begin
+      assert ({state_next, step_next, op_rung_next, op_last_rung_next, op_kind_next,
+               outstanding_next, row_valid_next}
+              === {state, step, op_rung, op_last_rung, op_kind, outstanding, row_valid});
+    end
+  end
 
   // Every row of an accepted ladder is issued by the last step.
   always @(posedge clk) begin

@@ -280,17 +280,13 @@ module lps_order_check
   end
 
   // CONTROL GATE
-  // Opens in reset and in every cycle in which one of these registers
-  // changes, so a closed cycle is one in which each would reload its value.
-  // The sequence registers have no reset value, so in simulation the compare
-  // is unknown until the first start and the group loads every cycle.
+  // Outside IDLE one of these registers moves in every cycle. In IDLE only a
+  // start loads them, and done falls in the cycle after its pulse.
 
   logic control_clk;
   logic control_enable;
 
-  assign control_enable = !rst_n | ({state_next, done_next, pass_next, initial_pass_next, rung_next,
-                                     kind_next, cycle_next}
-                                    != {state, done, pass, initial_pass, rung, kind, cycle});
+  assign control_enable = !rst_n | done | (state != IDLE) | start;
 
   lps_clock_gate u_control_gate (
     .clk       (clk),
@@ -327,6 +323,21 @@ module lps_order_check
 
   always_ff @(posedge state_clk) begin
     step <= step_next;
+  end
+
+  // RULES
+
+  // A closed gate holds only registers that keep their value. Case equality,
+  // because the sequence registers have no reset value and stay unknown in a
+  // four-state run until the first start.
+  always @(posedge clk) begin
+    if (rst_n && !control_enable) begin
+      assert ({state_next, done_next, pass_next, initial_pass_next, rung_next, kind_next, cycle_next}
+              === {state, done, pass, initial_pass, rung, kind, cycle});
+    end
+    if (rst_n && !state_enable) begin
+      assert (step_next === step);
+    end
   end
 
 endmodule
