@@ -583,18 +583,12 @@ module lps_evaluator
 
   // CONTROL CLOCK GATE
 
-  // The gate opens in reset and clear and in every cycle in which one of
-  // these flops changes. A closed cycle is one in which each of them would
-  // reload its own value.
-  assign control_enable = !rst_n | clear
-                        | ({build_count_next, slot_count_next, fill_slot_next, write_slot_next,
-                            group_count_next, candidate_count_next, accumulate_slot_next,
-                            group_valid_next, sum_valid_next, carry_valid_next, cost_done_next,
-                            tree_write_req_next}
-                           != {build_count, slot_count, fill_slot, write_slot,
-                               group_count, candidate_count, accumulate_slot,
-                               group_valid, sum_valid, carry_valid, cost_done,
-                               tree_write_req});
+  // Each valid bit copies the one above it, so it loads while either is
+  // set. The counters load on the build steps and on the accepts and the
+  // write, and the tree request sets on cost_done and clears on the write.
+  assign control_enable = !rst_n | clear | (build_count != 4'd0)
+                        | group_valid | sum_valid | carry_valid | cost_done
+                        | result_valid | group_arrival | start_accept;
 
   lps_clock_gate u_control_gate (
     .clk       (clk),
@@ -619,6 +613,20 @@ module lps_evaluator
   end
 
   // ASSERTIONS
+
+  // Closed control gate
+  always @(posedge clk) begin
+    if (rst_n && !control_enable) begin
+      assert ({build_count_next, slot_count_next, fill_slot_next, write_slot_next,
+               group_count_next, candidate_count_next, accumulate_slot_next,
+               group_valid_next, sum_valid_next, carry_valid_next, cost_done_next,
+               tree_write_req_next}
+              == {build_count, slot_count, fill_slot, write_slot,
+                  group_count, candidate_count, accumulate_slot,
+                  group_valid, sum_valid, carry_valid, cost_done,
+                  tree_write_req});
+    end
+  end
 
   // Every set of flags expands to a legal tree, so only the distance to K
   // is checked. A node is two or more apart when the deeper one is at 2 or

@@ -923,22 +923,14 @@ module lps_scaler
     vector_write_mask <= rounded_mask;
   end
 
-  // CONTROL CLOCK GATE
+  // CONTROL CLOCK GATES
 
-  // The gate opens in reset and clear and in every cycle in which one of
-  // these flops changes. A closed cycle is one in which each of them would
-  // reload its own value.
-  assign control_enable = !rst_n | clear
-                        | ({beat_next, ctu_x_next, ctu_y_next, top_rows_scaled_next,
-                            evaluated_count_next, first_up_pending_next, scaler_write_req_next,
-                            token_valid_next, select_valid_next, operand_valid_next,
-                            product_valid_next, middle_valid_next, rounded_valid_next,
-                            vector_write_req_next}
-                           != {beat, ctu_x, ctu_y, top_rows_scaled,
-                               evaluated_count, first_up_pending, scaler_write_req,
-                               token_valid, select_valid, operand_valid,
-                               product_valid, middle_valid, rounded_valid,
-                               vector_write_req});
+  // The walk pipeline's valid bits stay high through a rung, so they and
+  // the top tree request have a gate of their own below. Here the beat
+  // count loads on take, the top position on frame_accept and ctu_done, the
+  // ring count on evaluated_behind, and its pending bit while either is set.
+  assign control_enable = !rst_n | clear | ctu_done | first_up_pending | evaluated_behind
+                        | frame_accept | take;
 
   lps_clock_gate u_control_gate (
     .clk       (clk),
@@ -954,6 +946,27 @@ module lps_scaler
     top_rows_scaled <= top_rows_scaled_next;
     evaluated_count <= evaluated_count_next;
     first_up_pending <= first_up_pending_next;
+  end
+
+  // scaler_write_req is set only in TREE and falls as TREE is left, so it
+  // loads in TREE while it is set or the ring slot is free. The slot term
+  // keeps the gate closed while TREE waits for the evaluator. A valid bit
+  // moves only when the pipeline advances and it or the stage above it is set.
+  logic walk_clk;
+  logic walk_enable;
+
+  assign walk_enable = !rst_n | clear | ((state == TREE) & (scaler_write_req | tree_slot_free))
+                     | (advance & ((state == COL) | token_valid | select_valid | operand_valid
+                                   | product_valid | middle_valid | rounded_valid | vector_write_req));
+
+  lps_clock_gate u_walk_gate (
+    .clk       (clk),
+    .enable    (walk_enable),
+    .scan_en   (scan_en),
+    .gated_clk (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     scaler_write_req <= scaler_write_req_next;
     token_valid <= token_valid_next;
     select_valid <= select_valid_next;
@@ -975,12 +988,30 @@ module lps_scaler
                   & !rounded_valid
                   & !vector_write_req;
 
+  // RULES
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(state == COL && !col_member && !first_in_row));
       if (ctu_done && last_col) begin
         assert (top_rows_scaled < top_rows);
       end
+    end
+  end
+
+  // Closed gates
+  always @(posedge clk) begin
+    if (rst_n && !control_enable) begin
+      assert ({beat_next, ctu_x_next, ctu_y_next, top_rows_scaled_next,
+               evaluated_count_next, first_up_pending_next}
+              == {beat, ctu_x, ctu_y, top_rows_scaled,
+                  evaluated_count, first_up_pending});
+    end
+    if (rst_n && !walk_enable) begin
+      assert ({scaler_write_req_next, token_valid_next, select_valid_next, operand_valid_next,
+               product_valid_next, middle_valid_next, rounded_valid_next, vector_write_req_next}
+              == {scaler_write_req, token_valid, select_valid, operand_valid,
+                  product_valid, middle_valid, rounded_valid, vector_write_req});
     end
   end
 
