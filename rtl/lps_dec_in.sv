@@ -277,18 +277,16 @@ module lps_dec_in
   end
 
   // CONTROL GATE
-  // Opens in reset and in every cycle in which one of these registers
-  // changes, so a closed cycle is one in which each would reload its value.
 
   logic control_clk;
   logic control_enable;
 
-  assign control_enable = !rst_n | clear
-                        | ({skid_valid_next, discard_next, in_ctu_next, body_count_next,
-                            error_event_next, abort_event_next, next_x_next, last_header_next,
-                            frame_done_next}
-                           != {skid_valid, discard, in_ctu, body_count, error_event, abort_event,
-                               next_x, last_header, frame_done});
+  // Inside a frame every load comes with a pop or an error, and the raster
+  // registers return to 0 after it. skid_load holds the late dec_valid and
+  // comes last.
+  assign control_enable = !rst_n | clear | frame_reject | error_event | abort_event
+                        | (!frame_active & ((next_x != 6'd0) | last_header | frame_done))
+                        | error_now | pop | skid_load;
 
   lps_clock_gate u_control_gate (
     .clk       (clk),
@@ -330,6 +328,22 @@ module lps_dec_in
   always_ff @(posedge state_clk) begin
     head_valid <= head_valid_next;
     next_y <= next_y_next;
+  end
+
+  // RULES
+
+  // No register behind a closed gate may have a next state that differs from
+  // its value.
+  always @(posedge clk) begin
+    if (rst_n && !control_enable) begin
+      assert ({skid_valid_next, discard_next, in_ctu_next, body_count_next, error_event_next,
+               abort_event_next, next_x_next, last_header_next, frame_done_next}
+              == {skid_valid, discard, in_ctu, body_count, error_event, abort_event,
+                  next_x, last_header, frame_done});
+    end
+    if (rst_n && !state_enable) begin
+      assert ({head_valid_next, next_y_next} == {head_valid, next_y});
+    end
   end
 
 endmodule

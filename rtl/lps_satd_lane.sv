@@ -447,16 +447,10 @@ module lps_satd_lane
 
   // CONTROL CLOCK GATE
 
-  // The gate opens in clear and in every cycle in which one of these flops
-  // changes. A closed cycle is one in which each of them would reload its
-  // own value.
-  assign control_enable = clear
-                        | ({input_row_next, row_one_valid_next, write_buffer_next, read_select_next,
-                            column_valid_next, column_one_valid_next, column_two_valid_next,
-                            partial_valid_next, satd_valid_next}
-                           != {input_row, row_one_valid, write_buffer, read_select,
-                               column_valid, column_one_valid, column_two_valid,
-                               partial_valid, satd_valid});
+  // The gate opens in clear, on a new input row and while any stage of the
+  // pipe holds a row or a column.
+  assign control_enable = clear | input_valid | row_one_valid | read_active | column_valid
+                        | column_one_valid | column_two_valid | partial_valid | satd_valid;
 
   lps_clock_gate u_control_gate (
     .clk       (clk),
@@ -475,6 +469,22 @@ module lps_satd_lane
     column_two_valid <= column_two_valid_next;
     partial_valid <= partial_valid_next;
     satd_valid <= satd_valid_next;
+  end
+
+  // RULES
+
+  // No register behind a closed gate may have a next state that differs from
+  // its value. The lane has no reset, and a closed gate holds every value, so
+  // the check is made in every cycle.
+  always @(posedge clk) begin
+    if (!control_enable) begin
+      assert ({input_row_next, row_one_valid_next, write_buffer_next, read_select_next,
+               column_valid_next, column_one_valid_next, column_two_valid_next,
+               partial_valid_next, satd_valid_next}
+              == {input_row, row_one_valid, write_buffer, read_select,
+                  column_valid, column_one_valid, column_two_valid,
+                  partial_valid, satd_valid});
+    end
   end
 
 endmodule

@@ -349,9 +349,18 @@ module lps_sequencer
   // only after the top rows they sample have been scaled.
   assign upper_ready = desc_rung == 3'd0 || rows_evaluated[desc_rung - 3'd1] > 7'(need_up);
   // slot_free is registered to keep the add off the path to ctu_start. It
-  // only turns true during a row, so one cycle of delay loses nothing.
+  // only turns true during a row, so one cycle of delay loses nothing. It
+  // holds in DISPATCH_ROW to let the state gate close there. It is read only
+  // in DISPATCH_START, which is entered only from DISPATCH_SAMPLE.
   always_comb begin
-    slot_free_next = 7'(rows_sent[desc_rung]) + 7'd3 > 7'(desc_y);
+    slot_free_next = slot_free;
+    if (dispatch_state != DISPATCH_ROW) begin
+      slot_free_next = 7'(rows_sent[desc_rung]) + 7'd3 > 7'(desc_y);
+    end
+  end
+
+  always_ff @(posedge state_clk) begin
+    slot_free <= slot_free_next;
   end
 
   assign ctu_start = dispatch_state == DISPATCH_START && slot_free && ctu_start_ready
@@ -536,6 +545,8 @@ module lps_sequencer
   logic [1:0]           pending_next;
   logic [BEAT_BITS-1:0] beat_count;
   logic                 beat_clk;
+  logic                 beat_enable;
+  logic [BEAT_BITS-1:0] beat_count_next;
   logic                 ctu_done;
   logic                 smp_ready_next;
   logic                 accepted_q_next;
@@ -555,10 +566,17 @@ module lps_sequencer
     end
   end
 
+  // The framing pins are read only in the cycle after a beat, when
+  // accepted_q is set, so they load on lane_accept and hold otherwise.
   always_comb begin
-    first_q_next = smp_first;
-    frame_q_next = smp_frame;
-    expected_first_q_next = expect_first;
+    first_q_next = first_q;
+    frame_q_next = frame_q;
+    expected_first_q_next = expected_first_q;
+    if (lane_accept) begin
+      first_q_next = smp_first;
+      frame_q_next = smp_frame;
+      expected_first_q_next = expect_first;
+    end
   end
 
   assign frame_ok = first_q && frame_q == frame_number;
@@ -586,21 +604,38 @@ module lps_sequencer
     end
   end
 
+  always_comb begin
+    beat_count_next = beat_count;
+    if (!rst_n || clear_q || ctu_done) begin
+      beat_count_next = '0;
+    end else if (take) begin
+      beat_count_next = BEAT_BITS'(1);
+    end else if (lane_accept && !discard) begin
+      beat_count_next = beat_count + BEAT_BITS'(1);
+    end
+  end
+
+  // BEAT CLOCK GATE
+
+  // The registers that load on a beat have a gate of their own, because it is
+  // open in every cycle of a full-load frame. lane_accept is late and comes
+  // last.
+  assign beat_enable = !rst_n | clear_q | frame_accept | accepted_q | lane_accept;
+
   lps_clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    (lane_accept | take | clear_q | ~rst_n),
+    .enable    (beat_enable),
     .scan_en   (scan_en),
     .gated_clk (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    if (!rst_n || clear_q || ctu_done) begin
-      beat_count <= '0;
-    end else if (take) begin
-      beat_count <= BEAT_BITS'(1);
-    end else if (!discard) begin
-      beat_count <= beat_count + BEAT_BITS'(1);
-    end
+    beat_count <= beat_count_next;
+    accepted_q <= accepted_q_next;
+    expect_first <= expect_first_next;
+    first_q <= first_q_next;
+    frame_q <= frame_q_next;
+    expected_first_q <= expected_first_q_next;
   end
 
   assign smp_ready_next = frame_running && !aborting && !smp_error && !drop && pending_next != 2'd0
@@ -616,23 +651,16 @@ module lps_sequencer
 
   // CONTROL CLOCK GATE
 
-  // The gate opens in reset and in every cycle in which a register of the
-  // group changes, so a closed cycle is one in which each would reload itself.
-  // smp_ready stays on clk because it must clock in reset.
+  // The enable is the OR of the terms that load these registers. Each pulse
+  // register is a term of its own so that it can fall again. smp_ready stays
+  // on clk because it must clock in reset.
   logic control_clk;
   logic control_enable;
 
-  assign control_enable = !rst_n | clear_q
-                          | ({frame_running_next, aborting_next, clear_q_next, lane_clear_q_next,
-                              frame_end_next, error_event_next, mul_valid_next, first_ctu_next,
-                              evaluating_push_next, evaluating_pop_next, accepted_q_next,
-                              discard_next, expect_first_next, slot_free_next, first_q_next,
-                              frame_q_next, expected_first_q_next}
-                             != {frame_running, aborting, clear_q, lane_clear_q,
-                                 frame_end, error_event, mul_valid, first_ctu,
-                                 evaluating_push, evaluating_pop, accepted_q,
-                                 discard, expect_first, slot_free, first_q,
-                                 frame_q, expected_first_q});
+  assign control_enable = !rst_n | clear_q | aborting | frame_end | error_event | lane_clear_q
+                          | (mul_valid != 4'd0) | (accepted_q & discard) | smp_error
+                          | frame_accept | frame_drained | dec_abort_event
+                          | order_mul_req | sampler_mul_req | ctu_start | result_valid;
 
   lps_clock_gate u_control_gate (
     .clk       (clk),
@@ -652,21 +680,14 @@ module lps_sequencer
     first_ctu <= first_ctu_next;
     evaluating_push <= evaluating_push_next;
     evaluating_pop <= evaluating_pop_next;
-    accepted_q <= accepted_q_next;
     discard <= discard_next;
-    expect_first <= expect_first_next;
-    slot_free <= slot_free_next;
-    first_q <= first_q_next;
-    frame_q <= frame_q_next;
-    expected_first_q <= expected_first_q_next;
   end
 
   // STATE CLOCK GATE
 
-  // dispatch_state and desc_x leave DISPATCH_ROW only on row_valid, and pending
-  // moves only on ctu_start (DISPATCH_START) or a beat (lane_accept). Their
-  // setup slack is too short for a next-state compare, so the enable is built
-  // from registers, with the late lane_accept of u_beat_gate last.
+  // dispatch_state and desc_x leave DISPATCH_ROW only on row_valid, pending
+  // moves only on ctu_start (DISPATCH_START) or a beat (lane_accept), and
+  // slot_free loads outside DISPATCH_ROW. The late lane_accept comes last.
   logic state_enable;
 
   assign state_enable = !rst_n | clear_q | (dispatch_state != DISPATCH_ROW) | row_valid
@@ -686,6 +707,29 @@ module lps_sequencer
       assert (!(ctu_start && pending == 2'd3));
       assert (!(lane_accept && pending == 2'd0));
       assert (!(ctu_start && evaluating_push + 2'd1 == evaluating_pop));
+    end
+  end
+
+  // No register behind a closed gate may have a next state that differs from
+  // its value. The compare is a case equality so that a register that holds
+  // an unknown value (first_q before the first beat) passes in the four-state
+  // simulation.
+  always @(posedge clk) begin
+    if (rst_n && !control_enable) begin
+      assert ({frame_running_next, aborting_next, clear_q_next, lane_clear_q_next, frame_end_next,
+               error_event_next, mul_valid_next, first_ctu_next, evaluating_push_next,
+               evaluating_pop_next, discard_next}
+              === {frame_running, aborting, clear_q, lane_clear_q, frame_end,
+                   error_event, mul_valid, first_ctu, evaluating_push,
+                   evaluating_pop, discard});
+    end
+    if (rst_n && !beat_enable) begin
+      assert ({beat_count_next, accepted_q_next, expect_first_next, first_q_next, frame_q_next,
+               expected_first_q_next}
+              === {beat_count, accepted_q, expect_first, first_q, frame_q, expected_first_q});
+    end
+    if (rst_n && !state_enable) begin
+      assert ({pending_next, slot_free_next} === {pending, slot_free});
     end
   end
 
