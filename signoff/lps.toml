@@ -43,6 +43,14 @@ name = "sram_gate_without_write"
 patch = "tests/faults/sram_gate_without_write.patch"
 fails = "bench"
 
+# A control gate enable without one of its load terms leaves a register
+# behind the closed gate that should have loaded, which the gate assertions
+# of the bench must catch.
+[[fault]]
+name = "control_gate_without_load"
+patch = "tests/faults/control_gate_without_load.patch"
+fails = "bench"
+
 # The committed hand-off views against the ones that make views writes.
 [[rebuilt]]
 committed = "views/lps.lef"
