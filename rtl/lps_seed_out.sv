@@ -344,18 +344,14 @@ module lps_seed_out
   end
 
   // CONTROL GATE
-  // Opens in reset and in every cycle in which one of these registers
-  // changes, so a closed cycle is one in which each would reload its value.
 
   logic control_clk;
   logic control_enable;
+  logic read_accept;
 
-  assign control_enable = !rst_n | clear
-                        | ({push_index_next, result_index_next, send_index_next, entry_count_next,
-                            evaluated_count_next, pop_next, send_state_next, seed_first_next,
-                            frame_drained_next}
-                           != {push_index, result_index, send_index, entry_count, evaluated_count,
-                               pop, send_state, seed_first, frame_drained});
+  assign read_accept = send_state == SEND_READ && read_grant;
+  assign control_enable = !rst_n | clear | pop | frame_drained | load_data
+                        | desc_valid | result_valid | start_packet | handshake | read_accept;
 
   lps_clock_gate u_control_gate (
     .clk       (clk),
@@ -403,6 +399,12 @@ module lps_seed_out
       assert (!(desc_valid && entry_count[2]));
       assert (!(result_valid && evaluated_count == entry_count));
       assert (!(clear && send_state != SEND_IDLE));
+    end
+    if (rst_n && !control_enable) begin
+      assert ({push_index_next, result_index_next, send_index_next, entry_count_next,
+               evaluated_count_next, pop_next, send_state_next, seed_first_next, frame_drained_next}
+              == {push_index, result_index, send_index, entry_count, evaluated_count,
+                  pop, send_state, seed_first, frame_drained});
     end
   end
 

@@ -392,15 +392,12 @@ module lps_tree_sampler
 
   // CONTROL CLOCK GATE
 
-  // The gate opens in reset and in every cycle in which a register of the
-  // group changes, so a closed cycle is one in which each would reload itself.
   logic control_clk;
   logic control_enable;
 
-  assign control_enable = !rst_n | clear
-                          | ({word_column_next, word_row_next, block_row_next, segment_valid_next,
-                              finishing_next}
-                             != {word_column, word_row, block_row, segment_valid, finishing});
+  assign control_enable = !rst_n | clear | (state == SAMPLE_BLOCKS) | segment_valid | finishing
+                        | (state == SAMPLE_WAIT && sample_read_valid)
+                        | (state == SAMPLE_RESULTS && last_result);
 
   lps_clock_gate u_control_gate (
     .clk       (clk),
@@ -432,5 +429,14 @@ module lps_tree_sampler
     .scan_en   (scan_en),
     .gated_clk (state_clk)
   );
+
+  // RULES
+
+  always @(posedge clk) begin
+    if (rst_n && !control_enable) begin
+      assert ({word_column_next, word_row_next, block_row_next, segment_valid_next, finishing_next}
+              == {word_column, word_row, block_row, segment_valid, finishing});
+    end
+  end
 
 endmodule

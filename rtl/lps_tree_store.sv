@@ -167,9 +167,23 @@ module lps_tree_store
     end
   end
 
+  // The bank of a read loads with its grant and moves on with its pending
+  // bit. Readers take the data only with the valid bit, so it holds otherwise.
   always_comb begin
-    seed_pending_bank_next = {seed_pending_bank[0], seed_bank};
-    sample_pending_bank_next = {sample_pending_bank[0], sample_bank};
+    seed_pending_bank_next = seed_pending_bank;
+    sample_pending_bank_next = sample_pending_bank;
+    if (seed_read_grant) begin
+      seed_pending_bank_next[0] = seed_bank;
+    end
+    if (seed_pending[0]) begin
+      seed_pending_bank_next[1] = seed_pending_bank[0];
+    end
+    if (sample_read_grant) begin
+      sample_pending_bank_next[0] = sample_bank;
+    end
+    if (sample_pending[0]) begin
+      sample_pending_bank_next[1] = sample_pending_bank[0];
+    end
   end
 
   assign seed_read_valid = seed_pending[1];
@@ -179,14 +193,8 @@ module lps_tree_store
 
   // CONTROL CLOCK GATE
 
-  // The gate opens in reset and in every cycle in which one of these flops
-  // changes. A closed cycle is one in which each of them would reload its
-  // own value.
-  assign control_enable = !rst_n
-                        | ({seed_pending_next, sample_pending_next, bank_issued_next,
-                            seed_pending_bank_next, sample_pending_bank_next}
-                           != {seed_pending, sample_pending, bank_issued,
-                               seed_pending_bank, sample_pending_bank});
+  assign control_enable = !rst_n | (|seed_pending) | (|sample_pending) | (|bank_issued)
+                        | seed_read_grant | sample_read_grant;
 
   lps_clock_gate u_control_gate (
     .clk       (clk),
@@ -200,6 +208,17 @@ module lps_tree_store
     sample_pending <= sample_pending_next;
     seed_pending_bank <= seed_pending_bank_next;
     sample_pending_bank <= sample_pending_bank_next;
+  end
+
+  // RULES
+
+  always @(posedge clk) begin
+    if (rst_n && !control_enable) begin
+      assert ({seed_pending_next, sample_pending_next, bank_issued_next,
+               seed_pending_bank_next, sample_pending_bank_next}
+              == {seed_pending, sample_pending, bank_issued,
+                  seed_pending_bank, sample_pending_bank});
+    end
   end
 
 endmodule

@@ -182,9 +182,16 @@ module lps_vector_store
     end
   end
 
+  // The bank of a read loads with its grant and moves on with its pending
+  // bit. Readers take the data only with the valid bit, so it holds otherwise.
   always_comb begin
-    seed_pending_bank_next[0] = seed_bank;
-    seed_pending_bank_next[1] = seed_pending_bank[0];
+    seed_pending_bank_next = seed_pending_bank;
+    if (seed_read_grant) begin
+      seed_pending_bank_next[0] = seed_bank;
+    end
+    if (seed_pending[0]) begin
+      seed_pending_bank_next[1] = seed_pending_bank[0];
+    end
   end
 
   assign seed_read_valid = seed_pending[1];
@@ -192,14 +199,8 @@ module lps_vector_store
 
   // CONTROL CLOCK GATE
 
-  // The gate opens in reset and in every cycle in which one of these flops
-  // changes. A closed cycle is one in which each of them would reload its
-  // own value.
-  assign control_enable = !rst_n
-                        | ({rmw_wait_next, rmw_write_next, seed_pending_next, bank_issued_next,
-                            seed_pending_bank_next[0], seed_pending_bank_next[1]}
-                           != {rmw_wait, rmw_write, seed_pending, bank_issued,
-                               seed_pending_bank[0], seed_pending_bank[1]});
+  assign control_enable = !rst_n | rmw_wait | rmw_write | (|seed_pending) | (|bank_issued)
+                        | rmw_start | seed_read_grant;
 
   lps_clock_gate u_control_gate (
     .clk       (clk),
@@ -214,6 +215,17 @@ module lps_vector_store
     seed_pending <= seed_pending_next;
     seed_pending_bank[0] <= seed_pending_bank_next[0];
     seed_pending_bank[1] <= seed_pending_bank_next[1];
+  end
+
+  // RULES
+
+  always @(posedge clk) begin
+    if (rst_n && !control_enable) begin
+      assert ({rmw_wait_next, rmw_write_next, seed_pending_next, bank_issued_next,
+               seed_pending_bank_next[0], seed_pending_bank_next[1]}
+              == {rmw_wait, rmw_write, seed_pending, bank_issued,
+                  seed_pending_bank[0], seed_pending_bank[1]});
+    end
   end
 
 endmodule
