@@ -393,10 +393,10 @@ at idle their clock pins and that subtree drew about 0.74 mW
 each unit:
 
 * ``u_control_gate`` takes the registers whose next state is ready early
-  enough. Its enable is the unit's reset term or any difference between a
-  register's next state and its value, so it opens in reset and in exactly
-  the cycles in which one of them would change. In every other cycle each
-  register would have loaded its own value.
+  enough. In release 1.1 its enable was the unit's reset term or any
+  difference between a register's next state and its value, so it opened in
+  reset and in exactly the cycles in which one of them would change. Release
+  1.2 replaces the compare by load conditions (*Release 1.2*).
 * ``u_state_gate`` takes the registers whose next state comes too late for a
   compare, because their D-pin setup slack at SS was under 150 ps in
   make_signoff_7 and the gate's clock pin is ahead of the flops'. Its enable
@@ -407,10 +407,12 @@ each unit:
   gates. A comment above each enable gives the reason that it covers every
   change.
 
-Registers with no reset value join the compare. Until they are first
-loaded, four-state simulation finds the compare unknown, and the gated clock
-then rises from 0 to X, which loads the group's next state as on a free
-clock. Four flops stay on the free clock: those behind ``dec_ready``,
+In release 1.1, registers with no reset value joined the compare. Until they
+were first loaded, four-state simulation found the compare unknown, and the
+gated clock then rose from 0 to X, which loaded the group's next state as on
+a free clock. Every load-condition enable of release 1.2 holds the reset
+term, so each gate is open in reset, and the four-state reset check finds no
+control output unknown after reset. Four flops stay on the free clock: those behind ``dec_ready``,
 ``smp_ready`` and ``seed_valid``, which are cleared straight from the
 ``rst_n`` pin and must stay clocked in reset, and the registered reset
 ``rst_q``.
@@ -422,3 +424,67 @@ too little slack at SS to feed a gate whose clock is earlier still.
 The compares and gates take synthesis from 49,786 to 51,073 cells
 (sign-off's ``synth_cells``), and make_signoff_10 holds 56,763 placed cells
 against 54,526 in make_signoff_7, with 51,090 at the floorplan.
+
+Release 1.2
+-----------
+
+Release 1.1 (make_signoff_10) met both SRAM targets, the idle share (10.7%)
+and the 25% share (34.3%), but its standard cells drew 17.057 mW at full load
+against release 1.0's 16.55 mW. The control gates' next-state compares
+toggle at full load, and they hold the worst functional setup path of the
+release (``smp_valid`` through the lane accept and the sequencer's compare to
+its control gate, +12.7 ps at SS). The RTL was reopened for that reason
+alone, and only in two places:
+
+* the enables of the control clock gates, and
+* the next state of the control registers behind them.
+
+The cycle behaviour at every port stays that of release 1.0, so the port
+traces stay equal, ``ctu_cycles`` stays 1,171 and the bench runs unchanged.
+The targets are those of release 1.1, with standard-cell power at full load
+at most 16.55 mW, so idle may draw at most 1.986 mW.
+
+Load-condition enables
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each control gate's enable is now the unit's reset term or the OR of the
+conditions under which a register of its group is written, taken from
+registers and from the accept, grant and clear terms that the unit already
+decodes, as the state gates' enables were in release 1.1. An enable may be
+wider than its group needs, and the group then reloads its values, but it
+must be high in every cycle in which a register behind it changes. Each unit
+asserts that no register behind a closed gate has a next state different from
+its value, and a planted fault that leaves one load term out of an enable
+fails the bench.
+
+Registers that copied an input in every cycle had no load condition but
+"always". They now load only under the qualifier that their readers already
+use and hold otherwise:
+
+* ``first_q``, ``frame_q`` and ``expected_first_q`` in the sequencer load on
+  the lane accept. Their readers (``take``, ``drop``, ``smp_error``) are
+  qualified by ``accepted_q``, which is the accept one cycle later.
+* The stores' pending bank registers load on the read grant and move on with
+  the first pending stage. The readers take the read data only with its
+  valid bit.
+* The sequencer's ``slot_free`` holds in ``DISPATCH_ROW``, since it is read
+  only in ``DISPATCH_START``, which is entered from ``DISPATCH_SAMPLE``.
+
+The sample accept is high in every cycle of the full-load window, since a
+beat is taken in every cycle. The registers that load on it sit behind a gate
+of their own, so the rest of their unit's group stays closed when it has
+nothing to load. In the sequencer this is ``u_beat_gate``, which now clocks
+``accepted_q``, ``expect_first``, ``first_q``, ``frame_q`` and
+``expected_first_q`` beside the beat count. The scaler's control group is
+split in two: ``u_walk_gate`` takes the write request and the seven valid
+bits of the vector walk, which stay high through a rung, so that
+``u_control_gate`` keeps only its counters and opens in 812 cycles of the
+workload case instead of 11,219 with one gate.
+
+Each enable's terms are ordered with the late ones last: the lane accept,
+the grants of the other units and the decodes of input pins (``dec_valid``
+in the decision input, ``seed_ready`` in the seed output).
+
+The load conditions take synthesis from 51,081 to 50,451 cells (ORFS
+``synth_stat``, a rebuild of release 1.1 from its tag against the merged RTL
+of release 1.2).

@@ -16,7 +16,7 @@ cat > "$out/kit_cells.v" <<'CELLS'
 (* blackbox *) module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK); endmodule
 (* blackbox *) module fakeram_256x128 (output [127:0] rd_out, input [7:0] addr_in, input we_in, input [127:0] wd_in, input clk, input ce_in); endmodule
 CELLS
-taskset -c 0,1 yosys -q -l "$out/yosys.log" -p "read_verilog -lib $out/kit_cells.v; read_slang $files --top lps; \
+taskset -c "${XCHECK_CPUS:-0,1}" yosys -q -l "$out/yosys.log" -p "read_verilog -lib $out/kit_cells.v; read_slang $files --top lps; \
   hierarchy -top lps; proc; bwmuxmap; opt_clean; write_verilog -noattr $out/lps_rtl.v" > /dev/null 2>&1
 if [ ! -s "$out/lps_rtl.v" ]; then
   tail -20 "$out/yosys.log"
