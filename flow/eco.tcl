@@ -206,12 +206,17 @@ read_parasitics $corner_files
 repair_design -slew_margin 40 -cap_margin 10
 repair_timing_helper
 
-# Cells that repair left alone are locked while the new and resized ones are
-# legalized, so that the clock tree and the other routed nets stay put.
+# Cells that repair left alone are locked while the new, resized and moved
+# ones are legalized, so that the clock tree and the other routed nets stay
+# put. A rebuilt SRAM branch keeps its tap buffer's name and master at a new,
+# unlegalized place, so a cell is left alone only if its place is unchanged
+# too. Locked by name and master, two such taps failed the site check in
+# make_signoff_11 (DPL-0033).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
