@@ -16,6 +16,7 @@ LPS_BACKEND_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 LPS_CLOCK_VT ?= SL
 export LPS_CLOCK_BUFFERS = $(foreach size,6f 8 12f,BUFx$(size)_ASAP7_75t_$(LPS_CLOCK_VT))
 export LPS_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_$(LPS_CLOCK_VT)
+export LPS_GATED_CLOCK_BUFFER = BUFx12f_ASAP7_75t_$(LPS_CLOCK_VT)
 export PRE_CTS_TCL = $(LPS_BACKEND_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(LPS_BACKEND_FLOW)/cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \

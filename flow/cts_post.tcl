@@ -60,6 +60,39 @@ foreach inst $delay_buffers {
 }
 puts "lps: $swapped delay buffers of the tree swapped for [$delay_buffer_master getName], [dict size $trunk] on the trunk kept"
 
+# GATED SUBTREES
+# The builder takes its root buffer (BUFx24) for every level above the leaf
+# clusters, below the clock gates as well. Those subtrees switch whenever
+# their gate is open, and in release 1.1 their 1,351 BUFx24 drew 5.06 mW of
+# the 17.03 mW at full load. BUFx12f in their place read 2.02 mW less on the
+# routed layout of a61bafa, with the latest gated flop 9 ps earlier and
+# 43.5 ps of slew at the register clock pins at TT (runs/full_load_clock.rst).
+# They are swapped before the SRAM branches are chosen and before timing
+# repair, which then see the new arrivals.
+set root_buffer $::env(LPS_CLOCK_ROOT_BUFFER)
+set gated_buffer $::env(LPS_GATED_CLOCK_BUFFER)
+set pending {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend pending $inst
+  }
+}
+set downsized 0
+while {[llength $pending]} {
+  set pending [lassign $pending inst]
+  foreach load [clock_loads $inst] {
+    if {![is_clock_buffer $load]} {
+      continue
+    }
+    if {[[$load getMaster] getName] eq $root_buffer} {
+      replace_cell [$load getName] $gated_buffer
+      incr downsized
+    }
+    lappend pending $load
+  }
+}
+puts "lps: $downsized buffers below the clock gates swapped from $root_buffer for $gated_buffer"
+
 # PROPAGATED CLOCK
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
