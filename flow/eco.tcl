@@ -51,6 +51,43 @@ proc read_parasitics {corner_files} {
 }
 read_parasitics $corner_files
 
+# ANNOTATION
+# The SPEF reader takes the inner nodes of a net named like an instance
+# (net:12) for pins of that instance and drops them with a warning only
+# (STA-1652). In the first round of make_signoff_10 this took the wires off
+# the 13 SRAM branch nets and clocked every SRAM about 20 ps early. A driver
+# with loads that lacks any part of its extraction therefore stops the ECO.
+set annotation $::env(REPORTS_DIR)/6_0_eco_annotation.rpt
+report_parasitic_annotation -report_unannotated > $annotation
+set report [open $annotation]
+set missing {}
+foreach line [split [read $report] \n] {
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    lappend missing $name
+    continue
+  }
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set pins [$net pin_iterator]
+  while {[$pins has_next]} {
+    if {[[$pins next] is_load]} {
+      lappend missing $name
+      break
+    }
+  }
+  $pins finish
+}
+close $report
+if {[llength $missing]} {
+  error "ECO: [llength $missing] drivers with loads lack parasitics from $parasitics, among them [lrange $missing 0 2] ($annotation)"
+}
+
 puts "ECO: before"
 report_tns
 report_wns
