@@ -55,8 +55,10 @@ read_parasitics $corner_files
 # The SPEF reader takes the inner nodes of a net named like an instance
 # (net:12) for pins of that instance and drops them with a warning only
 # (STA-1652). In the first round of make_signoff_10 this took the wires off
-# the 13 SRAM branch nets and clocked every SRAM about 20 ps early. A driver
+# the 13 SRAM branch nets and clocked bank t1 about 20 ps early. A driver
 # with loads that lacks any part of its extraction therefore stops the ECO.
+# OpenSTA reports on the first corner only. On ASAP7 sign-off writes the
+# same extraction for both corners, so a name that breaks one breaks both.
 set annotation $::env(REPORTS_DIR)/6_0_eco_annotation.rpt
 report_parasitic_annotation -report_unannotated > $annotation
 set report [open $annotation]

@@ -86,11 +86,12 @@ taken, and the loss stayed.
 Fix
 ---
 
-``flow/eco.tcl`` now lists the drivers that its parasitics leave part or
-wholly unannotated, right after reading them, and stops if any of them has
-a load. Drivers without a net (the unused sample bits, the tree's load
-cells) pass. The clock tree has named the branch nets apart since
-``a61bafa``, so the check guards against the class, not this case alone.
+``flow/eco.tcl`` now asks OpenSTA, right after reading its parasitics, for
+the drivers that they leave part or wholly unannotated
+(``report_parasitic_annotation``), and stops if any of them has a load.
+Drivers without a net (the unused sample bits, the tree's load cells) pass.
+The clock tree has named the branch nets apart since ``a61bafa``, so the
+check guards against the class, not this case alone.
 
 After the fix, on the same two databases:
 
@@ -110,6 +111,10 @@ Not checked
   gave the same file as sign-off's on the unrenamed layout.
 * A full ECO round with the check. It ran up to the SRAM branch step only,
   on the layout before round one.
+* The fast corner. OpenSTA's report covers the first corner only. With the
+  branch nets misnamed in the fast file alone it found nothing, and with the
+  same file read for the slow corner it found the 8 tap nets. On ASAP7
+  sign-off writes one extraction for both corners, so we left it there.
 * The fast corner of a two-corner session reads some RVT cells (XOR, XNOR,
   half adder) whose fast arcs OpenSTA does not match to the slow ones
   (STA-1111). No path of bank t1 passes through them, and they were not
