@@ -100,8 +100,8 @@ After the fix, on the same two databases:
     ECO: 13 drivers with loads lack parasitics from .../x, among them {u_tree_store_g_bank\[0\]_u_sram_u_ram_clock_tap/Y} {u_tree_store_g_bank\[1\]_u_sram_u_ram_clock_tap/Y} {u_vector_store_g_bank\[0\]_u_sram_u_ram_clock_delay_0/Y} (.../6_0_eco_annotation.rpt)
 
 * Names apart: the check passes (1,253 unannotated drivers, none with a
-  load, and none part annotated), and bank t1 reads 81.6, 95.4, 30.0 ps at SS and 35.3, 425.4,
-  58.4 ps at FF, equal to the own check.
+  load, and none part annotated), and bank t1 reads 81.6, 95.4 and 30.0 ps
+  at SS and 35.3, 425.4 and 58.4 ps at FF, equal to the own check.
 
 Not checked
 -----------
@@ -117,5 +117,5 @@ Not checked
   sign-off writes one extraction for both corners, so we left it there.
 * The fast corner of a two-corner session reads some RVT cells (XOR, XNOR,
   half adder) whose fast arcs OpenSTA does not match to the slow ones
-  (STA-1111). No path of bank t1 passes through them, and they were not
-  followed further.
+  (STA-1111). The bank's clock paths hold none of them and the bare margins
+  leave the logic out, so they were not followed further.
