@@ -166,8 +166,10 @@ def simulate(args, work):
 
 def cell_power(args, vcd, name, work):
     """Power in mW from report_power's groups: the standard cells' parts and total, and the SRAMs."""
-    env = dict(os.environ, FLOW_HOME=FLOW_HOME, LPS_TOP=args.top, LPS_DESIGN=args.netlist, LPS_SPEF=args.spef,
-               LPS_SDC=args.sdc, LPS_VCD=vcd, LPS_SCOPE=args.scope, SIGNOFF_MODE="func")
+    env = dict(os.environ, FLOW_HOME=FLOW_HOME, LPS_TOP=args.top, LPS_DESIGN=args.netlist, LPS_SPEF=args.spef or "",
+               LPS_SDC=args.sdc, LPS_VCD=vcd, LPS_SCOPE=args.scope, SIGNOFF_MODE="func", LPS_ESTIMATE="")
+    if args.estimate:
+        env.update(LPS_DESIGN=args.design, LPS_ESTIMATE=args.estimate)
     log = os.path.join(work, f"{name}_power.log")
     run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", args.threads,
          os.path.join(ROOT, "scripts", "power.tcl")], log, env=env)
@@ -198,6 +200,12 @@ def cell_power(args, vcd, name, work):
         fail(f"{name}: the Clock group holds {power['clock']:.6f} mW, the {power['tree_count']} cells of the "
              f"clock tree {tree_mw:.6f} mW, see {log}")
     power["split"] = clock_split(name, text, log)
+    power["kinds"] = split_kinds(name, text, log, power["split"])
+    hold = re.search(r"^hold_buffers (\d+) (\S+)$", text, re.M)
+    hold_kinds = re.search(r"^hold_buffer_kinds (\S+) (\S+) (\S+) (\S+)$", text, re.M)
+    if not hold or not hold_kinds:
+        fail(f"{name}: no hold buffer line in {log}")
+    power["hold"] = (int(hold.group(1)), 1e3 * float(hold.group(2)), [1e3 * float(value) for value in hold_kinds.groups()])
     return power
 
 
@@ -223,6 +231,24 @@ def clock_split(name, text, log):
     return split
 
 
+def split_kinds(name, text, log, split):
+    """Internal, switching, wire and leakage mW of each part of the split."""
+    kinds = {}
+    for line in text.splitlines():
+        if line.startswith("clock_split_kinds "):
+            fields = line.split()
+            try:
+                values = [1e3 * float(field) for field in fields[2:]]
+            except ValueError:
+                values = []
+            if len(fields) != 6 or len(values) != 4 or not all(map(math.isfinite, values)) or fields[1] in kinds:
+                fail(f"{name}: can't read the clock split line '{line}' in {log}")
+            kinds[fields[1]] = values
+    if sorted(kinds) != sorted(split):
+        fail(f"{name}: the clock split in {log} gives kinds for {sorted(kinds)}, parts {sorted(split)}")
+    return kinds
+
+
 def split_miss(name, power):
     """A clock split that does not add up to the Clock and Sequential groups within 1 uW, or None."""
     total = sum(value for count, value in power["split"].values())
@@ -233,12 +259,17 @@ def split_miss(name, power):
     return None
 
 
-def split_rows(split):
-    """The split as (part, cells, mW): ungated levels first, then the other parts."""
+def split_titles(split):
+    """The title of each part in report order: ungated levels first, then the other parts."""
     levels = sorted((part for part in split if part.startswith("level_")), key=lambda part: int(part[6:]))
-    rows = [(f"ungated tree, level {part[6:]}", *split[part]) for part in levels]
-    rows += [(SPLIT_TITLES[part], *split[part]) for part in SPLIT_TITLES]
-    return rows
+    titles = {part: f"ungated tree, level {part[6:]}" for part in levels}
+    titles.update(SPLIT_TITLES)
+    return titles
+
+
+def split_rows(split):
+    """The split as (part, cells, mW) in report order."""
+    return [(title, *split[part]) for part, title in split_titles(split).items()]
 
 
 def rounded_parts(values, total):
@@ -255,7 +286,7 @@ def rounded_parts(values, total):
 
 
 def write_table(path, source, power, windows, ratios):
-    """The power table of doc/power.rst, with the windows in cycles, and the idle clock split below it."""
+    """The power table of doc/power.rst, with the windows in cycles, and the clock split below it."""
     rows = []
     for name in ("workload", "quarter", "idle"):
         parts = rounded_parts([power[name][part] for part in PARTS], power[name]["cells"])
@@ -276,17 +307,27 @@ def write_table(path, source, power, windows, ratios):
     header = ["window", "corner", "first cycle", "cycles", "clock tree", "registers", "logic", "standard cells",
               "of full load", f"SRAMs ({power['workload']['sram_count']}, estimate)"]
 
-    split = split_rows(power["idle"]["split"])
-    total = sum(value for part, count, value in split)
-    values = rounded_parts([value for part, count, value in split], total)
-    split_table = [["part", "cells", "mW"]]
-    split_table += [[part, f"{count:,}", f"{value:.3f}"] for (part, count, raw), value in zip(split, values)]
-    split_table.append(["sum", f"{sum(count for part, count, value in split):,}", f"{total:.3f}"])
+    # One column per window, each rounded to its own sum. The cell counts come
+    # from the one netlist, so they are the same in every window.
+    names = ("workload", "quarter", "idle")
+    splits = {name: split_rows(power[name]["split"]) for name in names}
+    cells = [(part, count) for part, count, value in splits["idle"]]
+    columns = []
+    for name in names:
+        if [(part, count) for part, count, value in splits[name]] != cells:
+            fail(f"the clock split at {TITLES[name]} has other parts or cell counts than at idle")
+        values = [value for part, count, value in splits[name]]
+        total = sum(values)
+        columns.append([f"{value:.3f}" for value in rounded_parts(values, total)] + [f"{total:.3f}"])
+    split_table = [["part", "cells"] + [f"{TITLES[name]}, mW" for name in names]]
+    split_table += [[part, f"{count:,}"] + [column[row] for column in columns]
+                    for row, (part, count) in enumerate(cells)]
+    split_table.append(["sum", f"{sum(count for part, count in cells):,}"] + [column[-1] for column in columns])
 
     with open(path, "w") as out:
         out.write(f".. Generated by scripts/power.py from {source}. Edits are overwritten.\n\n")
         for title, table in ((f"Power in mW, {source}", [header] + rows),
-                             (f"Clock tree and flops at idle, TT, {source}", split_table)):
+                             (f"Clock tree and flops by window, TT, {source}", split_table)):
             out.write(f".. list-table:: {title}\n   :header-rows: 1\n")
             for row in table:
                 out.write("\n" + "\n".join(f"   {'*' if column == 0 else ' '} - {cell}"
@@ -296,8 +337,8 @@ def write_table(path, source, power, windows, ratios):
 
 def main():
     parser = argparse.ArgumentParser(description="Standard-cell power at idle, 25% and full load, and their ratios.")
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--netlist", help="the netlist to simulate (default with --estimate: written from --design)")
+    parser.add_argument("--spef")
     parser.add_argument("--work", required=True)
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "func.sdc"))
     parser.add_argument("--top", default="lps")
@@ -306,11 +347,34 @@ def main():
     parser.add_argument("--table", help="write the power table (reStructuredText) here")
     parser.add_argument("--source", help="the run named in the table (default: the netlist)")
     parser.add_argument("--threads", default="4")
+    parser.add_argument("--estimate", choices=("placement", "global_routing"),
+                        help="estimate the wires of the database given with --design in place of --spef")
+    parser.add_argument("--design", help="the database (.odb) whose wires --estimate takes")
     args = parser.parse_args()
-    for path in (args.netlist, args.spef, args.sdc):
+    if args.estimate:
+        if args.spef or not args.design:
+            parser.error("--estimate takes --design and no --spef")
+        args.work = os.path.abspath(args.work)
+        os.makedirs(args.work, exist_ok=True)
+        if not args.netlist:
+            args.netlist = os.path.join(args.work, "design.v")
+            env = dict(os.environ, FLOW_HOME=FLOW_HOME, LPS_DESIGN=os.path.abspath(args.design),
+                       LPS_NETLIST=args.netlist)
+            run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1",
+                 os.path.join(ROOT, "scripts", "write_netlist.tcl")], os.path.join(args.work, "netlist.log"), env=env)
+        inputs = (args.netlist, args.design, args.sdc)
+    elif args.spef:
+        inputs = (args.netlist, args.spef, args.sdc)
+    else:
+        parser.error("--spef or --estimate is needed")
+    if not args.netlist:
+        parser.error("--netlist is needed")
+    for path in inputs:
         if not os.path.isfile(path):
             fail(f"no file {path}")
-    args.netlist, args.spef, args.sdc, args.work = map(os.path.abspath, (args.netlist, args.spef, args.sdc, args.work))
+    args.netlist, args.sdc, args.work = map(os.path.abspath, (args.netlist, args.sdc, args.work))
+    args.spef = args.spef and os.path.abspath(args.spef)
+    args.design = args.design and os.path.abspath(args.design)
     os.makedirs(args.work, exist_ok=True)
 
     if args.activity:
@@ -332,8 +396,16 @@ def main():
               f"{power[name]['tree_count']:,} cells, registers {registers:.3f}, logic {logic:.3f}), "
               f"{power[name]['sram']:.3f} mW in {power[name]['sram_count']} SRAMs (estimate), "
               f"{power[name]['share']:.0f}% of pins annotated")
-    for part, count, value in split_rows(power["idle"]["split"]):
-        print(f"power: idle clock split: {part}: {count:,} cell{'' if count == 1 else 's'}, {value:.3f} mW")
+    for name in RUNS:
+        titles = {title: part for part, title in split_titles(power[name]["split"]).items()}
+        for title, count, value in split_rows(power[name]["split"]):
+            internal, switching, wire, leakage = power[name]["kinds"][titles[title]]
+            print(f"power: {name} clock split: {title}: {count:,} cell{'' if count == 1 else 's'}, {value:.3f} mW "
+                  f"(internal {internal:.3f}, switching {switching:.3f} of which wire {wire:.3f}, "
+                  f"leakage {leakage:.3f})")
+        count, value, (internal, switching, wire, leakage) = power[name]["hold"]
+        print(f"power: {name} hold buffers: {count:,} cells, {value:.3f} mW (internal {internal:.3f}, "
+              f"switching {switching:.3f} of which wire {wire:.3f}, leakage {leakage:.3f})")
     if power["workload"]["cells"] <= 0:
         fail("no power at full load")
     idle = 100.0 * power["idle"]["cells"] / power["workload"]["cells"]

@@ -5,15 +5,27 @@ foreach file [liberty_files typical] {
   read_liberty $file
 }
 read_design [required_env LPS_DESIGN]
-set spef [required_env LPS_SPEF]
-if {![file exists $spef]} {
-  error "no parasitics at $spef"
-}
 set sdc [required_env LPS_SDC]
 set ::clock_tree_built 1
 source $sdc
-read_spef $spef
 set_propagated_clock [all_clocks]
+
+# PARASITICS
+# A layout before detailed routing has no extraction. Its database is read
+# with the flow's layer values and its wires are estimated from the global
+# route or the placement, which runs below the routed figures.
+if {[info exists ::env(LPS_ESTIMATE)] && $::env(LPS_ESTIMATE) ne ""} {
+  set ::env(PLATFORM_DIR) $platform
+  source [file dirname [info script]]/../flow/parasitics.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -$::env(LPS_ESTIMATE)
+} else {
+  set spef [required_env LPS_SPEF]
+  if {![file exists $spef]} {
+    error "no parasitics at $spef"
+  }
+  read_spef $spef
+}
 
 # ACTIVITY
 set vcd [required_env LPS_VCD]
@@ -114,18 +126,48 @@ proc reach {name} {
   return $reached($name)
 }
 
-proc add {part inst} {
-  global split_count split_power
-  set power [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
-  if {![string is double -strict $power]} {
-    error "no power for [get_full_name $inst]"
+# The share of a cell's switching power that charges wire rather than the
+# pins on its output nets.
+proc wire_share {inst} {
+  set wire 0.0
+  set total 0.0
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+      continue
+    }
+    set wire [expr {$wire + [$net wire_capacitance [sta::cmd_scene] max]}]
+    set total [expr {$total + [$net capacitance [sta::cmd_scene] max]}]
   }
+  return [expr {$total > 0.0 ? $wire / $total : 0.0}]
+}
+
+# Internal, switching, wire and leakage power of a part, wire being the
+# share of switching that charges wire.
+proc start_part {part} {
+  global split_count split_power split_kinds
   if {![info exists split_count($part)]} {
     set split_count($part) 0
     set split_power($part) 0.0
+    set split_kinds($part) {0.0 0.0 0.0 0.0}
   }
+}
+
+proc add {part inst} {
+  global split_count split_power split_kinds
+  lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage power
+  foreach value [list $internal $switching $leakage $power] {
+    if {![string is double -strict $value]} {
+      error "no power for [get_full_name $inst]"
+    }
+  }
+  start_part $part
   incr split_count($part)
   set split_power($part) [expr {$split_power($part) + $power}]
+  set wire [expr {$switching * [wire_share $inst]}]
+  set split_kinds($part) [lmap sum $split_kinds($part) value [list $internal $switching $wire $leakage] {
+    expr {$sum + $value}
+  }]
   return $power
 }
 
@@ -137,8 +179,7 @@ proc add {part inst} {
 # instance power, so the parts add up to the Clock and Sequential groups.
 set parts {sram_branches free_branches gates gated_buffers free_flops gated_flops}
 foreach part $parts {
-  set split_count($part) 0
-  set split_power($part) 0.0
+  start_part $part
 }
 set levels 0
 set tree_power 0.0
@@ -160,6 +201,7 @@ foreach name $tree {
     set part level_$cell_level($name)
     set levels [expr {max($levels, $cell_level($name) + 1)}]
   }
+  set cell_part($name) $part
   set tree_power [expr {$tree_power + [add $part $cell_inst($name)]}]
 }
 foreach inst $sinks {
@@ -169,12 +211,22 @@ puts [format "clock_tree_cells %d %.9e" [llength $tree] $tree_power]
 puts "clock_split_levels $levels"
 for {set level 0} {$level < $levels} {incr level} {
   lappend parts level_$level
-  if {![info exists split_count(level_$level)]} {
-    set split_count(level_$level) 0
-    set split_power(level_$level) 0.0
-  }
+  start_part level_$level
 }
 foreach part $parts {
   puts [format "clock_split %s %d %.9e" $part $split_count($part) $split_power($part)]
+  puts [format "clock_split_kinds %s %.9e %.9e %.9e %.9e" $part {*}$split_kinds($part)]
 }
+
+# HOLD BUFFERS
+# The timing repair names its hold buffers hold<n>. They sit on data paths,
+# so their power is part of the logic and not of the split above.
+start_part hold_buffers
+foreach inst [get_cells -quiet hold*] {
+  if {[regexp {^hold\d+$} [get_full_name $inst]]} {
+    add hold_buffers $inst
+  }
+}
+puts [format "hold_buffers %d %.9e" $split_count(hold_buffers) $split_power(hold_buffers)]
+puts [format "hold_buffer_kinds %.9e %.9e %.9e %.9e" {*}$split_kinds(hold_buffers)]
 puts "sram_cells [llength [get_cells -quiet -filter "ref_name==fakeram_256x128" *]]"
