@@ -92,8 +92,8 @@ hold buffers (logic)   2,946   0.482   0.459   0.309     0.150      0.066  0.000
 =====================  ======  ======  ======  ========  =========  =====  =======  ======
 
 The idle column and its cell counts equal the idle split recorded for
-make_signoff_10 (``doc/power_table.rst``) within 1 uW a part, although that
-was read after the ECO.
+make_signoff_10 (``doc/power_table.rst``) within 0.001 mW a part (sum 1.735
+against 1.734 mW), although that was read after the ECO.
 
 Reading
 -------

@@ -77,10 +77,11 @@ hold buffers on these ports            909         1,739       925         1,760
 The port delays are set against the mean register clock, with a minimum
 input delay of 0. In release 1.1 the mean came 14 to 15 ps earlier, while
 the port registers' own branches stayed within 9 ps of where they were,
-so each port path lost about 10 ps of hold room. At about 7 ps a BUFx2 at FF the
-repair needs one or two more buffers on each of the 449 endpoints, which
-gives the 830. The registers are the same in both releases and sit behind
-the same gates, so no RTL change of release 1.1 touched these paths.
+so each port path lost about 10 ps of hold room. At about 7 ps a BUFx2 at
+FF the repair needs one or two more buffers on each of the 449 endpoints, which
+gives the 830. The capturing registers sit behind the same gates in both
+releases, and release 1.1 changed only control registers of these units, so
+the data paths themselves are unchanged.
 
 Between gates the growth is smaller: ``u_samples_gate`` to
 ``u_operand_gate`` rose from 16.8 to 24.1 ps of skew and from 236 to 313
