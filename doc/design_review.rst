@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was read against the requirements before the design work, by
-reviewers who had no part in it. Each row below is a fault that was shown with
+The plan was read against the requirements before the design work, in
+independent passes. Each row below is a fault that was shown with
 a worked case, the fix now in the specification, and the test or run that
 covers it. Rows R1 to R13 come from the first reading, rows S1 to S6 from a
-second reading of the plan, and rows P1 to P3 from the reading of the power
-recovery of release 1.1. Bench runs are named by their ``+test=`` argument.
+second reading of the plan, rows P1 to P3 from the reading of the power
+recovery of release 1.1, and rows Q1 to Q4 from the reading of the release
+1.2 plan. Bench runs are named by their ``+test=`` argument.
 
 The first reading worked its cases on the plan as it stood, with four lanes
 (576 sample beats a CTU), so the lane figures in R1 and R8 are those of four
@@ -259,3 +260,65 @@ ordinary operation, limits and mode changes, and the budgets.
        The SRAM limits are 1.1 mW at idle and 1.5 mW at full load.
      - the own power check with the idle clock split and the SRAM estimate
        in each window
+
+Release 1.2 reading
+-------------------
+
+The full-load recovery of release 1.2 (specification, *Release 1.2*) was
+read against the requirements and release 1.1 in one more pass, across
+ordinary operation, limits and mode changes, and the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - Registers that copy an input in every cycle (``first_q``,
+       ``frame_q`` and ``expected_first_q`` in the sequencer, the stores'
+       pending bank registers) have no load condition but "always". With
+       the accept as their enable, the gate stays closed while the bench
+       drives ``smp_first`` with ``smp_valid`` low and the enable assertion
+       fails; with "always" the gate never closes, idle included.
+     - medium
+     - These registers load only under the qualifier that their readers
+       use (the lane accept, the read grant) and hold otherwise.
+     - the enable assertion of every control gate in every bench case;
+       ``make port-trace`` (12 of 12 equal to release 1.0); the fault
+       ``control_gate_without_load``
+   * - Q2
+     - The free flops' own subtree (11 cells, 0.204 mW) brings
+       ``dec_ready``, ``smp_ready`` and ``seed_valid`` at the far edges to
+       the mean clock, and sign-off holds port registers within 50 ps of the
+       mean. A variant judged on power alone at global route fails the
+       port-register check in the release run.
+     - medium
+     - Every tree variant is judged on the port registers' arrival at SS
+       and FF as well as on power.
+     - TREE_Q2
+   * - Q3
+     - Two tree candidates cannot be judged at global route: without the
+       SRAM taps make_signoff_9 reached 343.0 ps insertion and a least band
+       margin of 2.3 ps. The ECO's leaf-slew guard upsized only BUFx8
+       leaves, so a smaller leaf over 60 ps could fail sign-off's clock-pin
+       slew at TT.
+     - medium
+     - A tree change enters a release run only after a routed trial of the
+       combined change passes the own clock check, the slew check and the
+       port-register check. The SRAM taps stay. The ECO's leaf guard takes
+       every size of the builder's list to the next one.
+     - TREE_Q3
+   * - Q4
+     - The RTL and hold-buffer savings alone cannot reach 16.55 mW
+       (17.057 - 0.32 - 0.18 = 16.557 mW, both gross figures of
+       make_signoff_9), and a gate with the sample accept in its enable
+       opens in every cycle of the full-load window.
+     - high
+     - Each candidate gets a net budget measured on release 1.1's routed
+       layout. The registers that load on the accept sit behind the
+       sequencer's beat gate, apart from its control group.
+     - TREE_Q4

@@ -610,3 +610,60 @@ the recorded ``runs/signoff.csv`` and the committed views, ran on cores 0 to
   PASS  rebuilt      3 of 3 items passed, 0 s
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS lps: 31 passed; not applicable: frozen, antenna, levels
+
+Eleventh run (commit ``3bb9e5b``), stopped
+------------------------------------------
+
+make_signoff_11 carried the load-condition enables of release 1.2 with the
+tree of release 1.1. It ran ``make signoff SIGNOFF_ARGS=--record`` with the
+README's command from a clean checkout of ``3bb9e5b`` with an empty
+``build/``, at 12 threads on cores 0 to 11, from 14:26. Up to the first ECO
+round it went as make_signoff_10 did, with fewer cells. Figures in
+parentheses are those of release 1.1's rebuild at the same stage.
+
+==========================  ==========  =========================================
+stage                       ends at     result
+==========================  ==========  =========================================
+synthesis                   14:28       50,451 cells (51,081 in release 1.1's rebuild)
+placement                   14:40
+clock tree                  14:50       2,210 hold buffers (2,717)
+global route                14:58       setup +10.3 ps, hold +10.0 ps, 440 hold buffers (229)
+detailed route to GDS       15:30       58,054 cells (58,943)
+extraction for round one    15:32
+ECO round one               15:38       stopped, DPL-0033
+==========================  ==========  =========================================
+
+The first ECO round moved two SRAM branches (vector banks 4 and 5) to new
+taps and then failed its placement check::
+
+  ECO: u_vector_store.g_bank\[4\].u_sram.u_ram clocked from net5232 through 3 delay buffers (was clknet_0_clk_core through 0), margins 77.8 20.9 47.9 52.5 372.9 63.9 ps expected
+  [WARNING DPL-0006] Site aligned check failed (2).
+  [ERROR DPL-0033] detailed placement checks failed.
+
+A rebuilt branch keeps its tap buffer's name and master and stands it beside
+the new tap's driver for legalization. The ECO locked every cell whose name
+and master were unchanged, so the two new taps stayed off their sites. No
+earlier run had moved a branch in the ECO. Commit ``e78e479`` locks a cell
+only if its place is unchanged as well.
+
+The own checks ran on this run's routed layout before the ECO (cores 12 to
+14, scripts of ``f8d3497``), beside release 1.1's rebuild at the same stage
+(``runs/full_load_clock.rst``):
+
+======================================  ======================  ======================
+item (routed, before the ECO)           release 1.1 rebuild     make_signoff_11
+======================================  ======================  ======================
+standard cells, full load               17.025 mW               16.905 mW
+clock tree / registers / logic          6.726 / 4.988 / 5.311   6.727 / 4.939 / 5.239
+idle, share of full load                1.830 mW, 10.8%         1.870 mW, 11.1%
+25% occupancy, share of full load       not read                5.822 mW, 34.4%
+hold buffers at full load               2,946, 0.459 mW         2,650, 0.408 mW
+insertion delay, skew (SS)              not read                314.8 ps, 56.5 ps
+SRAM bands                              not read                all eight inside at SS and FF
+======================================  ======================  ======================
+
+The enables took 0.12 mW off full load, where the compares' gross figure
+was 0.32 mW, so the RTL alone could not reach 16.55 mW, as the design
+review's row Q4 expected. The own check's SRAM margins on this layout equal
+those that the first ECO round printed, bank by bank, at both corners
+(``runs/sram_margin_trace.rst``).

@@ -130,6 +130,7 @@ the ECO was 10.5 ps, so the first round kept all eight branches::
 The margins are the input hold, input setup and read hold at SS, then at FF.
 The ECO reads sign-off's extraction with both corners in one session, where
 t0 and t1 show 10 to 12 ps of read hold at SS. The own check reads the final
-report's extraction one corner at a time and gives them 35.6 and 30.0 ps. We
-did not trace the difference, and the ECO's lower figure only makes its
-threshold act sooner.
+report's extraction one corner at a time and gives them 35.6 and 30.0 ps.
+The difference was traced later to the names of the 13 branch nets in the
+first round, which made the SPEF reader drop their wires
+(``runs/sram_margin_trace.rst``).
