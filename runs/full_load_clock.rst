@@ -208,8 +208,9 @@ What was not measured
 
 * The final layout after the ECO was not read. ECO round one of
   ``rebuild_r11`` was still in detailed routing when this record was
-  written (make_signoff_10's final layout gave 17.057 mW, against 17.025 mW
-  here before the ECO).
+  written, and the rebuild was then stopped in that round to free its
+  cores for make_signoff_12 (make_signoff_10's final layout gave
+  17.057 mW, against 17.025 mW here before the ECO).
 * No variant was built by the flow. The swaps keep the routed wires and
   the tree's placement, and the builder may answer a smaller buffer list
   with more levels or other clusters. Insertion, skew, the SRAM bands and

@@ -104,8 +104,9 @@ What was not measured
 ---------------------
 
 * The final layout after the ECO was not read: ECO round one of
-  ``rebuild_r11`` was still routing when this record was written, so the
-  ECO's share of make_signoff_9's 3,982 buffers was not traced.
+  ``rebuild_r11`` was still routing when this record was written, and the
+  rebuild was then stopped in that round, so the ECO's share of
+  make_signoff_9's 3,982 buffers was not traced.
 * Why the mean came 14 ps earlier was not traced stage by stage. The tree
   of release 1.1 differs in its SRAM branches, its 30 more gates and the
   four free flops, and the SS arrivals at the tree (315.5 to 384.2 ps in
