@@ -12,20 +12,7 @@ source [required_env LPS_SDC]
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# As in the power check, a layout before detailed routing takes the flow's
-# estimate of its wires.
-if {[info exists ::env(LPS_ESTIMATE)] && $::env(LPS_ESTIMATE) ne ""} {
-  set ::env(PLATFORM_DIR) $platform
-  source [file dirname [info script]]/../flow/parasitics.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -$::env(LPS_ESTIMATE)
-} else {
-  set spef [required_env LPS_SPEF]
-  if {![file exists $spef]} {
-    error "no parasitics at $spef"
-  }
-  read_spef $spef
-}
+read_layout_parasitics
 
 # CLOCK BRANCHES
 # A register or SRAM belongs to the first clock gate above its clock pin.

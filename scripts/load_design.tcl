@@ -88,3 +88,25 @@ proc required_env {name} {
 proc is_physical_only {master} {
   return [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
 }
+
+# PARASITICS
+# A layout before detailed routing has no extraction. Its database is read
+# with the flow's layer values and its wires are estimated from the global
+# route or the placement (LPS_ESTIMATE), which runs below the routed figures.
+set scripts_dir [file dirname [info script]]
+
+proc read_layout_parasitics {} {
+  global platform scripts_dir
+  if {[info exists ::env(LPS_ESTIMATE)] && $::env(LPS_ESTIMATE) ne ""} {
+    set ::env(PLATFORM_DIR) $platform
+    uplevel #0 [list source $scripts_dir/../flow/parasitics.tcl]
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -$::env(LPS_ESTIMATE)
+  } else {
+    set spef [required_env LPS_SPEF]
+    if {![file exists $spef]} {
+      error "no parasitics at $spef"
+    }
+    read_spef $spef
+  }
+}

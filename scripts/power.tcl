@@ -11,21 +11,7 @@ source $sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# A layout before detailed routing has no extraction. Its database is read
-# with the flow's layer values and its wires are estimated from the global
-# route or the placement, which runs below the routed figures.
-if {[info exists ::env(LPS_ESTIMATE)] && $::env(LPS_ESTIMATE) ne ""} {
-  set ::env(PLATFORM_DIR) $platform
-  source [file dirname [info script]]/../flow/parasitics.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -$::env(LPS_ESTIMATE)
-} else {
-  set spef [required_env LPS_SPEF]
-  if {![file exists $spef]} {
-    error "no parasitics at $spef"
-  }
-  read_spef $spef
-}
+read_layout_parasitics
 
 # ACTIVITY
 set vcd [required_env LPS_VCD]
