@@ -23,3 +23,7 @@ make_signoff_7,build/backend eco (clean checkout a1092db),6_final,16.6,0.0,6.1,0
 control_gates_round1,build/backend base (trial of e40f01d),5_1_grt,12.3,0.0,10.0,0,,,control_gates.rst
 make_signoff_9,build/backend eco (clean checkout 2f18bd2),6_final,8.9,0.0,7.9,0,0,20894,make_signoff.rst
 make_signoff_10,build/backend eco (clean checkout 2b2490d; a61bafa from ECO round two),6_final,12.7,0.0,8.9,0,0,20840,make_signoff.rst
+rebuild_r10,build/backend base (tag release-1.0 at make_signoff_7's settings),5_1_grt,10.3,0.0,9.7,0,,20546,hold_buffers.rst
+rebuild_r11,build/backend base (tag release-1.1 at make_signoff_10's settings),5_1_grt,14.5,0.0,10.0,0,,20798,full_load_clock.rst
+make_signoff_11,build/backend base (clean checkout 3bb9e5b),6_report,11.8,0.0,1.3,0,0,20694,make_signoff.rst
+make_signoff_12,build/backend eco (clean checkout f8d3497),6_final,7.7,0.0,8.9,0,0,20581,make_signoff.rst
