@@ -667,3 +667,107 @@ was 0.32 mW, so the RTL alone could not reach 16.55 mW, as the design
 review's row Q4 expected. The own check's SRAM margins on this layout equal
 those that the first ECO round printed, bank by bank, at both corners
 (``runs/sram_margin_trace.rst``).
+
+Twelfth run (commit ``f8d3497``), the routed trial of release 1.2
+-----------------------------------------------------------------
+
+The measurement on release 1.1's rebuild (``runs/full_load_clock.rst``)
+found 5.06 mW of the 17.03 mW at full load in 1,351 BUFx24 below the clock
+gates, where the tree builder takes its root buffer for every level above
+the leaf clusters. ``cts_post.tcl`` now swaps them for BUFx12f right after
+the tree, before the SRAM branches are chosen and before timing repair.
+make_signoff_12 carried that change, the load-condition enables, the ECO's
+placement fix from make_signoff_11, the wider leaf-slew guard and the ECO's
+annotation check (``runs/sram_margin_trace.rst``). It ran ``make signoff
+SIGNOFF_ARGS=--record`` with the README's command from a clean checkout of
+``f8d3497`` with an empty ``build/``, at 12 threads on cores 0 to 11, from
+15:57, untouched until it ended. It is the routed trial of the combined
+change, not the release run.
+
+==========================  ==========  =========================================
+stage                       ends at     result
+==========================  ==========  =========================================
+placement                   16:10
+clock tree                  16:19       1,354 buffers swapped; arrivals 305.7 to 361.4 ps (SS); 2,029 hold buffers
+global route                16:26       setup +12.4 ps, hold +10.0 ps, 322 hold buffers; arrivals 317.0 to 373.4 ps
+detailed route to GDS       17:00       0 router violations
+ECO round one               17:40       15 buffers upsized, three SRAM branches moved
+ECO round two               18:14       0 upsized, every branch kept, 45 hold buffers
+views and their reading     18:18       62 readings passed, 0 failed
+``signoff run``             18:30       SIGNOFF FAIL, 29 passed, ``rebuilt`` failed
+own checks                  18:44       6 passed, 1 failed (a stale pending row)
+==========================  ==========  =========================================
+
+At global route the own power check's estimate, against release 1.1's
+rebuild at the same stage and settings, read 15.473 mW at full load
+(17.670 mW) and 1.882 mW at idle (1.961 mW), 12.2% of full load. The
+routed figures run lower at both, so the trial went on to detailed route.
+
+The ECO's leaf guard, which now covers every size of the builder's list,
+took 15 of the new BUFx12f back to BUFx24, all of them the first buffer
+below a gate, with 60.3 to 144.7 ps at the pins they drive at SS::
+
+  ECO: clkbuf_0_u_dec_in.head_clk from BUFx12f_ASAP7_75t_SL to BUFx24_ASAP7_75t_SL, 144.7 ps at its clock pins
+  ECO: 15 clock leaves upsized
+
+The first round also moved three SRAM branches to new taps (tree bank 1,
+vector banks 4 and 5), and the placement fix of ``e78e479`` legalized their
+new tap buffers.
+
+Every sign-off check passed but ``rebuilt``, which compares the committed
+views with those of the run, and ``views/`` still held release 1.1's::
+
+  FAIL  rebuilt      0 of 3 items passed, 0 s
+          fail views/lps_ss.lib: 2852 entries differ from build/backend/views/lps_ss.lib: lps/area (20607.240 against 20263.033), ...
+  SIGNOFF FAIL lps (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, record
+  worst_paths: func slow max slack 7.7 ps at u_sequencer.u_tree_sampler.row_high[4]$_DFFE_PP_/D
+  worst_paths: func fast min slack 8.9 ps at u_cfg.g_entry[4].lambda[4]$_DFF_P_/SI
+  clock_tree: slow: 11797 register clock pins, insertion 317.1 ps at u_dec_in.dec_ready$_SDFF_PN0_/CLK (limit 350)
+  clock_tree: slow: skew 63.3 ps, earliest 253.8 ps at u_vector_store.g_bank[3].mouth_data[19]$_DFF_P_/CLK (limit 80)
+  utilization: 50460 placed cells at the floorplan, 55797 in the final layout (50000 +- 15%)
+  power: workload: 14.957 mW of standard cells (clock tree 4.715 in 2,606 cells, registers 4.931, logic 5.311), 1.060 mW in 8 SRAMs (estimate), 100% of pins annotated
+  power: idle is 11.8% of full load (limit 12%)
+  power: 25% occupancy is 35.0% of full load (limit 40%)
+  power: full load is 14.957 mW of standard cells (limit 16.55 mW)
+  power: passes, so its row in signoff/pending must go
+  own checks: 6 passed, 1 failed
+
+Every own check passed. The one counted as failed is the power row of
+``signoff/pending``, which the run's checkout still carried from release 1.1
+and which a passing check must not keep. The views of this run are now
+committed and the row is gone, and ``signoff run --only rebuilt`` against
+this run's build passed 3 of 3 with them.
+
+The gated buffers drew 3.19 mW at full load on the routed layout before the
+ECO, against 5.20 mW in make_signoff_11 at the same stage. Sign-off's port
+registers lay 31.6 ps from the mean clock at SS (27.2 ps in make_signoff_10,
+limit 50 ps), since the gated flops now arrive earlier and the four free
+flops did not move. The least SRAM band margin fell from 30.0 to 14.6 ps (tree
+bank 0, input hold at FF), and the ECO's margins equal the own check's bank
+by bank. The two ECO rounds changed the wires of 30,031 of 54,637 and 28,354
+of 56,206 nets.
+
+======================================  ==================  ==================  ==================
+item                                    make_signoff_7      make_signoff_10     make_signoff_12
+======================================  ==================  ==================  ==================
+sign-off verdict                        PASS, 28 checks     PASS, 29 checks     29 passed, rebuilt failed
+setup, worst (SS)                       +16.6 ps            +12.7 ps            +7.7 ps
+hold, worst (FF)                        +6.1 ps             +8.9 ps             +8.9 ps
+insertion delay, SS / FF                309.5 / 228.1 ps    321.7 / 240.2 ps    317.1 / 227.7 ps
+skew, SS / FF                           52.5 / 43.6 ps      50.3 / 50.3 ps      63.3 / 50.1 ps
+SRAM band, least margin                 12.1 ps             30.0 ps             14.6 ps
+placed cells                            54,526              56,763              55,797
+SLVT share                              10.9%               12.8%               13.4%
+flops behind clock gates                97.3%               100.0% (4 free)     100.0% (4 free)
+IR drop, worst rail                     0.95%               0.97%               0.84%
+SRAM estimate, idle / full load         22.55 / 22.55 mW    1.031 / 1.060 mW    1.031 / 1.060 mW
+standard cells, full load               16.55 mW            17.06 mW            14.96 mW
+idle, 25% occupancy of full load        14.3%, 36.0%        10.7%, 34.3%        11.8%, 35.0%
+idle standard cells                     2.374 mW            1.831 mW            1.759 mW
+own checks                              7 of 7              6 of 7              6 of 7 (stale row)
+======================================  ==================  ==================  ==================
+
+Release 1.2 is not declared on this run: it is the routed trial that the
+release plan asks for ahead of the release run. The release run is one more
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of a commit with
+the same RTL and flow, untouched from start to end.
