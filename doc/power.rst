@@ -114,11 +114,25 @@ writes them to ``build/backend/checks/power_table.rst`` and names the run in
 them (``RUN_NAME``, by default the checkout's commit). ``make power-table``
 copies that file over ``doc/power_table.rst`` when a run is recorded, so a
 run leaves the checkout unchanged and the file is never edited by hand. The
-figures are from the routed layout of make_signoff_10, release 1.1.
+figures are from the routed layout of make_signoff_12, the routed trial of
+release 1.2.
 
 .. include:: power_table.rst
 
-What the figures show, against make_signoff_7 (release 1.0):
+What make_signoff_12 shows, against make_signoff_10 (release 1.1):
+
+* Full load fell from 17.06 to 14.96 mW. Most of it came from the buffers
+  below the clock gates, which the tree builder had made BUFx24 above the
+  leaf clusters and which are now BUFx12f (``runs/full_load_clock.rst``).
+  The load-condition enables of the control gates took about 0.12 mW
+  (``runs/make_signoff.rst``, eleventh run).
+* Idle fell from 1.831 to 1.759 mW, but the share rose to 11.8% of full
+  load, close to the 12% limit, because idle is mostly the ungated tree in
+  front of the gates, which did not change. A further cut at full load
+  alone would take the share over 12%.
+* The 25% window is 5.23 mW, 35.0% of full load.
+
+What the release 1.1 figures showed, against make_signoff_7 (release 1.0):
 
 * The SRAM estimate fell from 22.55 mW in every window to 1.031 mW at idle,
   which is their leakage, and 1.060 mW at full load. The gates open only in
