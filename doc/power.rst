@@ -128,7 +128,7 @@ What make_signoff_12 shows, against make_signoff_10 (release 1.1):
   (``runs/make_signoff.rst``, eleventh run).
 * Idle fell from 1.831 to 1.759 mW, but the share rose to 11.8% of full
   load, close to the 12% limit, because idle is mostly the ungated tree in
-  front of the gates, which did not change. A further cut at full load
+  front of the gates, which changed little. A further cut at full load
   alone would take the share over 12%.
 * The 25% window is 5.23 mW, 35.0% of full load.
 
