@@ -49,7 +49,9 @@ was fixed (`runs/make_signoff.rst`). make_signoff_12 is the routed trial of
 the combined change, a clean-checkout `make signoff SIGNOFF_ARGS=--record`
 of commit `f8d3497`. The release run is still to come: one more clean-checkout
 run of the RTL and flow of that commit, untouched from start to end, after
-the trial.
+the trial. In the trial every target of release 1.2 was met and every own
+check passed, and sign-off failed only `rebuilt`, against the views of
+release 1.1 that were committed then.
 
 Targets against make_signoff_12, with releases 1.1 (make_signoff_10) and
 1.0 (make_signoff_7) beside them:
