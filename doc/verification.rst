@@ -171,6 +171,19 @@ power-up X, after a reset of the minimum length, no control output
 for one cycle must fail it. ``make own-checks`` runs it first, ahead of the
 checks on the final layout.
 
+A weakness of this check: it judges only the control outputs and does not
+read the assertion errors that Icarus prints from the RTL's immediate
+assertions. Run on the RTL of release 1.2 (commit 1b323e2, 2026-12-26), its
+reset log holds 424 of them. 26 come in the first five clock edges, while
+the registers are still unknown. The other 398 come from the control-gate
+assertions of the two stores, 199 each, at every edge from the end of reset
+to the end of the run: their pending bank registers have no reset and load
+only on a read grant, so they stay unknown in this run, and the compare of
+next state and value is unknown, which Icarus counts as a failure. The
+two-state bench evaluates the same assertions in every case and they pass
+there. An assertion that failed in the four-state run for another reason
+would therefore go unseen by this check. It is listed, not changed.
+
 The scan, clock, utilization, Vt, clock-gating and power scripts are
 described with the flow in the README.
 
