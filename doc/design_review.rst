@@ -300,8 +300,9 @@ ordinary operation, limits and mode changes, and the budgets.
      - Every tree variant is judged on the port registers' arrival at SS
        and FF as well as on power.
      - sign-off's port-register check on make_signoff_12, the routed trial
-       of the buffers below the gates (``runs/make_signoff.rst``); the free
-       flops' subtree is kept as in release 1.1
+       of the buffers below the gates, and on make_signoff_13, the release
+       run (``runs/make_signoff.rst``); the free flops' subtree is kept as
+       in release 1.1
    * - Q3
      - Two tree candidates cannot be judged at global route: without the
        SRAM taps make_signoff_9 reached 343.0 ps insertion and a least band
@@ -313,9 +314,9 @@ ordinary operation, limits and mode changes, and the budgets.
        combined change passes the own clock check, the slew check and the
        port-register check. The SRAM taps stay. The ECO's leaf guard takes
        every size of the builder's list to the next one.
-     - make_signoff_12's own clock check (insertion, skew, all eight
-       bands at SS and FF) and sign-off's clock-pin slew check; the leaf
-       guard in ``flow/eco.tcl``
+     - the own clock check (insertion, skew, all eight bands at SS and FF)
+       and sign-off's clock-pin slew check on make_signoff_12 and again on
+       make_signoff_13, the release run; the leaf guard in ``flow/eco.tcl``
    * - Q4
      - The RTL and hold-buffer savings alone cannot reach 16.55 mW
        (17.057 - 0.32 - 0.18 = 16.557 mW, both gross figures of
@@ -327,4 +328,5 @@ ordinary operation, limits and mode changes, and the budgets.
        sequencer's beat gate, apart from its control group.
      - the full-load split by part of the tree on release 1.1's rebuild
        (``runs/full_load_clock.rst``) and the own power check on
-       make_signoff_11 and make_signoff_12 (``runs/make_signoff.rst``)
+       make_signoff_11, make_signoff_12 and make_signoff_13
+       (``runs/make_signoff.rst``)

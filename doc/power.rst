@@ -114,12 +114,13 @@ writes them to ``build/backend/checks/power_table.rst`` and names the run in
 them (``RUN_NAME``, by default the checkout's commit). ``make power-table``
 copies that file over ``doc/power_table.rst`` when a run is recorded, so a
 run leaves the checkout unchanged and the file is never edited by hand. The
-figures are from the routed layout of make_signoff_12, the routed trial of
-release 1.2.
+figures are from the routed layout of make_signoff_13, the run that release
+1.2 rests on. Every figure of it equals that of make_signoff_12, the routed
+trial of the same RTL and flow.
 
 .. include:: power_table.rst
 
-What make_signoff_12 shows, against make_signoff_10 (release 1.1):
+What make_signoff_13 (release 1.2) shows, against make_signoff_10 (release 1.1):
 
 * Full load fell from 17.06 to 14.96 mW. Most of it came from the buffers
   below the clock gates, which the tree builder had made BUFx24 above the

@@ -151,15 +151,15 @@ Release 1.2 replaced the control gates' next-state compares by load
 conditions (specification, *Release 1.2*). Each unit asserts, for every
 control gate, that no register behind a closed gate has a next state other
 than its value, and the bench evaluates these immediate assertions (the
-Verilator build checks them by default). Each assertion was seen to fail
-the bench once, on a copy with one load term left out of its enable. The
-second fault of the sign-off configuration, ``control_gate_without_load``,
-leaves ``ctu_start`` out of the sequencer's control enable, and the
-``workload`` run fails on the sequencer's assertion. On the RTL of release
-1.2 (make_signoff_12) the mutant check caught 30 of 30 over all modules (one
-more drawn was proved equivalent) and 19 of 20 in control logic. The one
-survivor is again ``lps_scaler.sv`` line 207, for the reason above. The
-``lps_cfg.sv`` survivor was proved equivalent this time.
+Verilator build checks them by default). Each assertion was seen to fail the
+bench once, on a copy with one load term left out of its enable. The second
+fault of the sign-off configuration, ``control_gate_without_load``, leaves
+``ctu_start`` out of the sequencer's control enable, and the ``workload``
+run fails on the sequencer's assertion. On the RTL of release 1.2
+(make_signoff_12 and make_signoff_13) the mutant check caught 30 of 30 over
+all modules (one more drawn was proved equivalent) and 19 of 20 in control
+logic. The one survivor is again ``lps_scaler.sv`` line 207, for the reason
+above. The ``lps_cfg.sv`` survivor was proved equivalent this time.
 
 Own checks
 ----------

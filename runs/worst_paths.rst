@@ -1,54 +1,60 @@
-Worst paths of make_signoff_10
+Worst paths of make_signoff_13
 ==============================
 
-``make worst-paths`` reads the final database of make_signoff_10 with
-sign-off's own extraction of it, one corner a session, and reports the worst
-setup path at SS and the worst hold path at FF of each mode
-(``scripts/worst_paths.tcl``). The slacks equal sign-off's. Times are in ps,
-with the launch and capture clocks expanded in the reports, which are left
-in ``build/backend/worst_paths`` and not committed.
+``make worst-paths`` reads the final database of make_signoff_13, the run
+that release 1.2 rests on, with sign-off's own extraction of it, one corner
+a session, and reports the worst setup path at SS and the worst hold path at
+FF of each mode (``scripts/worst_paths.tcl``). The slacks equal sign-off's.
+Times are in ps, with the launch and capture clocks expanded in the reports,
+which are left in ``build/backend/worst_paths`` and not committed.
 
-==========  ======  =====  ================================  ======================================  ========
-mode        check   corner  start                            end                                     slack
-==========  ======  =====  ================================  ======================================  ========
-functional  setup   SS     ``smp_valid`` (input, 500 ps)     ``u_sequencer.u_control_gate`` ENA      +12.7
-functional  hold    FF     ``u_scaler.rounded_address[2]``   ``u_scaler.vector_write_addr[2]`` D     +8.9
-shift       setup   SS     ``scan_en`` (input, 4,000 ps)     ``u_dec_in.u_skid_gate`` SE             +4,402.1
-shift       hold    FF     ``u_scaler.rounded_address[2]``   ``u_scaler.vector_write_addr[2]`` D     +8.9
-==========  ======  =====  ================================  ======================================  ========
+==========  ======  ======  =====================================  ================================================  ========
+mode        check   corner  start                                  end                                               slack
+==========  ======  ======  =====================================  ================================================  ========
+functional  setup   SS      ``u_sequencer.u_tree_sampler.rung[0]``  ``u_sequencer.u_tree_sampler.row_high[4]`` D      +7.7
+functional  hold    FF      ``u_cfg.g_entry[4].lambda[10]``         ``u_cfg.g_entry[4].lambda[4]`` SI                 +8.9
+shift       setup   SS      ``scan_en`` (input, 4,000 ps)           ``u_tree_store.g_bank[1]`` SRAM clock gate, SE    +3,470.3
+shift       hold    FF      ``u_cfg.g_entry[4].lambda[10]``         ``u_cfg.g_entry[4].lambda[4]`` SI                 +8.9
+==========  ======  ======  =====================================  ================================================  ========
 
 Functional setup at SS::
 
-  315.5   launch clock at the register that the port budget refers to
-  815.5   input external delay 500.0
-  849.9   ^ input477/Y (BUFx6f) port buffer
-  884.8   ^ hold8949/Y (BUFx2_R) hold buffer, 35.0
-  914.0   ^ _61984_/Y (AND3x1) lane_accept
-  948.1   v _85039_/Y (XNOR2x2) next state against accepted_q
-  1143.1  v u_sequencer.u_control_gate.u_cell/ENA after four OR and AO levels
-  1216.9  capture clock at the gate's CLK, 98.6 ps before the register above
-  1155.9  required after 30.0 uncertainty and 31.0 gate setup
+  319.2   launch clock at rung[0], behind u_ctu_gate and two BUFx12f
+  411.0   v QN, clock-to-output 91.8 into five loads
+  656.0   v after three buffers to its 142 loads (place4579, BUFx5, 136.1)
+  1068.7  v after the row compare (OA211, AO221, OA211, OA22, AO22, four MAJ, AND3)
+  1213.5  ^ row_high[4]/D after OR2 (fanout 16), NAND2 and two OA21
+  1251.2  capture clock at row_high[4], behind u_position_gate, 68.0 ps before the launch
+  1221.2  required after 30.0 uncertainty, +24.5 reconvergence and 24.4 setup
 
-The sample port's 500 ps budget limits it. The accept of the sample port
-feeds the compare of the sequencer's control gate (``accepted_q``), whose
-OR tree over 25 register bits takes 195 ps, and the gate's clock pin is
-about 100 ps ahead of the registers' mean that the budget refers to. A hold
-buffer that the port needs at FF adds 35 ps. In release 1.0 the worst setup
-path was ``u_dec_in.next_x[0]`` to ``u_dec_in.u_head_gate`` at +16.6 ps.
+The sampler's rung register feeds 142 loads, and the row compare behind it
+is twelve levels deep. Its capture register is clocked 68 ps ahead of the
+launch register: the launch branch hangs from a later leaf of the register
+tree and has one more buffer level below its gate. This is the skew of
+63.3 ps that the own clock check reports at SS, at work on one path. In
+release 1.1 the worst setup path was ``smp_valid`` through the sequencer's
+next-state compare to its control gate (+12.7 ps), which release 1.2
+replaced by a load condition.
 
-Functional and shift hold at FF. The same register-to-register path is the
-worst in both modes, since every gate is open in shift::
+Functional and shift hold at FF. The same path is the worst in both modes,
+a scan connection inside one configuration entry::
 
-  187.4   launch clock at u_scaler.rounded_address[2] (behind u_rounded_gate)
-  229.4   ^ QN, clock-to-output 42.0
-  238.1   v u_scaler.vector_write_addr[2]/D after one inverter
-  230.3   capture clock at u_scaler.vector_write_addr[2] (behind u_word_tag_gate)
-  229.2   required after 8.0 uncertainty, -13.1 reconvergence, 4.0 hold
+  191.4   launch clock at lambda[10] (behind u_entry_gate)
+  224.0   v QN, clock-to-output 32.6
+  224.5   v lambda[4]/SI, straight from the QN
+  228.0   capture clock at lambda[4], 36.6 ps after the launch
+  215.6   required after 8.0 uncertainty, -27.1 reconvergence and 6.7 hold
 
-The capture register's branch runs 43 ps later than the launch register's
-through two BUFx24 levels below its gate, and the path has one inverter.
-The ECO's hold repair works to a 10 ps margin on its own extraction, which
-left 8.9 ps on sign-off's.
+The two flops hang from two branches of the same gate's subtree, and the
+capture branch is 36.6 ps later. Sign-off's functional mode holds
+``scan_en`` at 0, but the scan flop's Liberty gives SI a hold arc without
+a condition beside those conditioned on SE, so the SI check stays timed in
+that mode too. The ECO's hold repair
+works to a 10 ps margin on its own extraction, which left 8.9 ps on
+sign-off's, as in release 1.1.
 
 Shift setup at SS is the 4 ns input budget of ``scan_en`` and its
-distribution to every gate's test enable, and is not critical.
+distribution to every clock gate's test enable: 2,283 ps through three hold
+buffers and about thirty repair buffers in a chain across the die to the
+clock gate of tree bank 1. At the 100 MHz shift clock it leaves 3.47 ns, and
+``scan_en`` does not change in functional mode.
