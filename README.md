@@ -16,8 +16,9 @@ lanes. Every SRAM and nearly every flop is clocked through a clock gate.
 Placement of the final layout of make_signoff_13, the run that release 1.2
 rests on: the eight SRAMs in four pairs along the south edge with routing
 channels between the pair members, the sample pins along the north edge,
-the decision and seed pins on the west edge and the clock at the south-east
-corner. `runs/lps_routing.png` shows M2 to M4.
+the decision and seed pins on the west edge, the scan pins on the east edge
+and the clock at the south-east corner. `runs/lps_routing.png` shows M2 to
+M4.
 
 ## Release 1.2
 
