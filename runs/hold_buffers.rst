@@ -13,7 +13,11 @@ Layouts and method
   at make_signoff_7's settings, cores 12 to 14. Its log repeats
   make_signoff_7: ``lps: grt: flop clock arrivals 327.4 to 400.3 ps``, and
   1,730 hold buffers at the tree and 275 at global route, the 2,005 of the
-  specification's cell count.
+  specification's cell count. The same build was later taken on through
+  ``make route final`` at 12 threads on cores 0 to 11 (22:29 to 22:58):
+  detailed route ended with 0 violations, and the stock final report gave
+  setup +17.2 ps and hold -0.24 ps ahead of the ECO rounds, which were not
+  run.
 * ``rebuild_r11``: tag ``release-1.1`` (``5f01990``) at make_signoff_10's
   settings (``runs/full_load_clock.rst``), 2,717 hold buffers at the tree
   and 229 at global route.

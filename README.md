@@ -149,12 +149,14 @@ Release 1.0 is commit `a1092db` (tag `release-1.0`). It rests on
 check passing, and `signoff run --release` on its layout passed with 29
 checks. Its figures are in the table above and in `runs/make_signoff.rst`.
 
-Both earlier releases still build from their tags. Rebuilt from the tags
-at their runs' settings, release 1.0 (rebuild_r10) was built through
-global route and repeated make_signoff_7 there, and release 1.1
-(rebuild_r11) repeated make_signoff_10 through global route and went on to
-a routed GDS before it was stopped in its first ECO round (`runs/hold_buffers.rst`,
-`runs/full_load_clock.rst`).
+Both earlier releases still build from their tags as far as a routed GDS.
+Rebuilt from the tags at their runs' settings, release 1.0 (rebuild_r10)
+repeated make_signoff_7 through global route and went on to a routed GDS
+with 0 router violations, and release 1.1 (rebuild_r11) repeated
+make_signoff_10 through global route and went on to a routed GDS before it
+was stopped in its first ECO round (`runs/hold_buffers.rst`,
+`runs/full_load_clock.rst`). Neither rebuild was taken through the ECO
+rounds and sign-off.
 
 ## Building and testing
 
