@@ -110,3 +110,5 @@ clean-flow:
 	check-floorplan test-floorplan place-report port-trace port-trace-test ci $(CI_STEPS) clean-flow
 
 include flow/backend.mk
+
+include eco/trace.mk

@@ -17,6 +17,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 WORK = os.path.join(ROOT, "build", "port_trace")
 REFERENCE = os.path.join(ROOT, "tests", "reference")
 CASES = os.path.join(ROOT, "tests", "cases")
+ROW_LAST_BIT = 58
+ROW_LAST_MASK = ((1 << 128) - 1) ^ (1 << ROW_LAST_BIT)
 RUN_SECONDS = 300
 DIGEST_ABOVE = 32
 
@@ -133,8 +135,8 @@ def write_cells(work, source, design):
     return path
 
 
-def build(source, work):
-    """The locked bench of the checkout around the RTL of design.json in source, under a tracing top."""
+def build(source, work, bench_root=ROOT, data=CASES):
+    """The bench of bench_root around the RTL of design.json in source, under a tracing top."""
     design, cases = read_design(source)
     ports = read_ports(source, design)
     clock = design["clocks"][0]["port"]
@@ -144,7 +146,7 @@ def build(source, work):
     top = write_top(work, traced, clock)
     cells = write_cells(work, source, design)
     includes = [f"-I{os.path.join(source, folder)}" for folder in design.get("inc") or []]
-    includes += [f"-I{os.path.join(ROOT, folder)}" for folder in design["bench"].get("inc") or []]
+    includes += [f"-I{os.path.join(bench_root, folder)}" for folder in design["bench"].get("inc") or []]
     threads = str(len(os.sched_getaffinity(0)))
 
     # X values of the RTL and the SRAM model become 0, so that every build gives the same trace.
@@ -152,15 +154,15 @@ def build(source, work):
             "--x-assign", "0", "--x-initial", "0", "-j", threads, "--top-module", "lps_trace_top",
             "-Mdir", os.path.join(work, "obj")] + includes
     argv += [os.path.join(source, path) for path in design["files"]]
-    argv += [cells, os.path.join(ROOT, "tb", "models", "fakeram_256x128.sv")]
-    argv += [os.path.join(ROOT, path) for path in design["bench"]["files"]] + [top]
+    argv += [cells, os.path.join(bench_root, "tb", "models", "fakeram_256x128.sv")]
+    argv += [os.path.join(bench_root, path) for path in design["bench"]["files"]] + [top]
     start = time.time()
     error = run(argv, os.path.join(work, "verilator.log"))
     if error:
         fail(error)
     print(f"port_trace: built {len(traced)} ports of {design['top']} in {time.time() - start:.0f} s")
     return {"binary": os.path.join(work, "obj", "Vlps_trace_top"), "cases": cases, "ports": traced,
-            "period_ns": design["clocks"][0]["period_ns"]}
+            "period_ns": design["clocks"][0]["period_ns"], "data": data}
 
 
 # RUNS
@@ -174,7 +176,8 @@ def simulate(bench, case, work):
     trace = os.path.join(folder, "port.trace")
     if os.path.exists(trace):
         os.remove(trace)
-    argv = [bench["binary"]] + arguments + [f"+cases={CASES}", f"+trace={trace}", f"+period_ns={bench['period_ns']}"]
+    argv = [bench["binary"]] + arguments + [f"+cases={bench['data']}", f"+trace={trace}",
+                                            f"+period_ns={bench['period_ns']}"]
     start = time.time()
     error = run(argv, log, cwd=folder, timeout=RUN_SECONDS)
     seconds = time.time() - start
@@ -312,8 +315,34 @@ def read_trace(path):
     return ports, changes, end
 
 
-def compare_traces(reference_path, checkout_path):
-    """None when both traces hold the same values at every port and cycle, else the first difference."""
+def read_row_last(cases):
+    """The model's row_last of each seed header in the case folders, keyed by the header without it."""
+    row_last = {}
+    for name in sorted(os.listdir(cases)):
+        for part in ("seed.hex", "prefix.hex"):
+            path = os.path.join(cases, name, part)
+            if not os.path.isfile(path):
+                continue
+            with open(path) as text:
+                for line in text:
+                    if line.startswith("//") or not line.strip():
+                        continue
+                    beat = int(line, 16)
+                    if beat >> 128 & 1:
+                        key = beat & ROW_LAST_MASK
+                        flag = beat >> ROW_LAST_BIT & 1
+                        row_last[key] = flag if row_last.get(key, flag) == flag else None
+    if not row_last:
+        raise TraceError(f"no seed header in the case folders of {cases}")
+    return row_last
+
+
+def compare_traces(reference_path, checkout_path, row_last=None):
+    """None when both traces hold the same values at every port and cycle, else the first difference.
+
+    With row_last, seed_data[58] is not taken from the reference while the output register holds a
+    header. It must equal the model's row_last of that header there.
+    """
     reference_ports, reference_changes, reference_end = read_trace(reference_path)
     checkout_ports, checkout_changes, checkout_end = read_trace(checkout_path)
     if reference_ports != checkout_ports:
@@ -325,17 +354,44 @@ def compare_traces(reference_path, checkout_path):
     checkout_changes = dict(checkout_changes)
     reference = {}
     checkout = {}
+    held = None
     for cycle in sorted(set(reference_changes) | set(checkout_changes)):
         if cycle > min(reference_end, checkout_end):
             break
         reference.update(reference_changes.get(cycle, {}))
         checkout.update(checkout_changes.get(cycle, {}))
         differing = [name for name in reference_ports if reference.get(name) != checkout.get(name)]
-        if differing:
-            values = ", ".join(f"{name}{' digest' if reference_ports[name][1] == 'digest' else ''} "
-                               f"reference {reference.get(name, 0):x} checkout {checkout.get(name, 0):x}"
-                               for name in differing)
-            return f"first differing cycle {cycle}: {values}"
+        values = []
+
+        # HELD HEADER
+        # Every output comes straight from a flop, so seed_data keeps the last beat loaded while
+        # seed_valid is low. A valid beat is a header exactly when seed_first is set. A header with
+        # seed_valid low (a late tree beat, the first edge of a reset) stays held until seed_data changes.
+        if row_last is not None:
+            data = reference.get("seed_data", 0) & ROW_LAST_MASK
+            if reference.get("seed_valid"):
+                held = data if reference.get("seed_first") else None
+            elif reference.get("seed_first"):
+                held = data
+            elif data != held:
+                held = None
+        if held is not None:
+            if held not in row_last:
+                return f"cycle {cycle}: the output register holds the header {held:x}, which the model never sends"
+            if row_last[held] is None:
+                return f"cycle {cycle}: the model sends the header {held:x} with either value of row_last"
+            data = checkout.get("seed_data", 0)
+            if "seed_data" in differing and (reference.get("seed_data", 0) ^ data) & ROW_LAST_MASK == 0:
+                differing.remove("seed_data")
+            if "seed_data" not in differing and data >> ROW_LAST_BIT & 1 != row_last[held]:
+                values.append(f"seed_data[{ROW_LAST_BIT}] of the header {held:x} model {row_last[held]} "
+                              f"checkout {data >> ROW_LAST_BIT & 1}")
+
+        if differing or values:
+            values = [f"{name}{' digest' if reference_ports[name][1] == 'digest' else ''} "
+                      f"reference {reference.get(name, 0):x} checkout {checkout.get(name, 0):x}"
+                      for name in differing] + values
+            return f"first differing cycle {cycle}: {', '.join(values)}"
     if reference_end != checkout_end:
         return (f"first differing cycle {min(reference_end, checkout_end) + 1}: the reference run ends at cycle "
                 f"{reference_end}, the checkout run at cycle {checkout_end}")
@@ -374,17 +430,37 @@ def generate(args):
 
 
 def compare(args):
-    """The checkout's traces against the references, case by case."""
-    _, cases = read_design(ROOT)
+    """The traces of the checkout, or of another source tree, against the references, case by case."""
+    source = os.path.abspath(args.source or ROOT)
+    if not os.path.isfile(os.path.join(source, "design.json")):
+        fail(f"{source} holds no design.json")
+    data = os.path.abspath(args.cases or os.path.join(source, "tests", "cases"))
+    _, cases = read_design(source)
     cases = [case for case in cases if not args.case or case[0] in args.case]
     if args.case and len(cases) != len(args.case):
         fail(f"design.json has no case {sorted(set(args.case) - {case[0] for case in cases})}")
+
+    # A patched copy may add bench cases that release 1.0 never ran.
+    if args.source and not args.case:
+        for name, _ in cases:
+            if not os.path.isfile(os.path.join(args.reference, f"{name}.trace.gz")):
+                print(f"port_trace: {name}: not compared, no reference")
+        cases = [case for case in cases if os.path.isfile(os.path.join(args.reference, f"{case[0]}.trace.gz"))]
+
+    row_last = None
+    if args.row_last:
+        try:
+            row_last = read_row_last(data)
+        except (OSError, ValueError, TraceError) as error:
+            fail(f"can't read the model's seed headers: {error}")
+
     errors = {}
     traces = args.traces
     if not traces:
-        work = os.path.join(WORK, "checkout")
+        work = os.path.join(WORK, "source" if args.source else "checkout")
         traces = os.path.join(work, "traces")
-        errors = record(build(ROOT, work), cases, work, traces, "the checkout's RTL")
+        origin = f"the RTL and bench of {source}" if args.source else "the checkout's RTL"
+        errors = record(build(source, work, source, data), cases, work, traces, origin)
 
     failed = 0
     for name, _ in cases:
@@ -395,7 +471,7 @@ def compare(args):
             verdict = f"FAIL, no reference {reference}"
         else:
             try:
-                difference = compare_traces(reference, os.path.join(traces, f"{name}.trace.gz"))
+                difference = compare_traces(reference, os.path.join(traces, f"{name}.trace.gz"), row_last)
             except TraceError as error:
                 difference = str(error)
             verdict = f"FAIL, {difference}" if difference else "PASS"
@@ -417,6 +493,12 @@ def main():
     check = commands.add_parser("compare", help="compare the checkout's RTL with the references")
     check.add_argument("--reference", default=REFERENCE)
     check.add_argument("--traces", help="a folder of traces to compare in place of the checkout's runs")
+    check.add_argument("--source", help="a tree with design.json, rtl/, tb/ and tests/cases to run in place "
+                       "of the checkout")
+    check.add_argument("--cases", help="the bench data and the model's seed packets; default tests/cases of "
+                       "the source")
+    check.add_argument("--row-last", action="store_true",
+                       help=f"seed_data[{ROW_LAST_BIT}] of a header follows the model's row_last, not the reference")
     for command in (make, check):
         command.add_argument("--case", action="append", help="one case of design.json (repeatable); default all")
     args = parser.parse_args()
