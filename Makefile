@@ -112,3 +112,4 @@ clean-flow:
 include flow/backend.mk
 
 include eco/source.mk
+include eco/trace.mk
