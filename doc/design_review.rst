@@ -330,3 +330,88 @@ ordinary operation, limits and mode changes, and the budgets.
        (``runs/full_load_clock.rst``) and the own power check on
        make_signoff_11, make_signoff_12 and make_signoff_13
        (``runs/make_signoff.rst``)
+
+Release 1.3 reading
+-------------------
+
+The row-end flag of release 1.3 (specification, *Release 1.3*), made as an
+ECO on release 1.2's routed database, was read against the requirements and
+the released design in one more pass, across ordinary operation, limits and
+mode changes, and the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With the interface table changed only in the patch, which ``make``
+       applies to a copy, the handed-off Interface specification still has
+       no bit above 57 while the layout sets bit 58 on every row-end header
+       (column 29 of each of the 17 rows of a 1080p rung). A receiver
+       checked against the document rejects all of them.
+     - high
+     - The documents are edited in place. The header table has bit 58 as
+       ``row_last`` from release 1.3, zero in earlier releases. The patch
+       holds only the RTL and test change.
+     - the interface table against the patched model's header
+   * - E2
+     - The edit assumed a net that carries ``head_row_end``. Its only reader
+       is the ``rows_sent`` enable, so synthesis may have merged the head
+       multiplexer into it. Rebuilding it from the four queue row-end bits
+       and the head pointer takes about two more cells and six more source
+       nets, over goals of 3 cells and 10 nets fixed in advance.
+     - high
+     - The source nets are found on release 1.2's netlist by function and
+       rebuilt from the registers where no net carries them. The goals come
+       from the edit's own count, written beside them, under upper bounds
+       of 8 cells and 20 nets.
+     - the ECO script's report of the edit; ``equiv`` and ``rtl`` on the
+       ECO layout; the ``[frozen]`` goals
+   * - E3
+     - Bit 58 was exempt from the port trace only on header beats. The
+       output register also holds a header with ``seed_valid`` low, in the
+       cycle after a header is accepted when the tree beat is late, and
+       through a reset whose first edge loaded a row-end header (``seed_valid``
+       clears from the pin a cycle ahead of the rest of the block). A correct
+       ECO fails the comparison there.
+     - medium
+     - Bit 58 is exempt in every cycle in which the output register holds a
+       header, valid or not, and follows the model there. The patched bench
+       adds a case with a reset in the cycle that loads a row-end header.
+     - ``make port-trace`` on the ECO's runs, seen to fail on one header with
+       bit 58 wrong and on one vector beat with bit 58 changed; the new
+       reset case in the patched bench
+   * - E4
+     - Only the queue-head path was to be timed. The new gate adds a stage to
+       every path into ``seed_data[58]``, the tree and vector beats from the
+       store read registers included, and with no cell moved or resized only
+       a hold buffer can repair it. Hold at FF was not read before the cell
+       count was fixed.
+     - medium
+     - Before the edit we read on release 1.2's database, with sign-off's
+       extraction, the worst setup slack at SS into that D pin, and the
+       setup slack at SS and hold slack at FF of the queue-head and
+       ``start_packet`` paths into ``seed_data[57:0]``. The old D net goes on the late-arriving input.
+     - the timing reading in the ECO's run record; sign-off's ``slack`` on
+       the ECO layout
+   * - E5
+     - The rebuilt base was to equal make_signoff_13's final DEF, but routed
+       databases are not committed and that run left no checksum, so a
+       clean-checkout run has nothing to compare with.
+     - low
+     - Checksums of make_signoff_13's final netlist and DEF, with the run's
+       thread and core settings, are recorded before the ECO work, and the
+       release run compares the rebuilt base with them.
+     - the checksums in ``runs/release_1.2.sha256``; the release run's
+       comparison
+
+The edit's logic was found sound in the same pass. Bit 58's old next state
+is 0 whenever ``start_packet`` is high, so ORing in ``start_packet`` AND
+``head_row_end`` forms the new header and leaves tree and vector beats alone.
+``start_packet`` is low in reset, so the first header after a reset is formed
+normally.

@@ -398,7 +398,12 @@ cost           51:20    cost of the winning candidate
 first          52       first packet of the frame
 last           53       last packet of the frame
 frame          57:54    frame number
+row_last       58       last CTU of its row in the rung
+                        (``ctu_x = Cr - 1``), from release 1.3
 =============  =======  =============================================
+
+``row_last`` is clear on every other packet. Release 1.2 and earlier send
+bit 58 as zero.
 
 Beat 1 is the refined tree word. Beats 2 to 9 are the seed vector words: beat
 ``2 + k`` holds units ``2k`` (bits [63:0]) and ``2k + 1`` (bits [127:64]),

@@ -488,3 +488,82 @@ in the decision input, ``seed_ready`` in the seed output).
 The load conditions take synthesis from 51,081 to 50,451 cells (ORFS
 ``synth_stat``, a rebuild of release 1.1 from its tag against the merged RTL
 of release 1.2).
+
+Release 1.3
+-----------
+
+Release 1.3 adds one bit to the seed header and changes nothing else at the
+ports. Release 1.2 (make_signoff_13) is signed off, and release 1.3 is made as
+an ECO on its routed database.
+
+A seed receiver works through a rung row by row. Without a mark in the header
+it must repeat the block's column rule to know where a row ends, partial CTUs
+at the right edge included (``Cr = ceil(width / 64)``, *Frames* in the
+Interface specification). The block already decodes the row end. The
+sequencer queues ``desc_row_end`` with each descriptor, and the seed output
+reads it at the queue head (``head_row_end``) to count ``rows_sent``.
+
+The change
+~~~~~~~~~~
+
+Header bit 58, ``row_last``, is loaded from ``head_row_end`` with the rest of
+the header. It is set on the packet of the last CTU of each row in its rung
+and clear on every other packet. Every other bit and the cycle timing of
+every port stay as in release 1.2.
+
+The ECO
+~~~~~~~
+
+Release 1.2's RTL, constraints and flow are frozen, and ``make`` rebuilds its
+routed database from them. The RTL and test change is a patch
+(``eco/row_last.patch``) that holds the seed output's header, the reference
+model's header and what the bench and its cases need. ``make`` applies it to
+a copy under ``build/`` and generates the ECO's cases from the patched model
+there. The ECO script then edits the rebuilt database:
+
+* While ``start_packet`` is high the old next state of ``seed_data[58]`` is 0,
+  because the bit carries data only on tree and vector beats. The new next
+  state is therefore the old one ORed with ``start_packet`` AND
+  ``head_row_end``. This is about one AO21-class gate, or two cells, ahead
+  of the flop's D pin, with the old D net on the late-arriving input.
+* Net names differ from the RTL's, and synthesis may have merged
+  ``head_row_end`` into the ``rows_sent`` enable. The script finds both source
+  nets on release 1.2's netlist by function, matching each candidate against
+  the RTL signal, and rebuilds a signal that no net carries from the
+  registers behind it (the queue's row-end bits and the head pointer). It
+  reports the cells and nets of the edit.
+* The new gate adds a stage to every path into ``seed_data[58]``, tree and
+  vector beats included, and with no cell moved or resized only a hold buffer
+  can repair it. Before the edit we read, with sign-off's extraction, the
+  worst setup slack at SS over every path into that D pin, and the setup
+  slack at SS and hold slack at FF of the queue-head and ``start_packet``
+  paths into ``seed_data[57:0]``. The cell, its site and any hold buffer
+  follow from that reading.
+* Placement and the clock tree are kept. The new cells go into free sites
+  near the flop, and only the filler cells under them are removed.
+* Only the nets that the edit creates or reconnects are routed. Every other
+  net keeps its wires, vias and fill, and M5 to M9 stay unchanged. The stock
+  detailed router rips up neighbouring nets, so the untouched nets are held
+  while the changed ones are routed. The closure rounds of the frozen release
+  1.2 flow still route the whole block.
+
+The ECO has its own sign-off configuration (``signoff/lps_row_last.toml``)
+with the same limits, the patched RTL, bench and cases, and the ECO's views.
+Its ``[frozen]`` table is set on release 1.2's final database and keeps the
+ports, pins, pin order, outline, placement and clock tree, with M5 to M9
+under ``layers``. Its goals are taken from the edit's count before routing,
+with the count and its reason written beside them. No cell may move or be
+resized, at most 8 cells may be added and at most 20 nets rerouted. The ECO
+layout without the edit must fail the patched bench. ``equiv`` against the
+resynthesized patched RTL and ``rtl`` against the patched RTL prove the edit.
+
+The patched bench checks ``row_last`` on every seed packet of every run
+against the patched model, and one added case resets the block in the cycle
+that loads a row-end header. The port traces of the ECO's runs must equal
+release 1.0's on every port and bit, except ``seed_data[58]`` in every cycle
+in which the output register holds a header, whether ``seed_valid`` is high
+or not. There it follows the model.
+
+The timing reading, the edit's cells and nets, the routed layers, and slack
+and power before and after are given in the ECO's run record, *Release 1.3:
+the row-end flag as an ECO*.
