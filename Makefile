@@ -68,7 +68,7 @@ port-trace-test:
 # CONTINUOUS INTEGRATION
 # Each step counts once, and a failed step does not stop the later ones.
 CI_STEPS = ci-model ci-signoff ci-flow ci-early ci-floorplan ci-floorplan-test ci-views-test \
-	ci-port-trace ci-port-trace-test
+	ci-port-trace ci-port-trace-test ci-eco-signoff ci-eco-port-trace
 
 ci:
 	@passed=0; failed=0; \
@@ -103,13 +103,35 @@ ci-port-trace: port-trace
 
 ci-port-trace-test: port-trace-test
 
+# The row-end ECO's patched copy: its design and bench, and its port traces.
+ci-eco-signoff: eco-source
+	signoff run signoff/lps_row_last.toml --only lock,design,bench --out build/signoff/ci_row_last
+
+ci-eco-port-trace: eco-source
+	$(MAKE) --no-print-directory eco-port-trace
+
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects
 
 .PHONY: synth outline floorplan global-place place constraints early \
 	check-floorplan test-floorplan place-report port-trace port-trace-test ci $(CI_STEPS) clean-flow
 
+# SIGN-OFF
+# The frozen flow's signoff target builds and signs off release 1.2. make
+# signoff runs it in a make of its own and then the row-end ECO on its
+# database, so that the frozen target stays as it is.
+ifeq ($(MAKECMDGOALS)$(LPS_BASE),signoff)
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff LPS_BASE=1 || status=1; \
+	$(MAKE) --no-print-directory row-last || status=1; \
+	exit $$status
+
+.PHONY: signoff
+else
 include flow/backend.mk
+endif
 
 include eco/source.mk
 include eco/trace.mk
+include eco/eco.mk

@@ -22,7 +22,8 @@ def final_checks(args):
     """Each check on the final layout: name, command and environment."""
     sdc = os.path.join(ROOT, "constraints", "func.sdc")
     checks = [
-        ("xcheck", (["bash", os.path.join(ROOT, "scripts", "xcheck.sh")], {})),
+        ("xcheck", (["bash", os.path.join(ROOT, "scripts", "xcheck.sh")],
+                    {"XCHECK_SOURCE": args.source_root, "XCHECK_OUT": os.path.join(args.work, "xcheck")})),
         ("scan_shift", python("scan_shift.py", "--netlist", args.netlist, "--chains", args.chains,
                               "--sram-model", SRAM_MODEL, "--work", os.path.join(args.work, "scan_shift"))),
     ]
@@ -36,6 +37,7 @@ def final_checks(args):
         ("gated_flops", openroad("gated_flops.tcl", LPS_DESIGN=args.design)),
         ("power", python("power.py", "--netlist", args.netlist, "--spef", args.spef,
                          "--work", os.path.join(args.work, "power"), "--source", args.source,
+                         "--source-root", args.source_root,
                          "--table", os.path.join(args.work, "power_table.rst"))),
     ]
     return checks
@@ -115,7 +117,10 @@ def main():
     parser.add_argument("--chains")
     parser.add_argument("--pending")
     parser.add_argument("--source", help="the run that the power table names")
+    parser.add_argument("--source-root", default=ROOT,
+                        help="the tree whose RTL, bench and cases the simulations use (an ECO's patched copy)")
     args = parser.parse_args()
+    args.source_root = os.path.abspath(args.source_root)
     os.makedirs(args.work, exist_ok=True)
 
     if args.tests:

@@ -130,13 +130,14 @@ def simulate(args, work):
     binary = os.path.join(work, "obj", "Vlps_power_top")
     run(["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "--x-initial", "unique", "--x-assign", "unique", "-j", args.threads, "--top-module", "lps_power_top",
-         "-Mdir", os.path.join(work, "obj"), config, os.path.join(ROOT, "rtl", "lps_pkg.sv"), args.netlist, cells,
-         os.path.join(ROOT, "tb", "models", "fakeram_256x128.sv"), os.path.join(ROOT, "tb", "lps_tb.sv"), top],
+         "-Mdir", os.path.join(work, "obj"), config, os.path.join(args.source_root, "rtl", "lps_pkg.sv"), args.netlist,
+         cells, os.path.join(ROOT, "tb", "models", "fakeram_256x128.sv"),
+         os.path.join(args.source_root, "tb", "lps_tb.sv"), top],
         os.path.join(work, "verilator.log"))
     activity = {}
     windows = {}
     for name in RUNS:
-        plusargs = [f"+test={name}", f"+cases={os.path.join(ROOT, 'tests', 'cases')}", f"+period_ns={PERIOD_NS}",
+        plusargs = [f"+test={name}", f"+cases={os.path.join(args.source_root, 'tests', 'cases')}", f"+period_ns={PERIOD_NS}",
                     "+verilator+rand+reset+2"]
         folder = os.path.join(work, name)
         os.makedirs(folder, exist_ok=True)
@@ -347,6 +348,8 @@ def main():
     parser.add_argument("--table", help="write the power table (reStructuredText) here")
     parser.add_argument("--source", help="the run named in the table (default: the netlist)")
     parser.add_argument("--threads", default="4")
+    parser.add_argument("--source-root", default=ROOT,
+                        help="the tree whose package, bench and cases the runs use (an ECO's patched copy)")
     parser.add_argument("--estimate", choices=("placement", "global_routing"),
                         help="estimate the wires of the database given with --design in place of --spef")
     parser.add_argument("--design", help="the database (.odb) whose wires --estimate takes")

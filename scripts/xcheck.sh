@@ -1,12 +1,13 @@
 #!/bin/bash
 set -u
 cd "$(dirname "$0")/.."
-out=build/tb/xcheck
+out=${XCHECK_OUT:-build/tb/xcheck}
+source_root=${XCHECK_SOURCE:-.}
 models=$FLOW_HOME/platforms/asap7/verilog
 mkdir -p "$out"
 rm -f "$out/lps_rtl.v" "$out/lps_xcheck.vvp"
 
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || exit 1
+files=$(python3 -c "import json, sys; print(' '.join(sys.argv[1] + '/' + f for f in json.load(open(sys.argv[1] + '/design.json'))['files']))" "$source_root") || exit 1
 
 # ELABORATE
 # Icarus cannot read the RTL's SystemVerilog, so yosys elaborates it to plain

@@ -1,0 +1,87 @@
+# ROW-END ECO
+# The edit runs on the final database of release 1.2 (the variant eco of
+# the frozen flow) and writes the variant row_last, from which the stock
+# final report and GDS steps run.
+ROW_LAST = $(CURDIR)/build/eco
+ROW_LAST_RESULTS = $(BACKEND_WORK)/results/asap7/lps/row_last
+BASE_PARASITICS = $(CURDIR)/build/signoff/lps/parasitics
+ECO_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROW_LAST)/src/flow/config.mk WORK_HOME=$(ROW_LAST)/flow NUM_CORES=8 \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+# The base that make rebuilds must be release 1.2's, byte for byte.
+eco-base:
+	sha256sum -c runs/release_1.2.sha256
+
+# Synthesis of the patched copy, for sign-off's equivalence check.
+eco-synth: eco-source
+	$(ECO_ORFS) synth
+
+# Source nets, found on release 1.2's netlist by function.
+eco-nets:
+	mkdir -p $(ROW_LAST)
+	taskset -c $(FLOW_CPUS) python3 eco/find_nets.py --netlist $(ECO_RESULTS)/6_final.v --rtl-root . \
+	  --out $(ROW_LAST)/nets.json
+	python3 eco/nets_tcl.py $(ROW_LAST)/nets.json > $(ROW_LAST)/nets.tcl
+
+# Timing into the flop of bit 58 and into the header bits, before the edit,
+# on release 1.2's database with sign-off's extraction of it.
+eco-reading: eco-nets
+	mkdir -p $(ROW_LAST)/reading
+	for corner in slow:SS fast:FF; do \
+	  LPS_CORNER=$${corner%:*} LPS_DESIGN=$(ECO_RESULTS)/6_final.odb LPS_SPEF=$(BASE_PARASITICS)/$${corner#*:}.spef \
+	    LPS_CONSTRAINTS=$(CURDIR)/constraints LPS_NETS=$(ROW_LAST)/nets.tcl \
+	    $(BACKEND_OPENROAD) eco/timing_reading.tcl > $(ROW_LAST)/reading/$${corner#*:}.log 2>&1 \
+	    || { tail -5 $(ROW_LAST)/reading/$${corner#*:}.log; exit 1; }; \
+	  if grep -q '\.spef line' $(ROW_LAST)/reading/$${corner#*:}.log; then \
+	    echo "eco-reading: the SPEF does not match the database"; exit 1; \
+	  fi; \
+	  grep '^timing_reading:' $(ROW_LAST)/reading/$${corner#*:}.log; \
+	done
+
+# The edit and its routing, then the stock final report and GDS.
+eco-edit: eco-nets
+	rm -rf $(ROW_LAST)/edit $(ROW_LAST_RESULTS)
+	mkdir -p $(ROW_LAST)/edit $(ROW_LAST_RESULTS)
+	LPS_ECO_BASE=$(ECO_RESULTS)/6_final.odb LPS_ECO_NETS=$(ROW_LAST)/nets.json LPS_ECO_OUT=$(ROW_LAST)/edit \
+	  LPS_ECO_THREADS=$(BACKEND_THREADS) taskset -c $(BACKEND_CPUS) openroad -python -exit eco/row_last.py \
+	  > $(ROW_LAST)/edit/row_last.log 2>&1 || { tail -5 $(ROW_LAST)/edit/row_last.log; exit 1; }
+	grep '^eco:' $(ROW_LAST)/edit/row_last.log
+	cp $(ROW_LAST)/edit/routed.odb $(ROW_LAST_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(ROW_LAST_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(ROW_LAST_RESULTS)/5_route.sdc
+	$(BACKEND_ORFS) FLOW_VARIANT=row_last do-6_final.sdc do-6_report do-gds
+
+eco-views:
+	$(MAKE) --no-print-directory views ECO_RESULTS=$(ROW_LAST_RESULTS) VIEWS=$(ROW_LAST)/views
+
+eco-signoff-run:
+	signoff run signoff/lps_row_last.toml $(SIGNOFF_ARGS)
+
+eco-worst-paths:
+	$(MAKE) --no-print-directory worst-paths ECO_RESULTS=$(ROW_LAST_RESULTS) \
+	  FINAL_PARASITICS=$(CURDIR)/build/signoff/lps_row_last/parasitics WORST_PATHS=$(ROW_LAST)/worst_paths
+
+eco-own-checks:
+	mkdir -p $(ROW_LAST)/checks
+	python3 scripts/own_checks.py --work $(ROW_LAST)/checks --design $(ROW_LAST_RESULTS)/6_final.odb \
+	  --netlist $(ROW_LAST_RESULTS)/6_final.v --spef $(ROW_LAST_RESULTS)/6_final.spef \
+	  --floorplan $(RESULTS)/2_floorplan.odb --chains $(BACKEND_RESULTS)/scan_chains.txt \
+	  --pending signoff/pending --source "$(RUN_NAME), row-end ECO" --source-root $(ROW_LAST)/src
+
+# From release 1.2's final database to the signed-off ECO. Each check runs
+# even when the one before fails, and any failure fails the target.
+row-last:
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-reading
+	$(MAKE) --no-print-directory eco-edit
+	status=0; \
+	$(MAKE) --no-print-directory eco-base || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	$(MAKE) --no-print-directory eco-worst-paths || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-port-trace || status=1; \
+	exit $$status
+
+.PHONY: eco-base eco-synth eco-nets eco-reading eco-edit eco-views eco-signoff-run eco-worst-paths eco-own-checks row-last
