@@ -64,13 +64,16 @@ eco-worst-paths:
 
 eco-own-checks:
 	mkdir -p $(ROW_LAST)/checks
-	python3 scripts/own_checks.py --work $(ROW_LAST)/checks --design $(ROW_LAST_RESULTS)/6_final.odb \
+	taskset -c $(FLOW_CPUS) python3 scripts/own_checks.py --work $(ROW_LAST)/checks --design $(ROW_LAST_RESULTS)/6_final.odb \
 	  --netlist $(ROW_LAST_RESULTS)/6_final.v --spef $(ROW_LAST_RESULTS)/6_final.spef \
 	  --floorplan $(RESULTS)/2_floorplan.odb --chains $(BACKEND_RESULTS)/scan_chains.txt \
 	  --pending signoff/pending --source "$(RUN_NAME), row-end ECO" --source-root $(ROW_LAST)/src
 
 # From release 1.2's final database to the signed-off ECO. Each check runs
-# even when the one before fails, and any failure fails the target.
+# even when the one before fails, and any failure fails the target. The own
+# checks and port traces run beside sign-off, on cores of their own.
+ROW_LAST_SIDE_CPUS ?= 12-14
+
 row-last:
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-reading
@@ -78,10 +81,13 @@ row-last:
 	status=0; \
 	$(MAKE) --no-print-directory eco-base || status=1; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
+	( $(MAKE) --no-print-directory eco-own-checks eco-port-trace FLOW_CPUS=$(ROW_LAST_SIDE_CPUS) XCHECK_CPUS=$(ROW_LAST_SIDE_CPUS) \
+	  > $(ROW_LAST)/side_checks.log 2>&1; echo $$? > $(ROW_LAST)/side_checks.status ) & \
 	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
 	$(MAKE) --no-print-directory eco-worst-paths || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-port-trace || status=1; \
+	wait; \
+	cat $(ROW_LAST)/side_checks.log; \
+	test "$$(cat $(ROW_LAST)/side_checks.status)" = 0 || status=1; \
 	exit $$status
 
 .PHONY: eco-base eco-synth eco-nets eco-reading eco-edit eco-views eco-signoff-run eco-worst-paths eco-own-checks row-last

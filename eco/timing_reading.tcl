@@ -57,6 +57,5 @@ report_checks -path_delay $delay -from $queue -to $header -format full -fields {
 # SOURCES OF THE NEW PATHS
 foreach net [concat $start_net $row_end_nets] {
   set paths [find_timing_paths -path_delay $delay -through [get_nets $net] -sort_by_slack]
-  set arrival [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] arrival]] : "none"}]
   puts "timing_reading: $corner $check through $net slack [slack_of $paths] ps"
 }

@@ -51,15 +51,16 @@ name = "control_gate_without_load"
 patch = "tests/faults/control_gate_without_load.patch"
 fails = "bench"
 
-# The committed hand-off views against the ones that make views writes.
+# Release 1.2's hand-off views, kept beside the ECO's, against the ones that
+# make views writes from the rebuilt base.
 [[rebuilt]]
-committed = "views/lps.lef"
+committed = "views/release_1.2/lps.lef"
 built = "build/backend/views/lps.lef"
 
 [[rebuilt]]
-committed = "views/lps_ss.lib"
+committed = "views/release_1.2/lps_ss.lib"
 built = "build/backend/views/lps_ss.lib"
 
 [[rebuilt]]
-committed = "views/lps_ff.lib"
+committed = "views/release_1.2/lps_ff.lib"
 built = "build/backend/views/lps_ff.lib"
