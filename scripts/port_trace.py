@@ -165,10 +165,78 @@ def build(source, work, bench_root=ROOT, data=CASES):
             "period_ns": design["clocks"][0]["period_ns"], "data": data}
 
 
+def write_row_last_top(source, design, row_last):
+    """The release RTL renamed, under a top of the old name that sets seed_data[58] to the model's
+    row_last in every cycle in which the output register holds a header, by the rule of compare_traces."""
+    top = design["top"]
+    ports = read_ports(source, design)
+    for path in design["files"]:
+        with open(os.path.join(source, path)) as rtl:
+            text = rtl.read()
+        renamed, count = re.subn(rf"\bmodule(\s+){top}\b", rf"module\g<1>{top}_release", text)
+        if count:
+            with open(os.path.join(source, path), "w") as rtl:
+                rtl.write(renamed)
+            break
+
+    keys = os.path.join(source, "row_end.hex")
+    with open(keys, "w") as out:
+        out.write("".join(f"{header:032x}\n" for header, flag in sorted(row_last.items()) if flag))
+    declarations = ",\n".join(f"  {direction} logic {f'[{width - 1}:0] ' if width > 1 else ''}{name}"
+                               for name, width, direction in ports)
+    path = os.path.join(source, "lps_row_last_top.sv")
+    with open(path, "w") as out:
+        out.write(f"""module {top} (
+{declarations}
+);
+  logic [127:0] release_data;
+  logic [127:0] header;
+  logic [127:0] last_header;
+  logic         holding;
+  logic         held;
+  logic         flag;
+  bit           row_end [logic [127:0]];
+
+  {top}_release release_rtl (.*, .seed_data(release_data));
+
+  initial begin
+    int file;
+    logic [127:0] key;
+    file = $fopen("{keys}", "r");
+    while ($fscanf(file, "%h", key) == 1) row_end[key] = 1'b1;
+    $fclose(file);
+  end
+
+  // HELD HEADER
+  always_comb begin
+    header = release_data & ~(128'd1 << {ROW_LAST_BIT});
+    holding = held && header == last_header;
+    if (seed_valid) holding = seed_first;
+    else if (seed_first) holding = 1'b1;
+    flag = row_end.exists(header) != 0;
+  end
+
+  always_ff @(posedge {design["clocks"][0]["port"]}) begin
+    held <= holding;
+    last_header <= header;
+  end
+
+  assign seed_data = holding ? {{release_data[127:{ROW_LAST_BIT + 1}], flag, release_data[{ROW_LAST_BIT - 1}:0]}}
+                              : release_data;
+endmodule
+""")
+    design["files"].append(os.path.basename(path))
+    with open(os.path.join(source, "design.json"), "w") as out:
+        json.dump(design, out, indent=2)
+
+
 # RUNS
 
-def simulate(bench, case, work):
-    """One bench run. Returns the trace body, or an error for a run that failed or did not pass."""
+def simulate(bench, case, work, failing=False):
+    """One bench run. Returns the trace body, or an error for a run that failed or did not pass.
+
+    With failing, a run that reaches the bench's own end is taken even when its checks failed.
+    """
     name, arguments = case
     folder = os.path.join(work, name)
     os.makedirs(folder, exist_ok=True)
@@ -187,8 +255,11 @@ def simulate(bench, case, work):
     # Verilator's own notices start with '- '. The bench's last line must be its pass line.
     with open(log) as out:
         lines = [line.rstrip("\n") for line in out if not line.startswith("- ")]
-    if not lines or lines[-1] != "BENCH PASS" or any(line.startswith("BENCH FAIL") for line in lines):
-        last = lines[-1] if lines else "nothing"
+    last = lines[-1] if lines else "nothing"
+    if failing:
+        if not re.fullmatch(r"BENCH PASS|BENCH FAIL \d+ checks failed", last):
+            return None, f"the run does not reach the end of the bench (last line: {last}), see {log}", seconds
+    elif last != "BENCH PASS" or any(line.startswith("BENCH FAIL") for line in lines):
         return None, f"the run does not end with BENCH PASS (last line: {last}), see {log}", seconds
     if not os.path.isfile(trace):
         return None, f"the run wrote no trace, see {log}", seconds
@@ -246,13 +317,13 @@ def write_trace(path, ports, changes, end, origin):
         out.write(("\n".join(lines) + "\n").encode())
 
 
-def record(bench, cases, work, output, origin):
+def record(bench, cases, work, output, origin, failing=False):
     """Every case of the list, in parallel on the cores this process may use. Returns the errors by case."""
     os.makedirs(output, exist_ok=True)
     errors = {}
     workers = len(os.sched_getaffinity(0))
     with concurrent.futures.ThreadPoolExecutor(workers) as pool:
-        runs = {case[0]: pool.submit(simulate, bench, case, work) for case in cases}
+        runs = {case[0]: pool.submit(simulate, bench, case, work, failing) for case in cases}
         for name, future in runs.items():
             raw, error, seconds = future.result()
             if not error:
@@ -401,13 +472,15 @@ def compare_traces(reference_path, checkout_path, row_last=None):
 # COMMANDS
 
 def generate(args):
-    """References from the RTL and design.json of a commit, run in the bench of the checkout."""
+    """References from the RTL and design.json of a commit, run in the bench of the checkout or of a source tree."""
     result = subprocess.run(["git", "rev-parse", "--verify", f"{args.rtl_commit}^{{commit}}"], cwd=ROOT,
                             capture_output=True, text=True)
     if result.returncode:
         fail(f"no commit {args.rtl_commit} in the history: {result.stderr.strip()}")
     commit = result.stdout.strip()
-    work = os.path.join(WORK, commit[:7])
+    if args.row_last and not args.source:
+        fail("--row-last needs the patched tree as --source")
+    work = os.path.join(WORK, commit[:7] + ("_row_last" if args.row_last else ""))
     source = os.path.join(work, "source")
     shutil.rmtree(source, ignore_errors=True)
     archive = subprocess.run(["git", "archive", commit, "rtl", "design.json"], cwd=ROOT, capture_output=True)
@@ -416,15 +489,74 @@ def generate(args):
     with tarfile.open(fileobj=io.BytesIO(archive.stdout)) as files:
         files.extractall(source)
 
-    bench = build(source, work)
+    bench_root = os.path.abspath(args.source) if args.source else ROOT
+    data = os.path.join(bench_root, "tests", "cases")
+    if not os.path.isfile(os.path.join(bench_root, "tb", "lps_tb.sv")):
+        fail(f"{bench_root} holds no tb/lps_tb.sv")
+    bench = build(source, work, bench_root, data)
     cases = [case for case in bench["cases"] if not args.case or case[0] in args.case]
-    origin = (f"rtl/ and design.json of commit {commit} (generate --rtl-commit {args.rtl_commit}), "
-              "in the bench tb/lps_tb.sv with tests/cases")
-    errors = record(bench, cases, work, args.output, origin)
+    if args.case and len(cases) != len(set(args.case)):
+        fail(f"design.json of {commit} has no case {sorted(set(args.case) - {case[0] for case in cases})}")
+    command = f"generate --rtl-commit {args.rtl_commit}"
+    where = "tb/lps_tb.sv with tests/cases"
+    if args.source:
+        tree = os.path.relpath(bench_root, ROOT)
+        command += f" --source {tree}" + (" --row-last" if args.row_last else "")
+        where = f"{tree}/tb/lps_tb.sv with {tree}/tests/cases"
+    origin = f"rtl/ and design.json of commit {commit} ({command}), in the bench {where}"
+    if not args.row_last:
+        errors = record(bench, cases, work, args.output, origin)
+        for name, error in errors.items():
+            print(f"port_trace: {name}: {error}")
+        if errors:
+            fail(f"{len(errors)} of {len(cases)} cases gave no reference")
+        print(f"port_trace: {len(cases)} references written to {args.output}")
+        return 0
+
+    # ROW-END CHECKS OF THE BENCH
+    # The release RTL sends row_last as 0, so the patched bench fails its runs. A run is taken as a
+    # reference only when the same run, with seed_data[58] of every held header set to the model's
+    # row_last, passes the bench and has the same trace apart from that bit in those cycles.
+    try:
+        row_last = read_row_last(data)
+    except (OSError, ValueError, TraceError) as error:
+        fail(f"can't read the model's seed headers: {error}")
+    if None in row_last.values():
+        fail("the model sends a header with either value of row_last")
+    flagged = os.path.join(work, "flagged")
+    flagged_source = os.path.join(flagged, "source")
+    shutil.rmtree(flagged_source, ignore_errors=True)
+    shutil.copytree(source, flagged_source)
+    with open(os.path.join(flagged_source, "design.json")) as text:
+        write_row_last_top(flagged_source, json.load(text), row_last)
+    flagged_bench = build(flagged_source, flagged, bench_root, data)
+
+    traces = os.path.join(work, "traces")
+    flagged_traces = os.path.join(flagged, "traces")
+    errors = record(bench, cases, work, traces, origin, failing=True)
+    errors.update({name: f"with row_last from the model, {error}" for name, error in
+                   record(flagged_bench, [case for case in cases if case[0] not in errors], flagged,
+                          flagged_traces, f"{origin}, with row_last from the model").items()})
+    for name, _ in cases:
+        if name in errors:
+            continue
+        try:
+            difference = compare_traces(os.path.join(traces, f"{name}.trace.gz"),
+                                        os.path.join(flagged_traces, f"{name}.trace.gz"), row_last)
+        except TraceError as error:
+            difference = str(error)
+        if difference:
+            errors[name] = f"the run with row_last from the model differs beyond bit {ROW_LAST_BIT}, {difference}"
     for name, error in errors.items():
         print(f"port_trace: {name}: {error}")
     if errors:
         fail(f"{len(errors)} of {len(cases)} cases gave no reference")
+    os.makedirs(args.output, exist_ok=True)
+    for name, _ in cases:
+        shutil.copyfile(os.path.join(traces, f"{name}.trace.gz"), os.path.join(args.output, f"{name}.trace.gz"))
+        with open(os.path.join(work, name, "run.log")) as out:
+            verdict = [line.strip() for line in out if line.startswith("BENCH ")][-1]
+        print(f"port_trace: {name}: {verdict}, and BENCH PASS with row_last from the model")
     print(f"port_trace: {len(cases)} references written to {args.output}")
     return 0
 
@@ -440,12 +572,12 @@ def compare(args):
     if args.case and len(cases) != len(args.case):
         fail(f"design.json has no case {sorted(set(args.case) - {case[0] for case in cases})}")
 
-    # A patched copy may add bench cases that release 1.0 never ran.
-    if args.source and not args.case:
-        for name, _ in cases:
-            if not os.path.isfile(os.path.join(args.reference, f"{name}.trace.gz")):
-                print(f"port_trace: {name}: not compared, no reference")
-        cases = [case for case in cases if os.path.isfile(os.path.join(args.reference, f"{case[0]}.trace.gz"))]
+    # The first folder that holds a case's trace gives its reference.
+    folders = args.reference or [REFERENCE]
+    references = {}
+    for name, _ in cases:
+        found = [os.path.join(folder, f"{name}.trace.gz") for folder in folders]
+        references[name] = next((path for path in found if os.path.isfile(path)), found[-1])
 
     row_last = None
     if args.row_last:
@@ -464,7 +596,7 @@ def compare(args):
 
     failed = 0
     for name, _ in cases:
-        reference = os.path.join(args.reference, f"{name}.trace.gz")
+        reference = references[name]
         if name in errors:
             verdict = f"FAIL, {errors[name]}"
         elif not os.path.isfile(reference):
@@ -476,7 +608,8 @@ def compare(args):
                 difference = str(error)
             verdict = f"FAIL, {difference}" if difference else "PASS"
         failed += verdict != "PASS"
-        print(f"port_trace: {name}: {verdict}")
+        print(f"port_trace: {name}: {verdict}" + ("" if verdict != "PASS" or len(folders) == 1
+                                                  else f" against {os.path.relpath(reference, ROOT)}"))
     if failed:
         print(f"port_trace: FAIL, {failed} of {len(cases)} cases differ or did not run")
         return 1
@@ -490,8 +623,13 @@ def main():
     make = commands.add_parser("generate", help="write the references from the RTL of a commit")
     make.add_argument("--rtl-commit", required=True)
     make.add_argument("--output", default=REFERENCE)
+    make.add_argument("--source", help="a tree with tb/ and tests/cases whose bench runs the commit's RTL")
+    make.add_argument("--row-last", action="store_true",
+                      help=f"take a run that fails the bench only on seed_data[{ROW_LAST_BIT}] of its headers")
     check = commands.add_parser("compare", help="compare the checkout's RTL with the references")
-    check.add_argument("--reference", default=REFERENCE)
+    check.add_argument("--reference", action="append",
+                       help="a folder of references (repeatable, the first that holds a case is taken); "
+                       "default tests/reference")
     check.add_argument("--traces", help="a folder of traces to compare in place of the checkout's runs")
     check.add_argument("--source", help="a tree with design.json, rtl/, tb/ and tests/cases to run in place "
                        "of the checkout")

@@ -10,8 +10,17 @@ sys.path.insert(0, os.path.join(ROOT, "scripts"))
 import port_trace  # noqa: E402
 
 CASE = "depth"
+RELEASE = "a1092db"
 ROW_LAST = 1 << port_trace.ROW_LAST_BIT
 TRACE = os.path.join(port_trace.WORK, "checkout", "traces", f"{CASE}.trace.gz")
+
+
+def generate(source):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "port_trace.py"), "generate",
+                             "--rtl-commit", RELEASE, "--source", source, "--row-last", "--case", CASE,
+                             "--output", os.path.join(source, "reference")],
+                            capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout + result.stderr
 
 
 def compare(*arguments):
@@ -75,9 +84,11 @@ def reset_at(changes, start, stop):
 
 def main():
     failed = 0
+    checks = 0
 
     def expect(title, result, status, words):
-        nonlocal failed
+        nonlocal failed, checks
+        checks += 1
         code, text = result
         verdict = [line for line in text.splitlines() if line.startswith(f"port_trace: {CASE}: ")]
         good = code == status and len(verdict) == 1 and all(word in verdict[0] for word in words)
@@ -170,8 +181,38 @@ def main():
     expect("row_last dropped in a reset", compare("--traces", folder, *compare_reset), 1,
            ["FAIL", f"first differing cycle {first[0] + 1}:", "seed_data[58] of the header"])
 
+    # RELEASE RUNS WITH ROW_LAST
+    # The locked bench with the flagged case fails release 1.0 on row_last alone, which generate
+    # must take. A vector beat changed in the case adds a failure of another kind, which it must refuse.
+    def release_tree(title, vector_changed):
+        tree = os.path.join(work, title)
+        shutil.copytree(os.path.join(ROOT, "tb"), os.path.join(tree, "tb"))
+        shutil.copytree(os.path.join(port_trace.CASES, CASE), os.path.join(tree, "tests", "cases", CASE))
+        for part in ("seed.hex", "prefix.hex"):
+            shutil.copyfile(os.path.join(cases, CASE, part), os.path.join(tree, "tests", "cases", CASE, part))
+        if vector_changed:
+            path = os.path.join(tree, "tests", "cases", CASE, "seed.hex")
+            with open(path) as text:
+                lines = text.read().splitlines()
+            beats = [index for index, line in enumerate(lines) if not line.startswith("//")]
+            lines[beats[2]] = f"{int(lines[beats[2]], 16) ^ 1:033x}"
+            with open(path, "w") as text:
+                text.write("\n".join(lines) + "\n")
+        return tree
+
+    tree = release_tree("release_row_last", False)
+    expect("release run failing on row_last only", generate(tree), 0,
+           [f"{CASE}: BENCH FAIL", "BENCH PASS with row_last from the model"])
+    written = os.path.join(tree, "reference", f"{CASE}.trace.gz")
+    if os.path.isfile(written) and port_trace.read_trace(written) != port_trace.read_trace(
+            os.path.join(port_trace.REFERENCE, f"{CASE}.trace.gz")):
+        failed += 1
+        print(f"FAIL {written} differs from the reference of {CASE}")
+    expect("release run failing on a vector beat too", generate(release_tree("release_vector", True)), 1,
+           [f"{CASE}: with row_last from the model, the run does not end with BENCH PASS"])
+
     shutil.rmtree(work)
-    print(f"test_port_trace: {8 - failed} of 8 passed")
+    print(f"test_port_trace: {checks - failed} of {checks} passed")
     return 1 if failed else 0
 
 
