@@ -55,6 +55,10 @@ eco-edit: eco-nets
 eco-views:
 	$(MAKE) --no-print-directory views ECO_RESULTS=$(ROW_LAST_RESULTS) VIEWS=$(ROW_LAST)/views
 
+eco-commit-views:
+	$(MAKE) --no-print-directory commit-views VIEWS=$(ROW_LAST)/views RUN_NAME=$(RUN_NAME)
+	sed 's|@RUN_NAME@|$(RUN_NAME)|' eco/views_readme.rst > $(COMMITTED_VIEWS)/README.rst
+
 eco-signoff-run:
 	signoff run signoff/lps_row_last.toml $(SIGNOFF_ARGS)
 
@@ -90,4 +94,4 @@ row-last:
 	test "$$(cat $(ROW_LAST)/side_checks.status)" = 0 || status=1; \
 	exit $$status
 
-.PHONY: eco-base eco-synth eco-nets eco-reading eco-edit eco-views eco-signoff-run eco-worst-paths eco-own-checks row-last
+.PHONY: eco-base eco-synth eco-nets eco-reading eco-edit eco-views eco-commit-views eco-signoff-run eco-worst-paths eco-own-checks row-last

@@ -21,16 +21,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The row-end ECO on release 1.2's final database. One AO221 replaces fill
-# next to the flop of seed_data[58]; the decap cell under it is the only cell
-# removed. Its inputs are the start_packet net, the two halves of the queue
-# head's row-end flag and the old D net, and its output is the new D net.
+# The row-end ECO on release 1.2's final database. One AO221 takes the place
+# of a decap fill cell next to the flop of seed_data[58], which sign-off does
+# not count as a removed cell. Its inputs are the start_packet net, the two
+# halves of the queue head's row-end flag and the old D net, and its output
+# is the new D net.
 [frozen]
 start = "build/backend/results/asap7/lps/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["FILLER_352_356"]
-reason = "a functional ECO after sign-off: the hand-off outline, pins and clock tree stay, no cell moves, and only the edit's nets are routed, on M2 to M4; FILLER_352_356 is the decap fill that the new cell takes the place of"
+reason = "a functional ECO after sign-off: the hand-off outline, pins and clock tree stay, no cell moves, and only the edit's nets are routed, on M2 to M4"
 
 # Goals from the edit's count, set before it was routed. One cell: the
 # reading before the edit gave 157 ps of setup at SS into the flop and 47 ps
@@ -41,7 +41,7 @@ max = 1
 
 [[goal]]
 figure = "cells_removed"
-max = 1
+max = 0
 
 [[goal]]
 figure = "cells_moved"
