@@ -383,7 +383,7 @@ mode changes, and the budgets.
      - Bit 58 is exempt in every cycle in which the output register holds a
        header, valid or not, and follows the model there. The patched bench
        adds a case with a reset in the cycle that loads a row-end header.
-     - ``make port-trace`` on the ECO's runs, seen to fail on one header with
+     - ``make eco-port-trace`` on the ECO's runs, seen to fail on one header with
        bit 58 wrong and on one vector beat with bit 58 changed; the new
        reset case in the patched bench
    * - E4

@@ -6,10 +6,12 @@ clock (``clk_core``, 1.0 GHz), one synchronous reset and 16 scan chains. Every
 signal port is registered inside the block. ``make views`` builds the hand-off
 views from the routed and ECO'd database (see the README). The figures on this
 page come from ``make_signoff_7`` (commit ``a1092db``, release 1.0) unless
-another run is named. Release 1.1 keeps the outline, the pins, the port
-budgets and the function. Its LEF and Liberty at SS and FF are committed in
-``views/`` from ``make_signoff_10``, and the other figures on this page were
-not read again on that run. The function seen at the ports is given in the
+another run is named. Releases 1.1 to 1.3 keep the outline, the pins and the
+port budgets. Release 1.3 adds seed header bit 58 (``row_last``) by an ECO on
+release 1.2's routed database, and nothing else at the ports. Its LEF and
+Liberty at SS and FF are committed in ``views/`` from the ECO's layout, and
+release 1.2's in ``views/release_1.2/``. The other figures on this page were
+not read again on those runs. The function seen at the ports is given in the
 Interface specification.
 
 Pins and edges
@@ -229,8 +231,10 @@ block has accepted that frame's start packet.
 Views
 -----
 
-``make views`` writes the views into ``build/backend/views`` from the ECO's
-final database. The table gives what each view leaves out, read from the
+``make views`` writes the views into ``build/backend/views`` from the final
+database of the frozen flow's closure rounds (release 1.2), and ``make
+eco-views`` writes release 1.3's into ``build/eco/views`` from the row-end
+ECO's database. The table gives what each view leaves out, read from the
 views of make_signoff_7.
 
 ==========  =====================  ===========================================

@@ -524,8 +524,13 @@ there. The ECO script then edits the rebuilt database:
 * While ``start_packet`` is high the old next state of ``seed_data[58]`` is 0,
   because the bit carries data only on tree and vector beats. The new next
   state is therefore the old one ORed with ``start_packet`` AND
-  ``head_row_end``. This is about one AO21-class gate, or two cells, ahead
-  of the flop's D pin, with the old D net on the late-arriving input.
+  ``head_row_end``.
+* Release 1.2's netlist has a net that carries ``start_packet`` but none that
+  carries ``head_row_end``. Synthesis merged the queue-head multiplexer into
+  the ``rows_sent`` gate enable, and two of its nets carry the halves of the
+  flag for ``send_index[1]`` low and high. The edit is therefore one AO221,
+  ``(start_packet & half0) | (start_packet & half1) | old D``, with the old D
+  net on C, the single-input term, as it arrives last.
 * Net names differ from the RTL's, and synthesis may have merged
   ``head_row_end`` into the ``rows_sent`` enable. The script finds both source
   nets on release 1.2's netlist by function, matching each candidate against
@@ -539,21 +544,32 @@ there. The ECO script then edits the rebuilt database:
   slack at SS and hold slack at FF of the queue-head and ``start_packet``
   paths into ``seed_data[57:0]``. The cell, its site and any hold buffer
   follow from that reading.
-* Placement and the clock tree are kept. The new cells go into free sites
-  near the flop, and only the filler cells under them are removed.
+* Placement and the clock tree are kept. The new cell takes the place of a
+  run of fill cells next to the flop whose widths add up to exactly its own,
+  and of the same threshold voltage, so no other cell moves and the implant
+  shapes of the row stay as they were. Of such runs the one with the fewest
+  other wires over the cell's pins on M1 and M2 is taken.
 * Only the nets that the edit creates or reconnects are routed. Every other
   net keeps its wires, vias and fill, and M5 to M9 stay unchanged. The stock
-  detailed router rips up neighbouring nets, so the untouched nets are held
-  while the changed ones are routed. The closure rounds of the frozen release
-  1.2 flow still route the whole block.
+  detailed router rips up neighbouring nets, so the changed nets are routed
+  in a copy of the database in which they are the only signal nets. The
+  other nets' wires near the edit stand there as obstructions, and a net
+  that only gains a load is joined at the nearest of its own wires, which
+  stands in the copy as a pin. Routing is held to M2 to M4, and the routed
+  wires are then copied into the edited database, where a net that gained a
+  load keeps its old wires. The closure rounds of the frozen release 1.2 flow
+  still route the whole block.
 
 The ECO has its own sign-off configuration (``signoff/lps_row_last.toml``)
 with the same limits, the patched RTL, bench and cases, and the ECO's views.
 Its ``[frozen]`` table is set on release 1.2's final database and keeps the
 ports, pins, pin order, outline, placement and clock tree, with M5 to M9
 under ``layers``. Its goals are taken from the edit's count before routing,
-with the count and its reason written beside them. No cell may move or be
-resized, at most 8 cells may be added and at most 20 nets rerouted. The ECO
+with the count and its reason written beside them: one cell added, none
+moved, resized or removed, and five nets rerouted (the old and the new D
+net, and the three nets that gain a load). The reading before the edit left
+47 ps or more of hold at FF on every path that the new cell joins, so no
+hold buffer is needed. The ECO
 layout without the edit must fail the patched bench. ``equiv`` against the
 resynthesized patched RTL and ``rtl`` against the patched RTL prove the edit.
 

@@ -161,6 +161,42 @@ all modules (one more drawn was proved equivalent) and 19 of 20 in control
 logic. The one survivor is again ``lps_scaler.sv`` line 207, for the reason
 above. The ``lps_cfg.sv`` survivor was proved equivalent this time.
 
+Release 1.3
+-----------
+
+Release 1.3 sets seed header bit 58 (``row_last``) by an ECO
+(specification, *Release 1.3*). The RTL, bench and model change is
+``eco/row_last.patch``, which ``make eco-source`` applies to a copy in
+``build/eco/src`` before it generates that copy's cases from the patched
+model. The locked bench and cases stay as they are.
+
+- The bench compares all 128 bits of every seed beat with the expected
+  packets, so ``row_last`` is checked on every packet of all twelve runs.
+- The patched bench gives the reset run a fourth reset, which lands in the
+  cycle that loads a row-end header. It holds the last beat of the packet
+  before that header until the header's samples are in, then lets it go and
+  drives ``rst_n`` low so that the reset's first edge is the edge that loads
+  the header. In the next cycle ``seed_data`` must hold that header with
+  ``row_last`` set while ``seed_valid`` is already low, and the run fails if
+  the reset never lands there.
+- On the frozen RTL the patched bench fails 11 of 12 runs on bit 58 (``idle``
+  sends no packet). Sign-off's fault ``eco_without_edit`` puts release 1.2's
+  layout in place of the ECO's, and gatesim fails it.
+- The mutant check runs on the patched RTL. The new line was not drawn, so
+  its three mutants were run by hand: stuck at 0 is the frozen RTL above,
+  inverted fails 11 of 12 runs, and stuck at 1 fails 10 of 12 (in
+  ``malformed`` every rung is one CTU wide, so every packet is a row end).
+- ``make eco-port-trace`` compares the copy's twelve runs with release 1.0's
+  traces, with ``seed_data[58]`` following the model in every cycle in which
+  the output register holds a header. The fourth reset changes the reset
+  run's stimulus, so that run has a reference of its own, made from release
+  1.0's RTL in the patched bench (``tests/reference/README.rst``). The test
+  shows the comparison failing on a header without the flag, on a vector
+  beat with bit 58 changed and on a flag dropped in a reset.
+
+The own checks run on the ECO layout with the copy's RTL, bench and cases
+(``make eco-own-checks``).
+
 Own checks
 ----------
 
