@@ -59,6 +59,18 @@ eco-commit-views:
 	$(MAKE) --no-print-directory commit-views VIEWS=$(ROW_LAST)/views RUN_NAME=$(RUN_NAME)
 	sed 's|@RUN_NAME@|$(RUN_NAME)|' eco/views_readme.rst > $(COMMITTED_VIEWS)/README.rst
 
+# The README's picture from the ECO's final report, the routing beside it,
+# and the edit's window with the shapes that differ from release 1.2.
+eco-picture:
+	convert $(BACKEND_WORK)/reports/asap7/lps/row_last/final_placement.webp.png -resize 480x -colors 64 runs/lps.png
+	klayout -zz -r flow/layout_png.py -rd gds=$(ROW_LAST_RESULTS)/6_final.gds -rd png=runs/lps_routing.png \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd width=480
+	box=$$(awk '/^window/ { gsub(/[()]/, ""); printf "%.3f,%.3f,%.3f,%.3f", $$2 / 1000, $$3 / 1000, $$4 / 1000, $$5 / 1000 }' \
+	  $(ROW_LAST)/edit/edit.txt); \
+	klayout -zz -r eco/edit_png.py -rd base=$(ECO_RESULTS)/6_final.gds -rd eco=$(ROW_LAST_RESULTS)/6_final.gds \
+	  -rd box=$$box -rd png=$(ROW_LAST)/row_last_edit.png -rd width=640
+	convert $(ROW_LAST)/row_last_edit.png -colors 32 runs/row_last_edit.png
+
 eco-signoff-run:
 	signoff run signoff/lps_row_last.toml $(SIGNOFF_ARGS)
 
@@ -94,4 +106,4 @@ row-last:
 	test "$$(cat $(ROW_LAST)/side_checks.status)" = 0 || status=1; \
 	exit $$status
 
-.PHONY: eco-base eco-synth eco-nets eco-reading eco-edit eco-views eco-commit-views eco-signoff-run eco-worst-paths eco-own-checks row-last
+.PHONY: eco-base eco-synth eco-nets eco-reading eco-edit eco-views eco-commit-views eco-picture eco-signoff-run eco-worst-paths eco-own-checks row-last
