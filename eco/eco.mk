@@ -24,20 +24,33 @@ eco-nets:
 	  --out $(ROW_LAST)/nets.json
 	python3 eco/nets_tcl.py $(ROW_LAST)/nets.json > $(ROW_LAST)/nets.tcl
 
-# Timing into the flop of bit 58 and into the header bits, before the edit,
-# on release 1.2's database with sign-off's extraction of it.
+# Timing into the flop of bit 58 and into the header bits, before the edit
+# on release 1.2's database with sign-off's extraction of it. make
+# eco-reading-after reads the same on the ECO's layout, where the flop's D
+# pin is on the new net.
+READING = $(ROW_LAST)/reading
+READING_NETS = $(ROW_LAST)/nets.tcl
+READING_DESIGN = $(ECO_RESULTS)/6_final.odb
+READING_PARASITICS = $(BASE_PARASITICS)
+
 eco-reading: eco-nets
-	mkdir -p $(ROW_LAST)/reading
+	mkdir -p $(READING)
 	for corner in slow:SS fast:FF; do \
-	  LPS_CORNER=$${corner%:*} LPS_DESIGN=$(ECO_RESULTS)/6_final.odb LPS_SPEF=$(BASE_PARASITICS)/$${corner#*:}.spef \
-	    LPS_CONSTRAINTS=$(CURDIR)/constraints LPS_NETS=$(ROW_LAST)/nets.tcl \
-	    $(BACKEND_OPENROAD) eco/timing_reading.tcl > $(ROW_LAST)/reading/$${corner#*:}.log 2>&1 \
-	    || { tail -5 $(ROW_LAST)/reading/$${corner#*:}.log; exit 1; }; \
-	  if grep -q '\.spef line' $(ROW_LAST)/reading/$${corner#*:}.log; then \
+	  LPS_CORNER=$${corner%:*} LPS_DESIGN=$(READING_DESIGN) LPS_SPEF=$(READING_PARASITICS)/$${corner#*:}.spef \
+	    LPS_CONSTRAINTS=$(CURDIR)/constraints LPS_NETS=$(READING_NETS) \
+	    $(BACKEND_OPENROAD) eco/timing_reading.tcl > $(READING)/$${corner#*:}.log 2>&1 \
+	    || { tail -5 $(READING)/$${corner#*:}.log; exit 1; }; \
+	  if grep -q '\.spef line' $(READING)/$${corner#*:}.log; then \
 	    echo "eco-reading: the SPEF does not match the database"; exit 1; \
 	  fi; \
-	  grep '^timing_reading:' $(ROW_LAST)/reading/$${corner#*:}.log; \
+	  grep '^timing_reading:' $(READING)/$${corner#*:}.log; \
 	done
+
+eco-reading-after: eco-nets
+	mkdir -p $(ROW_LAST)/reading_after
+	sed 's/^set d_net .*/set d_net eco_row_last_d/' $(ROW_LAST)/nets.tcl > $(ROW_LAST)/reading_after/nets.tcl
+	$(MAKE) --no-print-directory eco-reading READING=$(ROW_LAST)/reading_after READING_NETS=$(ROW_LAST)/reading_after/nets.tcl \
+	  READING_DESIGN=$(ROW_LAST_RESULTS)/6_final.odb READING_PARASITICS=$(CURDIR)/build/signoff/lps_row_last/parasitics
 
 # The edit and its routing, then the stock final report and GDS.
 eco-edit: eco-nets
@@ -106,4 +119,4 @@ row-last:
 	test "$$(cat $(ROW_LAST)/side_checks.status)" = 0 || status=1; \
 	exit $$status
 
-.PHONY: eco-base eco-synth eco-nets eco-reading eco-edit eco-views eco-commit-views eco-picture eco-signoff-run eco-worst-paths eco-own-checks row-last
+.PHONY: eco-base eco-synth eco-nets eco-reading eco-reading-after eco-edit eco-views eco-commit-views eco-picture eco-signoff-run eco-worst-paths eco-own-checks row-last
