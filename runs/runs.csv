@@ -29,3 +29,6 @@ make_signoff_11,build/backend base (clean checkout 3bb9e5b),6_report,11.8,0.0,1.
 make_signoff_12,build/backend eco (clean checkout f8d3497),6_final,7.7,0.0,8.9,0,0,20581,make_signoff.rst
 make_signoff_13,build/backend eco (clean checkout 1b323e2; release 1.2),6_final,7.7,0.0,8.9,0,0,20581,make_signoff.rst
 rebuild_r10,build/backend base (tag release-1.0 at make_signoff_7's settings),6_final,17.2,0.0,-0.2,0,0,20546,hold_buffers.rst
+make_signoff_14,build/backend eco (clean checkout 872dd09; release 1.2 rebuilt),6_final,7.7,0.0,8.9,0,0,20581,row_last_eco.rst
+row_last_dev1,build/backend row_last (row-end ECO on make_signoff_13's database; trial),6_final,7.9,0.0,8.9,0,0,20581,row_last_eco.rst
+make_signoff_14 ECO,build/backend row_last (row-end ECO; release 1.3),6_final,7.9,0.0,8.9,0,0,20581,row_last_eco.rst

@@ -1,19 +1,23 @@
-Worst paths of make_signoff_13
+Worst paths of make_signoff_14
 ==============================
 
-``make worst-paths`` reads the final database of make_signoff_13, the run
-that release 1.2 rests on, with sign-off's own extraction of it, one corner
-a session, and reports the worst setup path at SS and the worst hold path at
-FF of each mode (``scripts/worst_paths.tcl``). The slacks equal sign-off's.
-Times are in ps, with the launch and capture clocks expanded in the reports,
-which are left in ``build/backend/worst_paths`` and not committed.
+``make eco-worst-paths`` read the final database of make_signoff_14's ECO,
+the layout that release 1.3 rests on, with sign-off's own extraction of it,
+one corner a session, and reported the worst setup path at SS and the worst
+hold path at FF of each mode (``scripts/worst_paths.tcl``). The slacks equal
+sign-off's. Times are in ps, with the launch and capture clocks expanded in
+the reports, which are left in ``build/eco/worst_paths`` and not committed.
+The paths are those of release 1.2 (make_signoff_13, whose database
+make_signoff_14 rebuilt byte for byte), which the ECO does not touch. The
+walk through each path below was read on make_signoff_13, and the
+functional setup path is 0.2 ps better on the ECO's extraction.
 
 ==========  ======  ======  =====================================  ================================================  ========
 mode        check   corner  start                                  end                                               slack
 ==========  ======  ======  =====================================  ================================================  ========
-functional  setup   SS      ``u_sequencer.u_tree_sampler.rung[0]``  ``u_sequencer.u_tree_sampler.row_high[4]`` D      +7.7
+functional  setup   SS      ``u_sequencer.u_tree_sampler.rung[0]``  ``u_sequencer.u_tree_sampler.row_high[4]`` D      +7.9
 functional  hold    FF      ``u_cfg.g_entry[4].lambda[10]``         ``u_cfg.g_entry[4].lambda[4]`` SI                 +8.9
-shift       setup   SS      ``scan_en`` (input, 4,000 ps)           ``u_tree_store.g_bank[1]`` SRAM clock gate, SE    +3,470.3
+shift       setup   SS      ``scan_en`` (input, 4,000 ps)           ``u_tree_store.g_bank[1]`` SRAM clock gate, SE    +3,469.5
 shift       hold    FF      ``u_cfg.g_entry[4].lambda[10]``         ``u_cfg.g_entry[4].lambda[4]`` SI                 +8.9
 ==========  ======  ======  =====================================  ================================================  ========
 
