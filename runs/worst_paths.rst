@@ -12,14 +12,14 @@ make_signoff_14 rebuilt byte for byte), which the ECO does not touch. The
 walk through each path below was read on make_signoff_13, and the
 functional setup path is 0.2 ps better on the ECO's extraction.
 
-==========  ======  ======  =====================================  ================================================  ========
-mode        check   corner  start                                  end                                               slack
-==========  ======  ======  =====================================  ================================================  ========
-functional  setup   SS      ``u_sequencer.u_tree_sampler.rung[0]``  ``u_sequencer.u_tree_sampler.row_high[4]`` D      +7.9
-functional  hold    FF      ``u_cfg.g_entry[4].lambda[10]``         ``u_cfg.g_entry[4].lambda[4]`` SI                 +8.9
-shift       setup   SS      ``scan_en`` (input, 4,000 ps)           ``u_tree_store.g_bank[1]`` SRAM clock gate, SE    +3,469.5
-shift       hold    FF      ``u_cfg.g_entry[4].lambda[10]``         ``u_cfg.g_entry[4].lambda[4]`` SI                 +8.9
-==========  ======  ======  =====================================  ================================================  ========
+==========  =====  ======  ======================================  ==============================================  ========
+mode        check  corner  start                                   end                                             slack
+==========  =====  ======  ======================================  ==============================================  ========
+functional  setup  SS      ``u_sequencer.u_tree_sampler.rung[0]``  ``u_sequencer.u_tree_sampler.row_high[4]`` D    +7.9
+functional  hold   FF      ``u_cfg.g_entry[4].lambda[10]``         ``u_cfg.g_entry[4].lambda[4]`` SI               +8.9
+shift       setup  SS      ``scan_en`` (input, 4,000 ps)           ``u_tree_store.g_bank[1]`` SRAM clock gate, SE  +3,469.5
+shift       hold   FF      ``u_cfg.g_entry[4].lambda[10]``         ``u_cfg.g_entry[4].lambda[4]`` SI               +8.9
+==========  =====  ======  ======================================  ==============================================  ========
 
 Functional setup at SS::
 
