@@ -232,3 +232,12 @@ and ``4`` on the trial layout, which is byte-equal to make_signoff_14's. The
 four draws together covered all 12 windows, and every draw passed. The
 windows were identified from the extent of the M2 and M3 shapes in sign-off's
 window files, not from a list that sign-off prints.
+
+Release bars
+------------
+
+``signoff run signoff/lps_row_last.toml --release`` ran on the ECO layout in
+make_signoff_14's checkout after the run, with the figures that the run had
+recorded and the committed views, from 05:14 to 05:42::
+
+  SIGNOFF PASS lps_row_last: 32 passed; not applicable: antenna, levels
