@@ -7,15 +7,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift mode holds every scan flop's SE high, so every flop takes its scan
-# input. The constant goes on the flops' pins and not on scan_en, because a
-# constant SE on the clock gates leaves only their conditional clock arcs,
-# which pass the falling edge alone, and the flops behind them went untimed.
-# scan_en still opens every clock gate.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-if {[llength $scan_flops]} {
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
-}
+# Shift mode sets no constant. scan_en is timed at the shift period to the
+# SE pin of every scan flop and to the test enable of every clock gate, and
+# each scan flop's D and SI are both timed, so the mode covers shift and
+# capture cycles at 10 ns.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [get_ports {clk_core rst_n dec_valid dec_first dec_data[*] seed_ready smp_valid smp_first smp_frame[*] smp_data[*] scan_en scan_in[*]}]
