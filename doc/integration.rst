@@ -81,8 +81,9 @@ carry the tree as clock-tree arcs (163.1 to 333.9 ps at SS, 113.4 to
 The SRAMs are clocked 73.4 to 107.6 ps ahead of the registers that drive them
 at SS and 59.6 to 83.6 ps at FF, on purpose, for the SRAMs' input hold. Each
 advance lies inside the band of its SRAM and corner (Block specification,
-*SRAM clock advance*). That offset stays inside the block and needs nothing
-from the chip.
+*SRAM clock advance*); the band is an estimate, since it rests on the SRAM's
+typical-only view, read at SS and FF alike. That offset stays inside the
+block and needs nothing from the chip.
 
 Port budgets
 ------------
@@ -140,9 +141,9 @@ output          while ``rst_n`` is low               after ``rst_n`` returns hig
 ``seed_valid``  low from the first edge              low until the first seed packet of
                                                      a new frame
 ``seed_first``  low from the second edge             low until the next header beat
-``seed_data``   not reset, holds its last value      holds until the next packet, and
-                                                     means nothing while ``seed_valid``
-                                                     is low
+``seed_data``   not reset; may load at the first     holds until the next packet, and
+                two edges that sample ``rst_n``      means nothing while ``seed_valid``
+                low, then holds its last value       is low
 ``dec_error``   low from the second edge             low until an error
 ``scan_out``    follows the last flop of its chain   the same
 ==============  ===================================  ===================================
@@ -225,8 +226,9 @@ Fetch engine
 ------------
 
 The fetch engine must send each CTU's 1,152 beats in the evaluation order of
-the Interface specification, and must not send a frame's samples before the
-block has accepted that frame's start packet.
+the Interface specification. It may offer a frame's first beat before the
+block has accepted the frame start; ``smp_ready`` stays low until the frame's
+first CTU may start.
 
 Views
 -----

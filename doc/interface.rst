@@ -19,7 +19,9 @@ Ports
 -----
 
 Every port is timed to the rising edge of ``clk_core``. A transfer on a stream
-happens in a cycle in which its valid and ready are both high.
+happens in a cycle in which its valid and ready are both high. A source may
+drop valid before its beat is taken. The block holds ``seed_valid``,
+``seed_first`` and ``seed_data`` until the beat is taken, except in reset.
 
 =============  ====  =====  =====================================================
 port           dir   width  meaning
@@ -57,7 +59,8 @@ first rising edge at which ``rst_n`` is sampled low, and for as long as it
 stays low, ``dec_ready``, ``smp_ready`` and ``seed_valid`` are low, so no
 transfer happens on any stream while the block is in reset. In the first cycle
 after the edge that samples ``rst_n`` high, the ready outputs are still low.
-The block may raise ``dec_ready`` from the second edge after the reset ends.
+``dec_ready`` is low at the first edge that samples ``rst_n`` high and high
+from the second.
 
 After reset:
 
@@ -111,15 +114,17 @@ rate         55:24    bits per CU at depth d, entry d in bits [31+8d:24+8d]
 Frame-start packet
 ~~~~~~~~~~~~~~~~~~
 
-============  =======  =====================================
+============  =======  =====================================================
 field         bits     meaning
-============  =======  =====================================
+============  =======  =====================================================
 type          127:124  2
 channel       122:120  0 to 7
 top_width     119:108  top picture width in pixels
 top_height    107:96   top picture height in pixels
-frame         95:92    frame number, compared with smp_frame
-============  =======  =====================================
+frame         95:92    frame number, compared with smp_frame; must differ
+                       from the number of every earlier frame whose first
+                       sample beat may still be offered
+============  =======  =====================================================
 
 CTU packet
 ~~~~~~~~~~
@@ -303,14 +308,16 @@ beat, row 0 first. For example, the seed's last Cr block (``n = 95``) is sent
 in lane 1 in beats 376 to 383, the split candidate's first luma block
 (``n = 96``) in lane 0 in beats 384 to 391, and the merge candidate's last Cr
 block (``n = 287``) in lane 1 in beats 1,144 to 1,151. Samples outside the
-picture are zero in both source and prediction.
+picture are zero in both source and prediction. A chroma sample (x, y) lies
+outside when 2x >= width or 2y >= height.
 
 The SATD of a block is ``(sum + 2) >> 2``, where ``sum`` is the sum of the
 absolute values of the unnormalized 8 x 8 Hadamard transform of source minus
 prediction.
 
 The first beat of a frame carries ``smp_first`` set and the frame number in
-``smp_frame``. Every other beat has ``smp_first`` clear.
+``smp_frame``. Every other beat has ``smp_first`` clear. ``smp_ready`` is high
+only while a started CTU of the active frame still takes beats.
 
 Evaluation order
 ----------------
@@ -428,17 +435,24 @@ These are errors. Each sets ``dec_error``:
   number, or a later beat with ``smp_first`` set.
 
 A sample error aborts the active frame, and so does a decision-stream error
-that comes before the frame's last CTU packet. A decision-stream error after
-that packet only sets ``dec_error``, and the frame drains and completes. When a
-frame is aborted, the seed output finishes the packet it is sending, the
-frame's queues, windows, scoreboards, lanes and evaluator are cleared, and the
-frame counts as drained.
+that comes before the frame's last CTU packet is complete. A decision-stream
+error after that packet only sets ``dec_error``, and the frame drains and
+completes. When a frame is aborted, the seed output finishes the packet it is
+sending, the frame's queues, windows, scoreboards, lanes and evaluator are
+cleared, and the frame counts as drained.
 
 After an error the decision input discards beats until one with ``dec_first``
 set starts a configuration or frame-start packet. A beat with ``dec_first`` set
 that raised the error itself (one that cuts a CTU packet short, or a
 configuration or frame-start packet inside a frame) is the first beat so
-examined.
+examined. While the decision input discards, only a configuration packet with
+an unknown rung sets ``dec_error``.
+
+``dec_error`` rises two cycles after the beat in error is examined, and an
+aborted frame starts no seed packet later than that. A sample beat is examined
+when it is taken. A decision beat is examined when it reaches the head of the
+input buffer and no frame start is being checked. With no beat waiting ahead
+of it, that is at its transfer.
 
 The sample port discards beats after an abort or a reset until the first beat
 of the next active frame. While it discards, ``smp_ready`` is high only when a
@@ -446,8 +460,9 @@ frame is active and its first CTU may start. Beats without ``smp_first``, and
 beats whose ``smp_frame`` differs from the active frame's number, are accepted
 and dropped. The first beat with ``smp_first`` set and the active frame's
 number is taken as the frame's first beat. Samples of an older frame are so
-never costed against a newer frame's trees. The fetch engine must not send a
-frame's samples before the block has accepted that frame's start.
+never costed against a newer frame's trees. The fetch engine may offer a
+frame's first beat before the block has accepted the frame start.
+``smp_ready`` stays low until the frame's first CTU may start.
 
 ``dec_error`` stays set until a frame start is accepted.
 

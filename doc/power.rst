@@ -1,8 +1,8 @@
 Power at idle, 25% and full load
 ================================
 
-The block works in bursts. Nominal traffic keeps the sample port about a
-quarter busy, and between frames the block waits with its configuration
+The block works in bursts. Nominal traffic keeps the sample port about 54%
+busy, and between frames the block waits with its configuration
 loaded and its clock running. The Quayside-LPS block specification (Power)
 therefore limits the standard-cell power at idle and at 25% sample-port
 occupancy as a share of full load. This note gives the power in all three

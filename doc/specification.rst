@@ -45,9 +45,10 @@ The block has two SATD lanes (``LANES`` = 2 in ``rtl/lps_pkg.sv``, set from
 the trial placement in ``runs/trial_placement.rst``). A CTU's three candidates
 in luma and 4:2:0 chroma are 288 blocks of 8 x 8, and each lane takes one
 block in eight beats, so a CTU takes 2,304 / LANES = 1,152 sample beats.
-Nominal traffic uses about a quarter of that, so the block is idle or partly
-busy most of the time, and the clock gating and operand isolation below carry
-the power targets.
+Nominal traffic, eight 2160p60 channels, is 480 frames a second of 973 CTUs,
+about 538 million beats a second, so the sample port is about 54% busy at
+1.0 GHz. The block is idle or partly busy much of the time, and the clock
+gating and operand isolation below carry the power targets.
 
 Data flow
 ---------
@@ -271,6 +272,8 @@ SRAM on the routed layout from exactly these margins, one corner at a time,
 and the advance passes when all three are met. On the routed layout of
 ``make_signoff_5`` the lower bound came to 29 to 55 ps at SS and 47 to 65 ps
 at FF, and the upper bound to 99 to 161 ps at SS and 153 to 170 ps at FF.
+These bounds are estimates: they rest on the SRAM's typical-only view, read
+at SS and FF alike.
 FF sets the lower bound, because clock-to-Q shrinks there while the SRAM's
 hold does not, and SS sets the upper bound through the input setup.
 

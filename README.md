@@ -78,7 +78,7 @@ Targets against make_signoff_14's ECO layout, with release 1.2
 | scan shift mode | 100 MHz | setup +3.47 ns, hold +8.9 ps | +3.47 ns, +8.9 ps | signoff |
 | insertion delay from the corner pin, SS / FF | at most 350 ps | 317.1 / 227.7 ps | 317.1 / 227.7 ps | own check |
 | clock skew over register clock pins, SS / FF | at most 80 ps | 63.3 / 50.1 ps | 63.3 / 50.1 ps | own check |
-| SRAM clock advance (design band, per corner) | inside the band of its three margins | all eight inside at SS and FF, least margin 14.6 ps | least 14.6 ps | own check |
+| SRAM clock advance (design band, per corner) | inside the band of its three margins | all eight inside at SS and FF, least margin 14.6 ps (estimate: the SRAM's typical-only view, read at SS and FF) | least 14.6 ps (estimate) | own check |
 | clock-pin slew | at most 60 ps at TT | 36.8 ps | 36.8 ps | signoff |
 | port budgets (400, 500, 450 ps) | port registers within 50 ps of the mean clock arrival | met; within 31.6 ps | 31.6 ps | signoff |
 | outline | die-area goal 38,050 um2 | 38,048.4 um2, unchanged | 38,048.4 um2 | signoff |
@@ -87,7 +87,7 @@ Targets against make_signoff_14's ECO layout, with release 1.2
 | SLVT share of cells | at most 32% | 13.4% | 13.4% | own check |
 | flops behind clock gates | at least 90% | 100.0% (11,793 of 11,797; 4 free) | 100.0% | own check |
 | static IR drop, SRAMs at 3 mW | at most 3% per rail | 0.84% worst rail | 0.84% | signoff |
-| throughput `ctu_cycles * lanes / 2304` | at most 1.05 | 1.016 (1,171 cycles, 2 lanes) | 1.016 | bench workload |
+| throughput `ctu_cycles * lanes / 2304`; `ctu_cycles` is the mean interval, rounded up, between the first sample beats of consecutive CTUs of a frame in the workload run (two standard-ladder frames) | at most 1.05 | 1.016 (1,171 cycles, 2 lanes) | 1.016 | bench workload |
 | ports of every bench case | equal to release 1.0, `seed_data[58]` following the model while a header is held | 12 of 12 | 12 of 12 (no exemption) | `make eco-port-trace` |
 | DRC, LVS, routing | clean | DRC clean (stock-block markers aside), LVS and routing clean | clean | signoff |
 | RTL against the final netlist (`rtl`), `equiv` against the resynthesized patched RTL | pass | pass; in `rtl`, 9 of 36,909 compare points rest on random cycles | pass | signoff |
