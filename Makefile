@@ -135,3 +135,35 @@ endif
 include eco/source.mk
 include eco/trace.mk
 include eco/eco.mk
+
+# SCAN-ENABLE TREE
+# The tree from scan_en in the shift mode, on the ECO's final database with
+# sign-off's extraction of it, one SDC at one corner a session: under this
+# checkout's shift-mode SDC, and under release 1.3's (commit e479c6d), which
+# held every SE pin at 1. The first session picks the SE pin with the least
+# hold slack at FF, and the others report to that pin too. For the run record.
+SCAN_ENABLE = $(CURDIR)/build/eco/scan_enable
+SCAN_ENABLE_DESIGN ?= $(CURDIR)/build/backend/results/asap7/lps/row_last/6_final.odb
+SCAN_ENABLE_PARASITICS ?= $(CURDIR)/build/signoff/lps_row_last/parasitics
+SCAN_ENABLE_CPUS ?= $(FLOW_CPUS)
+
+scan-enable-tree:
+	mkdir -p $(SCAN_ENABLE)
+	git show e479c6d:constraints/shift.sdc > $(SCAN_ENABLE)/release_1.3_shift.sdc
+	flop=; \
+	for run in now:fast:FF now:slow:SS release_1.3:fast:FF release_1.3:slow:SS; do \
+	  sdc=$${run%%:*}; corner=$${run#*:}; corner=$${corner%:*}; tag=$${run##*:}; name=$${sdc}_$$tag; \
+	  if [ $$sdc = now ]; then file=$(CURDIR)/constraints/shift.sdc; else file=$(SCAN_ENABLE)/release_1.3_shift.sdc; fi; \
+	  LPS_CORNER=$$corner LPS_DESIGN=$(SCAN_ENABLE_DESIGN) LPS_SPEF=$(SCAN_ENABLE_PARASITICS)/$$tag.spef \
+	    LPS_SDC=$$file LPS_FLOP="$$flop" LPS_OUT=$(SCAN_ENABLE)/$$name.txt \
+	    taskset -c $(SCAN_ENABLE_CPUS) openroad -exit -no_init -no_splash -threads 1 scripts/scan_enable_tree.tcl \
+	    > $(SCAN_ENABLE)/$$name.log 2>&1 || { tail -5 $(SCAN_ENABLE)/$$name.log; exit 1; }; \
+	  if grep -q '\.spef line' $(SCAN_ENABLE)/$$name.log; then \
+	    grep -m3 '\.spef line' $(SCAN_ENABLE)/$$name.log; echo "scan_enable_tree: $$name: the SPEF does not match the design"; exit 1; \
+	  fi; \
+	  grep '^scan_enable_tree:' $(SCAN_ENABLE)/$$name.log | sed "s/^scan_enable_tree: /scan_enable_tree: $$sdc /"; \
+	  if [ -z "$$flop" ]; then flop=$$(sed -n 's/^scan_enable_tree: .* flop //p' $(SCAN_ENABLE)/$$name.log); fi; \
+	  test -n "$$flop" || { echo "scan_enable_tree: no flop picked"; exit 1; }; \
+	done
+
+.PHONY: scan-enable-tree

@@ -57,6 +57,19 @@ proc read_design {path} {
   }
 }
 
+# One corner's libraries, the design and a parasitics file, for a session
+# that times one corner.
+proc read_corner_design {corner design spef} {
+  foreach file [liberty_files $corner] {
+    read_liberty $file
+  }
+  read_design $design
+  if {![file exists $spef]} {
+    error "no parasitics at $spef"
+  }
+  read_spef $spef
+}
+
 # A second design in a database of its own, for the physical data only.
 proc open_block {path} {
   global platform

@@ -6,16 +6,8 @@ source [file dirname [info script]]/load_design.tcl
 set corner [required_env LPS_CORNER]
 set mode [required_env LPS_MODE]
 set delay [dict get {slow max fast min} $corner]
-foreach file [liberty_files $corner] {
-  read_liberty $file
-}
-read_design [required_env LPS_DESIGN]
-
 set spef [required_env LPS_SPEF]
-if {![file exists $spef]} {
-  error "no parasitics at $spef"
-}
-read_spef $spef
+read_corner_design $corner [required_env LPS_DESIGN] $spef
 
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
