@@ -177,7 +177,7 @@ inverting output. The order of the flops in each chain is in
 the views folder.
 
 ``scan_en`` high shifts every chain at up to 100 MHz. It is also the test
-enable of every one of the 175 clock gates, so every flop is clocked while
+enable of every one of the 206 clock gates, so every flop is clocked while
 it is high. ``scan_en`` must be low in functional operation. The SRAMs are
 not in the chains, and their enables are not held off in shift, so their
 contents after a scan test are arbitrary. ``rst_n`` must be applied after
@@ -413,10 +413,8 @@ shift  FF      0         0
 Both SDCs load with every name matched, and no endpoint is left without a
 constraint in either mode.
 
-In make_signoff_5 the shift-mode SDC still held ``scan_en`` at 1 with
-``set_case_analysis``, and 19,768 endpoints were unconstrained at SS and FF.
-The constant reached the test enable of every clock gate, where OpenSTA
-passes only the falling clock edge, so the flops behind a gate saw no rising
-edge. ``constraints/shift.sdc`` now puts the constant on the SE pins of the
-scan flops and leaves ``scan_en`` free at the gates
-(``runs/shift_timing.rst``).
+The shift-mode SDC and ``lps_shift.sdc`` set no case analysis. ``scan_en``
+is timed at the 10 ns shift period, with its 4,000 ps input budget, to the SE
+pin of every scan flop and the test enable of every clock gate, and each scan
+flop's D and SI are both timed (``runs/scan_enable_tree.rst``). The
+functional-mode SDC holds ``scan_en`` low.

@@ -517,8 +517,8 @@ every port stay as in release 1.2.
 The ECO
 ~~~~~~~
 
-Release 1.2's RTL, constraints and flow are frozen, and ``make`` rebuilds its
-routed database from them. The RTL and test change is a patch
+Release 1.2's RTL, functional-mode constraints and flow are frozen, and
+``make`` rebuilds its routed database from them. The RTL and test change is a patch
 (``eco/row_last.patch``) that holds the seed output's header, the reference
 model's header and what the bench and its cases need. ``make`` applies it to
 a copy under ``build/`` and generates the ECO's cases from the patched model
@@ -586,3 +586,15 @@ or not. There it follows the model.
 The timing reading, the edit's cells and nets, the routed layers, and slack
 and power before and after are given in the ECO's run record, *Release 1.3:
 the row-end flag as an ECO*.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's design and layout and changes the shift-mode
+SDC only. The shift mode sets no case analysis, so ``scan_en`` is timed at
+the 10 ns shift period to the SE pin of every scan flop and the test enable
+of every clock gate, at SS and FF, and each scan flop's D and SI are both
+timed. The flow reads the functional-mode SDC alone, so ``make`` rebuilds
+release 1.2's and release 1.3's databases unchanged, and both
+configurations are signed off under the new SDC. The ``lps_shift.sdc`` view
+is written from it.

@@ -32,3 +32,5 @@ rebuild_r10,build/backend base (tag release-1.0 at make_signoff_7's settings),6_
 make_signoff_14,build/backend eco (clean checkout 872dd09; release 1.2 rebuilt),6_final,7.7,0.0,8.9,0,0,20581,row_last_eco.rst
 row_last_dev1,build/backend row_last (row-end ECO on make_signoff_13's database; trial),6_final,7.9,0.0,8.9,0,0,20581,row_last_eco.rst
 make_signoff_14 ECO,build/backend row_last (row-end ECO; release 1.3),6_final,7.9,0.0,8.9,0,0,20581,row_last_eco.rst
+make_signoff_15,build/backend eco (clean checkout c5891d6; release 1.2 rebuilt),6_final,7.7,0.0,8.9,0,0,20581,make_signoff.rst
+make_signoff_15 ECO,build/backend row_last (row-end ECO; release 1.4),6_final,7.9,0.0,8.9,0,0,20581,scan_enable_tree.rst

@@ -1,23 +1,24 @@
-Worst paths of make_signoff_14
+Worst paths of make_signoff_15
 ==============================
 
-``make eco-worst-paths`` read the final database of make_signoff_14's ECO,
-the layout that release 1.3 rests on, with sign-off's own extraction of it,
+``make eco-worst-paths`` read the final database of make_signoff_15's ECO,
+the layout that release 1.4 rests on, with sign-off's own extraction of it,
 one corner a session, and reported the worst setup path at SS and the worst
 hold path at FF of each mode (``scripts/worst_paths.tcl``). The slacks equal
 sign-off's. Times are in ps, with the launch and capture clocks expanded in
 the reports, which are left in ``build/eco/worst_paths`` and not committed.
-The paths are those of release 1.2 (make_signoff_13, whose database
-make_signoff_14 rebuilt byte for byte), which the ECO does not touch. The
-walk through each path below was read on make_signoff_13, and the
-functional setup path is 0.2 ps better on the ECO's extraction.
+The functional paths are those of release 1.2 (make_signoff_13, whose final
+netlist and DEF make_signoff_15 rebuilt, equal by checksum), which the ECO
+does not touch. The walk through each functional path below was read on
+make_signoff_13, and the functional setup path is 0.2 ps better on the ECO's
+extraction. The shift setup path was read on make_signoff_15.
 
 ==========  =====  ======  ======================================  ==============================================  ========
 mode        check  corner  start                                   end                                             slack
 ==========  =====  ======  ======================================  ==============================================  ========
 functional  setup  SS      ``u_sequencer.u_tree_sampler.rung[0]``  ``u_sequencer.u_tree_sampler.row_high[4]`` D    +7.9
 functional  hold   FF      ``u_cfg.g_entry[4].lambda[10]``         ``u_cfg.g_entry[4].lambda[4]`` SI               +8.9
-shift       setup  SS      ``scan_en`` (input, 4,000 ps)           ``u_tree_store.g_bank[1]`` SRAM clock gate, SE  +3,469.5
+shift       setup  SS      ``scan_en`` (input, 4,000 ps)           ``u_dec_in.skid_data[121]`` SE                  +2,891.4
 shift       hold   FF      ``u_cfg.g_entry[4].lambda[10]``         ``u_cfg.g_entry[4].lambda[4]`` SI               +8.9
 ==========  =====  ======  ======================================  ==============================================  ========
 
@@ -58,7 +59,10 @@ works to a 10 ps margin on its own extraction, which left 8.9 ps on
 sign-off's, as in release 1.1.
 
 Shift setup at SS is the 4 ns input budget of ``scan_en`` and its
-distribution to every clock gate's test enable: 2,283 ps through three hold
-buffers and about thirty repair buffers in a chain across the die to the
-clock gate of tree bank 1. At the 100 MHz shift clock it leaves 3.47 ns, and
-``scan_en`` does not change in functional mode.
+distribution to the SE pins: 2,953 ps from the pin through three hold
+buffers and 35 repair buffers in a chain across the die to the skid buffer
+of the decision input, against a setup time of 67.9 ps at a slew of 142 ps.
+At the 100 MHz shift clock it leaves 2.89 ns, and ``scan_en`` does not change
+in functional mode. Under release 1.3's shift-mode SDC the SE pins were not
+timed, and the worst shift setup path was the same chain's branch to the
+clock gate of tree bank 1, +3,469.5 ps (``runs/scan_enable_tree.rst``).
