@@ -449,8 +449,11 @@ examined. While the decision input discards, only a configuration packet with
 an unknown rung sets ``dec_error``.
 
 ``dec_error`` rises two cycles after the beat in error is examined, and an
-aborted frame starts no seed packet later than that. A sample beat is examined
-when it is taken. A decision beat is examined when it reaches the head of the
+aborted frame starts no seed packet later than that. After the beat in error is
+examined, the sample port still takes beats for one more cycle after a sample
+error, and for three more after a decision-stream error (up to the edge after
+``dec_error`` rises), and drops them. A sample beat is examined when it is
+taken. A decision beat is examined when it reaches the head of the
 input buffer and no frame start is being checked. With no beat waiting ahead
 of it, that is at its transfer.
 
